@@ -38,7 +38,7 @@ Every reset is released through a synchronizer in its own domain and then passes
    * - Reset
      - Effect
    * - ``rst_n``
-     - Clears every core register: ingress, egress, merge, slices (reorder tags, stream state, contexts) and the BIST controller. Puts in flight are lost and are not notified. Then each slice clears all 256 match sets and 256 window descriptors, one per cycle. ``net_hdr_ready``, ``net_pld_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low from assertion until the sweep ends (260 cycles after release at most). Host ports drop valid in the first cycle of reset and do not raise it again until traffic comes.
+     - Clears every core register: ingress, egress, merge, slices (reorder tags, stream state, contexts) and the BIST controller. Puts in flight are lost and are not notified. Then each slice clears all 256 match sets and 256 window descriptors, one per cycle. ``net_hdr_ready``, ``net_pld_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low from assertion until the sweep ends (270 cycles after release at most). Host ports drop valid in the first cycle of reset and do not raise it again until traffic comes.
    * - ``ctl_rst_n``
      - Returns the control registers and the AXI4-Lite slave to reset values. An AXI4-Lite transfer in progress is lost without response. A configuration command already passed to the core completes. Traffic continues.
    * - ``trst_n``
@@ -47,6 +47,41 @@ Every reset is released through a synchronizer in its own domain and then passes
 After a core reset the sender must discard every put begun before it. The first header and the first flit accepted afterwards belong to the same new put. A flit is never accepted ahead of its header: ``net_pld_ready`` is high only while accepted headers are owed flits, or in the cycle in which such a header is accepted.
 
 In the first cycle after a reset ends (its ready is high again), a transfer on that port is accepted as in normal operation.
+
+Port timing
+~~~~~~~~~~~
+
+Each budget is the time that the neighbouring block takes outside this one, counted from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``net_*``
+     - ``clk``
+     - 420 ps
+     - 420 ps
+   * - ``host_dep_*``, ``host_ring_*``, ``host_cnt_*``, ``ctl_phase``
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - ``axil_*``
+     - control clock
+     - 750 ps
+     - 750 ps
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 10 ns
+     - 10 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` in scan shift (10 ns)
+     - 5 ns
+     - 5 ns
+
+``test_mode`` and ``scan_en`` are static in each mode. The three resets are asynchronous.
 
 Network receive port
 --------------------
@@ -218,16 +253,22 @@ Each stream is ordered or arrival-ordered (its mode bit). An arrival-ordered str
      - Outcome
    * - d = 0
      - Written next. Records N+1, N+2 and so on follow as they are deposited.
-   * - 0 < d < 96 and the stream holds fewer waiting records than its limit
+   * - 0 < d < 96, the stream holds fewer waiting records than its limit and the slice fewer than 96
      - Waits for its predecessors.
-   * - 96 <= d < 2^15, or the stream already holds its limit of waiting records
-     - Overflow: the record sets the overflow flag, and the stream is flushed.
+   * - 0 < d < 96, and the stream holds its limit of waiting records or the slice holds 96
+     - Overflow: the record waits with the overflow flag, and the stream is flushed.
+   * - 96 <= d < 2^15
+     - Overflow: the record is written at once with the overflow flag, and the stream is flushed and then continues from q + 1, as after a skip to q + 1. While another skip runs in the slice, N is left alone.
    * - d >= 2^15
      - Stale: written at once with the stale flag. N does not move.
 
 A flushed stream writes all its waiting records in sequence order, stepping over missing sequence numbers, and then resumes normal ordering from the sequence after the last one written. The first record written after one or more missing numbers carries the gap flag. A skip command flushes a stream in the same way and then sets N to the command's target if the target lies ahead of N.
 
-Senders must keep every put of an ordered stream within 96 sequence numbers of the first one not yet delivered (the reorder span). Traffic that keeps the span and the stream's limit never overflows. A slice holds at most 128 records between match and release. When all 128 slots are taken, headers wait in the slice's input FIFO and the receive port is stalled through credits.
+Senders must keep every put of an ordered stream within 96 sequence numbers of the first one not yet delivered (the reorder span). Traffic that keeps the span and the stream's limit, with limits that add up to 96 or less in each slice, never overflows. A waiting limit of 0 makes every record that arrives ahead of its turn overflow, and a limit above 96 acts as 96.
+
+A slice holds at most 128 records between match and release. When all 128 slots are taken, headers wait in the slice's input FIFO and the receive port is stalled through credits. Because at most 96 of the slots hold waiting records, a missing predecessor always finds a slot.
+
+Stream numbers in match entries and descriptors must be below ``STREAMS``. The block does not check them, and a larger number gives an undefined stream.
 
 AXI4-Lite control port
 ----------------------
@@ -442,7 +483,7 @@ The instruction register is four bits wide and captures 0001. Unused codes selec
    * - 2
      - running
    * - 5:3
-     - slice of the first failure
+     - slice of the first failure (the lowest-numbered one when several fail in the same cycle)
    * - 8:6
      - memory of the first failure: 0 to 3 match ways, 4 descriptors, 5 and 6 reorder buffer low and high
    * - 16:9
@@ -452,6 +493,6 @@ The instruction register is four bits wide and captures 0001. Unused codes selec
    * - 31:25
      - zero
 
-Setting enable puts the block in BIST mode. It lowers ``net_hdr_ready`` at once, keeps accepting flits until every accepted header has all its flits, then lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified. Records that still wait for a missing predecessor are discarded. Updating the register with enable and start both set then starts a run, which applies March C- to all 56 memories at once: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data backgrounds are all zeros and all ones. The reorder buffers take addresses 0 to 127 and skip the rest. A run takes about 2,600 cycles. Done and fail are sticky and readable through the TAP and ``BIST_RESULT``. Clearing enable, or ``trst_n``, ends BIST mode, aborting a run in progress. The block then clears the match and descriptor tables and the reorder tags in a 256-cycle sweep, and raises the receive readies. Stream contexts are kept.
+Setting enable puts the block in BIST mode. It lowers ``net_hdr_ready`` at once, keeps accepting flits until every accepted header has all its flits, then lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified. Records that still wait for a missing predecessor are discarded. Updating the register with enable and start both set then starts a run, which applies March C- to all 56 memories at once: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data backgrounds are all zeros and all ones. The reorder buffers take addresses 0 to 127 and skip the rest. A run takes about 2,600 cycles. Done and fail are sticky and readable through the TAP and ``BIST_RESULT``. Clearing enable, or ``trst_n``, ends BIST mode, aborting a run in progress. The block then clears the match and descriptor tables and the reorder tags in a 256-cycle sweep, and raises the receive readies. Stream contexts are kept, with their waiting counts and flush state cleared.
 
 A start issued during traffic takes effect when the block has drained as above. Match and descriptor contents do not survive BIST, so software rewrites them afterwards.

@@ -1,0 +1,114 @@
+Design review
+=============
+
+Before design work started, the architecture of the block was checked by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the slice boundary and the corners, the clock and power plans, and the ordering hazards of the reorder tracker. Each fault below was shown with a failing case, and the architecture was changed as the fix column says. Changes to the architecture made later were checked in the same way (R15 to R20). A case stays open until the test or run named for it passes. The testbench runs are those of the top-level testbench, and ``make model`` runs the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Merge pins at the same place on every slice put three 268-bit lanes side by side beside each merge stage, 804 wires against 437 tracks of the 12 um channel.
+     - high
+     - One lane along the channel with a select point under each column, registered after columns 1 and 3.
+     - track count (Specification, Floorplan), top global route
+   * - R2
+     - The seven macros need 277.2 um of pin edge and the west and east edges of a 116 um square slice give 232 um before halos.
+     - high
+     - Slice outline from a macro plan in which every pin edge faces logic, halos included, with the die derived again.
+     - slice floorplan run, floorplan check in CI
+   * - R3
+     - A 116 um square slice at 52% leaves 0.065 um2 for each cell beside the macros and scan flops.
+     - medium
+     - Slice size from the first synthesis at 52%, utilization counted as cells, taps and macros over the core.
+     - slice floorplan run, floorplan check in CI
+   * - R4
+     - A done pulse in the drain's miss cycle is compared with the stored next sequence before its write-back, so the stream never becomes ready and its records fill every slot.
+     - high
+     - Next sequence advances only at release, done pulses and configuration writes compare with the drain's live key, and the write-back is bypassed into that compare.
+     - ``make model``, done_alternate run
+   * - R5
+     - Advancing the next sequence at insert releases arrivals 5, 7, 6 in that order.
+     - high
+     - As R4, only a release advances the next sequence.
+     - ``make model``, ordering run
+   * - R6
+     - With two or four streams interleaved in one slice, each chain end wastes a cycle, the backlog fills the slots and in-order records leave flagged. Lowest-first selection starves high streams.
+     - high
+     - The drain searches the current key and the ready-queue head's key each cycle and serves ready streams round robin.
+     - workload run
+   * - R7
+     - Records that skip the slots still wait 7 to 16 cycles for their done pulse in S5, cutting one window to about one put in eight.
+     - high
+     - Every record takes a slot, reserved in S0 (see R16).
+     - workload run, farslice run
+   * - R8
+     - One lost put lets its stream take all 128 slots, other streams then leave out of order, and after the sequence wraps old records are released as current.
+     - high
+     - Per-stream waiting limit, a cap of 96 waiting records in a slice, overflow flag beyond a reorder span of 96, stale flag behind, and a skip command that flushes the stream past the lost put.
+     - ordering run, ``make model``
+   * - R9
+     - An unsynchronized BIST enable steers the SRAM input registers on ``clk``, traffic runs on during BIST, and an aborted run leaves enabled descriptors with wild bases.
+     - high
+     - Enable and start synchronized into ``clk`` with case analysis on the synchronizer, traffic drained before a run, and a clearing sweep after every finished or aborted run.
+     - bist run, tap run, crossings check
+   * - R10
+     - Back-to-back 32-byte puts at offset 16 need two beats each, half the stated rate.
+     - high
+     - None in the design: beats are 32-byte aligned, a put crossing N+1 lines takes N+1 beats, and the full rate is stated for aligned payload. The unaligned rate N/(N+1) is measured.
+     - workload run, unaligned run
+   * - R11
+     - The header credit loop is four cycles against a 4-entry FIFO, so one more register drops one window below full rate.
+     - medium
+     - 8-entry slice input FIFO, loop counted in the budget.
+     - farslice run, loop budget (Specification, Budgets)
+   * - R12
+     - A 72-bit command cannot hold a 64-bit address with its other fields, and a stream context with a 64-bit ring base needs about 87 bits, not 64.
+     - medium
+     - Bit layouts fixed in the interface and the slice boundary (87-bit command, 195-bit record piece, 104-bit context), with flops and lanes counted again.
+     - config run, slice floorplan run
+   * - R13
+     - Each top chain enters its first slice from a top segment without a lockup latch.
+     - medium
+     - Lockup latch at every slice scan input and output, and at each change between ``clk`` and the bypassed control clock.
+     - floorplan check in CI (chains)
+   * - R14
+     - Typical-only SRAM views give 63 ps of hold with derate and uncertainty, above a flop's clock to output at FF, so every SRAM input fails hold.
+     - medium
+     - SRAM clock pins on a tap about 40 ps ahead of their input registers, inside the skew limit.
+     - slice clock tree run, hold report at FF
+   * - R15
+     - An overflowing record leaves a gap in its stream at which the stream stops for good.
+     - high
+     - An overflow flushes the stream: waiting records leave in sequence order past the missing numbers, with the gap flag.
+     - ordering run
+   * - R16
+     - A stalled ring port holds records while commands keep leaving, so a record finds no free slot or its done pulse arrives for a slot that was never written.
+     - high
+     - A reorder slot is reserved before the command can leave, and headers wait in the input FIFO when none is free.
+     - ring_stall run
+   * - R17
+     - After a core reset in the middle of a put, its leftover flits pair with the puts that follow.
+     - high
+     - The interface requires the sender to discard puts begun before the reset, and the ingress never accepts a flit ahead of its header.
+     - resets run
+   * - R18
+     - BIST requested while a put's payload is still arriving waits for the put to finish while both readies are low, and never starts.
+     - medium
+     - Headers are held first and owed flits are still accepted before ``net_pld_ready`` falls.
+     - bist run
+   * - R19
+     - Reset assertion reaches the synchronous logic straight from the asynchronous synchronizer flops, on an untimed path.
+     - medium
+     - Two flops without reset after each synchronizer, so assertion and release are both timed.
+     - timing of the reset path in every mode
+   * - R20
+     - Sixteen put numbers do not cover the 17-cycle put-number loop at one put per cycle.
+     - medium
+     - 32 put numbers, command table entries and payload buffer flits.
+     - workload run, loop budget (Specification, Budgets)
