@@ -255,18 +255,16 @@ Each stream is ordered or arrival-ordered (its mode bit). An arrival-ordered str
      - Written next. Records N+1, N+2 and so on follow as they are deposited.
    * - 0 < d < 96, the stream holds fewer waiting records than its limit and the slice fewer than 96
      - Waits for its predecessors.
-   * - 0 < d < 96, and the stream holds its limit of waiting records or the slice holds 96
+   * - 96 <= d < 2^15, or the stream holds its limit of waiting records, or the slice holds 96
      - Overflow: the record waits with the overflow flag, and the stream is flushed.
-   * - 96 <= d < 2^15
-     - Overflow: the record is written at once with the overflow flag, and the stream is flushed and then continues from q + 1, as after a skip to q + 1. While another skip runs in the slice, N is left alone.
    * - d >= 2^15
      - Stale: written at once with the stale flag. N does not move.
 
-A flushed stream writes all its waiting records in sequence order, stepping over missing sequence numbers, and then resumes normal ordering from the sequence after the last one written. The first record written after one or more missing numbers carries the gap flag. A skip command flushes a stream in the same way and then sets N to the command's target if the target lies ahead of N.
+A flushed stream writes its waiting records in sequence order, stepping over one missing sequence number per cycle, until N passes the furthest record that was waiting when the flush began. An overflow during the flush moves that end further, and records deposited beyond the end wait as usual. The first record written after one or more missing numbers carries the gap flag. A record far ahead therefore costs its slice one release cycle for each number stepped over. A skip command flushes the stream up to the number before its target, and if no record waits when that flush ends, N moves to the target when it lies ahead. A stream write sets the waiting limit at once, flushes every waiting record of the stream, and then loads the new context, so no record is left behind the new N. The slice's 96 counts every waiting record without the overflow flag.
 
-Senders must keep every put of an ordered stream within 96 sequence numbers of the first one not yet delivered (the reorder span). Traffic that keeps the span and the stream's limit, with limits that add up to 96 or less in each slice, never overflows. A waiting limit of 0 makes every record that arrives ahead of its turn overflow, and a limit above 96 acts as 96.
+Senders must keep every put of an ordered stream within 96 sequence numbers of the first one not yet delivered (the reorder span). Traffic never overflows when the waiting limits of each slice's streams add up to 96 or less and no stream has more puts sent and not yet notified than its limit and the span allow. A waiting limit of 0 makes every record that arrives ahead of its turn overflow, and a limit above 96 acts as 96.
 
-A slice holds at most 128 records between match and release. When all 128 slots are taken, headers wait in the slice's input FIFO and the receive port is stalled through credits. Because at most 96 of the slots hold waiting records, a missing predecessor always finds a slot.
+A slice holds at most 128 records between match and release. When all 128 slots are taken, headers wait in the slice's input FIFO and the receive port is stalled through credits. Because records that wait for a predecessor take at most 96 of the slots, a missing predecessor always finds one.
 
 Stream numbers in match entries and descriptors must be below ``STREAMS``. The block does not check them, and a larger number gives an undefined stream.
 
@@ -365,7 +363,7 @@ A write to ``COMMAND`` while a command is busy is held (``axil_awready`` low) un
    * - 5
      - ``STREAM_WRITE``
      - stream
-     - stream context in ``ARG``; clears the stream's flush state
+     - stream context in ``ARG``, applied once the stream's waiting records are written
    * - 6
      - ``STREAM_READ``
      - stream
