@@ -1,0 +1,127 @@
+module npm_coalescer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+
+  // release decision cycle
+  input  logic         issue,
+  output logic         space,
+
+  // one cycle after the release decision
+  input  logic         line_valid,
+  input  logic [6:0]   line_stream,
+  input  logic [2:0]   line_flags,
+  input  logic [51:0]  line_base,
+  input  logic [3:0]   line_size,
+  input  logic [15:0]  line_index,
+
+  // two cycles after the release decision
+  input  logic [127:0] record,
+
+  output logic         rec_valid,
+  input  logic         rec_ready,
+  output logic [194:0] rec_data,
+  output logic         empty
+);
+
+  localparam int DEPTH = 4;
+
+  logic [15:0]  index_mask;
+  logic [59:0]  address;
+
+  logic         valid_2;
+  logic [6:0]   stream_2;
+  logic [2:0]   flags_2;
+  logic [3:0]   size_2;
+  logic [59:0]  address_2;
+
+  logic         last_2;
+  logic [2:0]   group_count;
+  logic [2:0]   add_2;
+  logic [194:0] piece_2;
+
+  logic [194:0] queue [DEPTH];
+  logic [2:0]   queue_count;
+  logic [2:0]   available;
+  logic [2:0]   pending;
+  logic         pop;
+  logic         send;
+
+  // ring address of the record, in 16-byte units
+  assign index_mask = 16'((32'd256 << line_size) - 1);
+  assign address    = {line_base, 8'h00} | {44'd0, line_index & index_mask};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      valid_2 <= 1'b0;
+    end else begin
+      valid_2 <= line_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stream_2  <= line_stream;
+    flags_2   <= line_flags;
+    size_2    <= line_size;
+    address_2 <= address;
+  end
+
+  // the group closes when its line is full or the next record is of another stream or absent
+  assign last_2 = ~line_valid | (line_stream != stream_2) | (address_2[1:0] == 2'b11);
+  assign add_2  = group_count + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      group_count <= '0;
+    end else if (valid_2) begin
+      group_count <= last_2 ? 3'd0 : add_2;
+    end
+  end
+
+  always_comb begin
+    piece_2 = {last_2 ? add_2 : 3'd0, size_2, address_2, record};
+    piece_2[48:46] = record[48:46] | flags_2;
+  end
+
+  // output queue, entry 0 drives the port
+  // A high rec_ready is a permit for one record in the next cycle, and every
+  // record sent on a permit is taken, so the entry shown leaves without a check.
+  assign pop       = rec_valid;
+  assign available = queue_count - {2'b00, pop} + {2'b00, valid_2};
+  assign send      = rec_ready & (available != '0);
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (valid_2 && (32'(queue_count) - 32'(pop) == k)) begin
+        queue[k] <= piece_2;
+      end else if (pop && k < DEPTH - 1) begin
+        queue[k] <= queue[k + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      queue_count <= '0;
+      rec_valid   <= 1'b0;
+    end else begin
+      queue_count <= queue_count + {2'b00, valid_2} - {2'b00, pop};
+      rec_valid   <= send;
+    end
+  end
+
+  assign rec_data  = queue[0];
+
+  // records between the release decision and the port, against the queue depth
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pending <= '0;
+    end else begin
+      pending <= pending + {2'b00, issue} - {2'b00, pop};
+    end
+  end
+
+  assign space = (pending < 3'(DEPTH));
+  assign empty = (pending == '0);
+
+endmodule

@@ -1,0 +1,37 @@
+module npm_clock_divider (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic ctl_clk,
+  output logic ctl_phase
+);
+
+  logic divided;
+  logic functional;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divided   <= 1'b0;
+      ctl_phase <= 1'b1;
+    end else begin
+      divided   <= !divided;
+      ctl_phase <= divided;
+    end
+  end
+
+  // the kit has no clock multiplexer, so the bypass is an AO22 with an
+  // inverted select. ctl_clk is created on the output pin of bypass_mux.
+  INVx1_ASAP7_75t_R bypass_select (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R bypass_mux (
+    .A1 (clk),
+    .A2 (test_mode),
+    .B1 (divided),
+    .B2 (functional),
+    .Y  (ctl_clk)
+  );
+
+endmodule
