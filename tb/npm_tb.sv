@@ -1,0 +1,1958 @@
+module npm_tb;
+  import npm_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam bit [63:0] WINDOW_AREA = 64'h8000_1000_0000_0000;
+  localparam bit [63:0] RING_AREA = 64'hC000_7000_0000_0000;
+  localparam bit [31:0] ID_VALUE = 32'h4E50_4D01;
+  localparam bit [31:0] IDCODE_VALUE = 32'h14E5_0001;
+  localparam bit [15:0] ANONYMOUS_TAG_BASE = 16'hA000;
+  localparam int ANONYMOUS_STREAM = 63;
+
+  localparam int OP_MATCH_WRITE = 1;
+  localparam int OP_MATCH_READ = 2;
+  localparam int OP_DESC_WRITE = 3;
+  localparam int OP_DESC_READ = 4;
+  localparam int OP_STREAM_WRITE = 5;
+  localparam int OP_STREAM_READ = 6;
+  localparam int OP_SKIP = 7;
+
+  localparam bit [15:0] REG_ID = 16'h0000;
+  localparam bit [15:0] REG_STATUS = 16'h0008;
+  localparam bit [15:0] REG_ARG0 = 16'h0010;
+  localparam bit [15:0] REG_COMMAND = 16'h0020;
+  localparam bit [15:0] REG_RESULT0 = 16'h0030;
+  localparam bit [15:0] REG_HEADERS = 16'h0040;
+  localparam bit [15:0] REG_FRAMING_ERRORS = 16'h0044;
+  localparam bit [15:0] REG_BIST_RESULT = 16'h0048;
+
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam bit [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+
+  // clocks
+  real period_ns = 0.9411;
+  logic clk = 0;
+  logic tck = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = 1;
+      #(period_ns / 2.0) clk = 0;
+    end
+  end
+
+  // tck is unrelated to clk and starts at an odd offset
+  initial begin
+    #7.3;
+    forever #10 tck = ~tck;
+  end
+
+  // device under test
+  logic rst_n = 0;
+  logic ctl_rst_n = 0;
+  logic ctl_phase;
+  logic trst_n = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  logic tdo;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic net_hdr_valid = 0;
+  logic net_hdr_ready;
+  logic [127:0] net_hdr_data = '0;
+  logic net_pld_valid = 0;
+  logic net_pld_ready;
+  logic [255:0] net_pld_data = '0;
+  logic net_pld_last = 0;
+
+  logic host_dep_valid;
+  logic host_dep_ready = 0;
+  logic [63:0] host_dep_addr;
+  logic [255:0] host_dep_data;
+  logic [31:0] host_dep_strb;
+  logic host_ring_valid;
+  logic host_ring_ready = 0;
+  logic [63:0] host_ring_addr;
+  logic [255:0] host_ring_data;
+  logic [31:0] host_ring_strb;
+  logic host_cnt_valid;
+  logic host_cnt_ready = 0;
+  logic [63:0] host_cnt_addr;
+  logic [63:0] host_cnt_data;
+
+  logic axil_awvalid = 0;
+  logic axil_awready;
+  logic [15:0] axil_awaddr = '0;
+  logic axil_wvalid = 0;
+  logic axil_wready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0] axil_wstrb = '0;
+  logic axil_bvalid;
+  logic axil_bready = 0;
+  logic [1:0] axil_bresp;
+  logic axil_arvalid = 0;
+  logic axil_arready;
+  logic [15:0] axil_araddr = '0;
+  logic axil_rvalid;
+  logic axil_rready = 0;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+
+  npm dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ctl_rst_n       (ctl_rst_n),
+    .ctl_phase       (ctl_phase),
+    .tck             (tck),
+    .tms             (tms),
+    .tdi             (tdi),
+    .tdo             (tdo),
+    .trst_n          (trst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .net_hdr_valid   (net_hdr_valid),
+    .net_hdr_ready   (net_hdr_ready),
+    .net_hdr_data    (net_hdr_data),
+    .net_pld_valid   (net_pld_valid),
+    .net_pld_ready   (net_pld_ready),
+    .net_pld_data    (net_pld_data),
+    .net_pld_last    (net_pld_last),
+    .host_dep_valid  (host_dep_valid),
+    .host_dep_ready  (host_dep_ready),
+    .host_dep_addr   (host_dep_addr),
+    .host_dep_data   (host_dep_data),
+    .host_dep_strb   (host_dep_strb),
+    .host_ring_valid (host_ring_valid),
+    .host_ring_ready (host_ring_ready),
+    .host_ring_addr  (host_ring_addr),
+    .host_ring_data  (host_ring_data),
+    .host_ring_strb  (host_ring_strb),
+    .host_cnt_valid  (host_cnt_valid),
+    .host_cnt_ready  (host_cnt_ready),
+    .host_cnt_addr   (host_cnt_addr),
+    .host_cnt_data   (host_cnt_data),
+    .axil_awvalid    (axil_awvalid),
+    .axil_awready    (axil_awready),
+    .axil_awaddr     (axil_awaddr),
+    .axil_wvalid     (axil_wvalid),
+    .axil_wready     (axil_wready),
+    .axil_wdata      (axil_wdata),
+    .axil_wstrb      (axil_wstrb),
+    .axil_bvalid     (axil_bvalid),
+    .axil_bready     (axil_bready),
+    .axil_bresp      (axil_bresp),
+    .axil_arvalid    (axil_arvalid),
+    .axil_arready    (axil_arready),
+    .axil_araddr     (axil_araddr),
+    .axil_rvalid     (axil_rvalid),
+    .axil_rready     (axil_rready),
+    .axil_rdata      (axil_rdata),
+    .axil_rresp      (axil_rresp)
+  );
+
+  npm_model model = new();
+  string test_name = "workload";
+  int errors = 0;
+  int cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void error(string message);
+    errors++;
+    if (errors <= 40) $display("[%0d] ERROR %s: %s", cycle, test_name, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) error(message);
+  endfunction
+
+  // run state seen by the edge process
+  bit checking = 0;
+  bit core_quiet = 0;
+  int core_quiet_from = 0;
+  int core_quiet_until = 0;
+  bit ctl_quiet = 0;
+  int ctl_quiet_from = 0;
+  int ctl_quiet_until = 0;
+
+  // network driver
+  npm_put header_queue[$];
+  npm_put payload_queue[$];
+  int payload_flit = 0;
+  int next_put_id = 1;
+  int header_gap_percent = 0;
+  int payload_gap_percent = 0;
+  int header_spacing = 1;
+  int header_wait = 0;
+  bit header_hold = 0;
+  bit keep_span = 1;
+  bit payload_hold = 0;
+  int headers_accepted = 0;
+  int headers_since_reset = 0;
+  int flits_accepted = 0;
+  longint payload_bytes_accepted = 0;
+  int flits_owed = 0;
+  bit header_taken_now = 0;
+  bit flit_taken_now = 0;
+  int header_edge[int];
+  int put_length[int];
+  bit first_beat_seen[int];
+  int latency_of[int];
+  int put_done_edge[int];
+
+  // host responders
+  int dep_ready_percent = 100;
+  int ring_ready_percent = 100;
+  int cnt_ready_percent = 100;
+  int dep_drop_period = 0;
+  int drop_after_put = -1;
+  int drop_delay = 0;
+  int dep_drop_cycle = -1;
+  bit ring_hold = 0;
+  bit cnt_hold = 0;
+  int records_accepted[int];
+  int adds_accepted[int];
+  bit active_key[int];
+  int overflow_records = 0;
+  int deposit_beats = 0;
+  int ring_beats = 0;
+  int counter_adds = 0;
+
+  // control master
+  typedef struct {
+    bit write;
+    bit [15:0] addr;
+    bit [31:0] data;
+    bit [3:0] strb;
+  } axil_request_t;
+
+  axil_request_t axil_queue[$];
+  int axil_state = 0;
+  bit axil_aw_done = 0;
+  bit axil_w_done = 0;
+  int axil_issued = 0;
+  int axil_finished = 0;
+  bit [31:0] axil_data_out = '0;
+  bit axil_abort_request = 0;
+  bit [31:0] arg_cache[4];
+  bit arg_known[4];
+
+  // sampled outputs of the cycle in progress
+  bit s_ctl_phase = 0;
+  bit s_net_hdr_ready = 0;
+  bit s_net_pld_ready = 0;
+  bit s_dep_valid = 0;
+  bit [63:0] s_dep_addr;
+  bit [255:0] s_dep_data;
+  bit [31:0] s_dep_strb;
+  bit s_ring_valid = 0;
+  bit [63:0] s_ring_addr;
+  bit [255:0] s_ring_data;
+  bit [31:0] s_ring_strb;
+  bit s_cnt_valid = 0;
+  bit [63:0] s_cnt_addr;
+  bit [63:0] s_cnt_data;
+  bit s_awready = 0;
+  bit s_wready = 0;
+  bit s_bvalid = 0;
+  bit [1:0] s_bresp;
+  bit s_arready = 0;
+  bit s_rvalid = 0;
+  bit [31:0] s_rdata;
+  bit [1:0] s_rresp;
+
+  // network edge
+  function automatic void network_edge(int edge_index);
+    bit header_taken = net_hdr_valid && s_net_hdr_ready;
+    bit flit_taken = net_pld_valid && s_net_pld_ready;
+    int new_flits = 0;
+    header_taken_now = header_taken;
+    flit_taken_now = flit_taken;
+    if (header_taken) begin
+      npm_put p = header_queue.pop_front();
+      model.put(p);
+      header_edge[p.id] = edge_index;
+      put_length[p.id] = int'(hdr_length(p.header));
+      headers_accepted++;
+      headers_since_reset++;
+      new_flits = flits_of(hdr_length(p.header));
+      header_wait = header_spacing - 1;
+    end else if (header_wait > 0) begin
+      header_wait--;
+    end
+    if (flit_taken) begin
+      if (flits_owed == 0 && new_flits == 0) error("flit accepted ahead of its header");
+      flits_accepted++;
+      payload_bytes_accepted += 32;
+      payload_flit++;
+      if (payload_flit == payload_queue[0].flits.size()) begin
+        void'(payload_queue.pop_front());
+        payload_flit = 0;
+      end
+    end
+    flits_owed += new_flits - int'(flit_taken);
+  endfunction
+
+  // a sender keeps each ordered stream within the reorder span of its first record not yet written
+  function automatic bit within_span(bit [127:0] header);
+    bit ordered;
+    int key = model.predict_key(header, ordered);
+    bit [15:0] distance = hdr_sequence(header) - model.first_undelivered(key);
+    return !ordered || distance >= 16'h8000 || distance < REORDER_SPAN;
+  endfunction
+
+  function automatic void network_drive();
+    if (!net_hdr_valid || header_taken_now) begin
+      bit offer = header_queue.size() > 0 && !header_hold && header_wait == 0 &&
+                  ($urandom_range(99) >= header_gap_percent);
+      if (offer && keep_span) offer = within_span(header_queue[0].header);
+      net_hdr_valid <= offer;
+      if (offer) net_hdr_data <= header_queue[0].header;
+    end
+    if (!net_pld_valid || flit_taken_now) begin
+      bit offer = payload_queue.size() > 0 && !payload_hold && ($urandom_range(99) >= payload_gap_percent);
+      net_pld_valid <= offer;
+      if (offer) begin
+        net_pld_data <= payload_queue[0].flits[payload_flit];
+        net_pld_last <= payload_queue[0].last_bits[payload_flit];
+      end
+    end
+  endfunction
+
+  // deposit port
+  function automatic void deposit_edge(int edge_index);
+    beat_t b;
+    if (!(s_dep_valid && host_dep_ready)) return;
+    deposit_beats++;
+    if (model.deposits.size() == 0) begin
+      error($sformatf("unexpected deposit beat at %h", s_dep_addr));
+      return;
+    end
+    b = model.deposits.pop_front();
+    if (s_dep_addr != b.addr || s_dep_strb != b.strb || (s_dep_data & strobe_mask(b.strb)) != b.data)
+      error($sformatf("put %0d deposit beat: addr %h strb %h, expected addr %h strb %h%s", b.put, s_dep_addr,
+                      s_dep_strb, b.addr, b.strb,
+                      (s_dep_data & strobe_mask(b.strb)) != b.data ? ", data differs" : ""));
+    if (b.last) put_done_edge[b.put] = edge_index;
+    if (b.last && b.put == drop_after_put) dep_drop_cycle = edge_index + drop_delay;
+  endfunction
+
+  function automatic bit [255:0] strobe_mask(bit [31:0] strb);
+    bit [255:0] m;
+    for (int j = 0; j < 32; j++) m[8*j +: 8] = {8{strb[j]}};
+    return m;
+  endfunction
+
+  // counter adds, checked against ring records accepted at earlier edges
+  function automatic void counter_edge(int edge_index);
+    int key = -1;
+    if (!(s_cnt_valid && host_cnt_ready)) return;
+    counter_adds++;
+    foreach (active_key[k]) begin
+      if (key < 0 && model.counter_of(k) == s_cnt_addr && adds_accepted[k] < records_accepted[k]) key = k;
+    end
+    if (key < 0) begin
+      error($sformatf("counter add %0d at %h covers no accepted record", s_cnt_data, s_cnt_addr));
+      return;
+    end
+    if (s_cnt_data == 0 || s_cnt_data > 4 || adds_accepted[key] + int'(s_cnt_data) > records_accepted[key])
+      error($sformatf("counter add %0d at %h, stream %0d.%0d has %0d records and %0d added", s_cnt_data,
+                      s_cnt_addr, key / 128, key % 128, records_accepted[key], adds_accepted[key]));
+    adds_accepted[key] += int'(s_cnt_data);
+  endfunction
+
+  // ring port
+  function automatic void ring_edge(int edge_index);
+    int present = 0;
+    if (!(s_ring_valid && host_ring_ready)) return;
+    ring_beats++;
+    if (s_ring_addr[4:0] != 0) error($sformatf("ring beat address %h not 32-byte aligned", s_ring_addr));
+    for (int half = 0; half < 2; half++) begin
+      bit [15:0] strb = s_ring_strb[16*half +: 16];
+      bit [63:0] addr = {s_ring_addr[63:5], 5'h0} + 64'(16 * half);
+      bit [127:0] record = s_ring_data[128*half +: 128];
+      int key = -1;
+      if (strb != 16'hFFFF) begin
+        if (strb != 0) error($sformatf("ring strobes %h split a record", s_ring_strb));
+        continue;
+      end
+      present++;
+      foreach (active_key[k]) begin
+        if (key < 0 && model.records[k].size() > 0 && model.records[k][0].addr == addr) key = k;
+      end
+      if (key < 0) begin
+        int owner = model.key_of_address(addr, 0);
+        if (owner >= 0 && model.records[owner].size() > 0) begin
+          error($sformatf("stream %0d.%0d record at %h: %h, expected at %h: %h", owner / 128, owner % 128, addr,
+                          record, model.records[owner][0].addr, model.records[owner][0].record));
+          // step over the missing records so that one loss is reported once
+          foreach (model.records[owner][i]) begin
+            if (model.records[owner][i].addr == addr) begin
+              repeat (i) void'(model.records[owner].pop_front());
+              key = owner;
+              break;
+            end
+          end
+        end else error($sformatf("unexpected record at %h: %h", addr, record));
+        if (key < 0) continue;
+      end
+      begin
+        record_t r = model.records[key].pop_front();
+        if ((record & ~r.ignore) != (r.record & ~r.ignore))
+          error($sformatf("stream %0d.%0d record at %h: %h, expected %h", key / 128, key % 128, addr, record,
+                          r.record));
+        if (model.put_beats.exists(r.put) && model.put_beats[r.put] > 0) begin
+          if (!put_done_edge.exists(r.put) || put_done_edge[r.put] >= edge_index)
+            error($sformatf("record of put %0d written before its last deposit beat", r.put));
+        end
+        if (record[FLAG_OVERFLOW]) overflow_records++;
+        records_accepted[key]++;
+      end
+    end
+    if (present == 0) error("ring beat with no record");
+  endfunction
+
+  // control port, acting only on control-clock edges
+  function automatic void control_edge(bit control_edge_past);
+    if (axil_abort_request) begin
+      axil_abort_request = 0;
+      if (axil_state != 0) begin
+        axil_finished++;
+        void'(axil_queue.pop_front());
+      end
+      axil_state = 0;
+      axil_awvalid <= 0;
+      axil_wvalid <= 0;
+      axil_arvalid <= 0;
+      axil_bready <= 0;
+      axil_rready <= 0;
+      return;
+    end
+    if (!control_edge_past) return;
+    case (axil_state)
+      1: begin
+        if (axil_awvalid && s_awready) axil_aw_done = 1;
+        if (axil_wvalid && s_wready) axil_w_done = 1;
+        if (axil_aw_done && axil_w_done) axil_state = 2;
+      end
+      3: begin
+        if (axil_arvalid && s_arready) axil_state = 4;
+      end
+      2: begin
+        if (axil_bready && s_bvalid) begin
+          check(s_bresp == 0, "write response not OKAY");
+          axil_state = 0;
+          axil_finished++;
+          void'(axil_queue.pop_front());
+        end
+      end
+      4: begin
+        if (axil_rready && s_rvalid) begin
+          check(s_rresp == 0, "read response not OKAY");
+          axil_data_out = s_rdata;
+          axil_state = 0;
+          axil_finished++;
+          void'(axil_queue.pop_front());
+        end
+      end
+      default: ;
+    endcase
+    if (axil_state == 0 && axil_queue.size() > 0 && ctl_rst_n) begin
+      axil_request_t q = axil_queue[0];
+      if (q.write) begin
+        axil_state = 1;
+        axil_aw_done = 0;
+        axil_w_done = 0;
+        axil_awaddr <= q.addr;
+        axil_wdata <= q.data;
+        axil_wstrb <= q.strb;
+      end else begin
+        axil_state = 3;
+        axil_araddr <= q.addr;
+      end
+    end
+    axil_awvalid <= axil_state == 1 && !axil_aw_done;
+    axil_wvalid <= axil_state == 1 && !axil_w_done;
+    axil_arvalid <= axil_state == 3;
+    axil_bready <= axil_state == 2 && $urandom_range(3) != 0;
+    axil_rready <= axil_state == 4 && $urandom_range(3) != 0;
+  endfunction
+
+  // outputs of the new cycle, with the handshake stability checks
+  function automatic void sample_outputs(bit control_edge_past);
+    bit dep_held = s_dep_valid && !host_dep_ready;
+    bit ring_held = s_ring_valid && !host_ring_ready;
+    bit cnt_held = s_cnt_valid && !host_cnt_ready;
+    bit b_held = s_bvalid && !(axil_bready && control_edge_past);
+    bit r_held = s_rvalid && !(axil_rready && control_edge_past);
+    bit [1:0] old_b = {s_bvalid, s_bresp != 0};
+    bit [31:0] old_r = s_rdata;
+    bit old_rvalid = s_rvalid;
+    bit old_awready = s_awready;
+    bit old_wready = s_wready;
+    bit old_arready = s_arready;
+    bit core_checked = checking && !core_quiet && rst_n;
+    bit ctl_checked = checking && !ctl_quiet && ctl_rst_n;
+
+    if (core_checked && dep_held && !(host_dep_valid && host_dep_addr == s_dep_addr &&
+                                      host_dep_data == s_dep_data && host_dep_strb == s_dep_strb))
+      error("deposit beat changed before it was accepted");
+    if (core_checked && ring_held && !(host_ring_valid && host_ring_addr == s_ring_addr &&
+                                       host_ring_data == s_ring_data && host_ring_strb == s_ring_strb))
+      error("ring beat changed before it was accepted");
+    if (core_checked && cnt_held && !(host_cnt_valid && host_cnt_addr == s_cnt_addr && host_cnt_data == s_cnt_data))
+      error("counter add changed before it was accepted");
+    if (ctl_checked && b_held && !axil_bvalid) error("write response withdrawn");
+    if (ctl_checked && r_held && !(axil_rvalid && axil_rdata == s_rdata)) error("read data changed before it was accepted");
+    if (ctl_checked && !control_edge_past &&
+        (axil_awready != old_awready || axil_wready != old_wready || axil_arready != old_arready ||
+         axil_bvalid != old_b[1] || axil_rvalid != old_rvalid || (axil_rvalid && axil_rdata != old_r)))
+      error("control port changed between control-clock edges");
+    if (checking && $isunknown({ctl_phase, tdo, net_hdr_ready, net_pld_ready, host_dep_valid, host_ring_valid,
+                                host_cnt_valid, axil_awready, axil_wready, axil_bvalid, axil_arready,
+                                axil_rvalid}))
+      error("unknown value on a control output");
+
+    s_ctl_phase = ctl_phase;
+    s_net_hdr_ready = net_hdr_ready;
+    s_net_pld_ready = net_pld_ready;
+    s_dep_valid = host_dep_valid;
+    s_dep_addr = host_dep_addr;
+    s_dep_data = host_dep_data;
+    s_dep_strb = host_dep_strb;
+    s_ring_valid = host_ring_valid;
+    s_ring_addr = host_ring_addr;
+    s_ring_data = host_ring_data;
+    s_ring_strb = host_ring_strb;
+    s_cnt_valid = host_cnt_valid;
+    s_cnt_addr = host_cnt_addr;
+    s_cnt_data = host_cnt_data;
+    s_awready = axil_awready;
+    s_wready = axil_wready;
+    s_bvalid = axil_bvalid;
+    s_bresp = axil_bresp;
+    s_arready = axil_arready;
+    s_rvalid = axil_rvalid;
+    s_rdata = axil_rdata;
+    s_rresp = axil_rresp;
+  endfunction
+
+  // latency of the first beat of each put
+  function automatic void latency_sample(int edge_index);
+    if (!s_dep_valid || model.deposits.size() == 0) return;
+    begin
+      int id = model.deposits[0].put;
+      if (!first_beat_seen.exists(id) && header_edge.exists(id)) begin
+        first_beat_seen[id] = 1;
+        latency_of[id] = edge_index - header_edge[id];
+      end
+    end
+  endfunction
+
+  function automatic void host_drive(int edge_index);
+    bit drop = (dep_drop_period > 0 && (edge_index % dep_drop_period) == 0) || edge_index == dep_drop_cycle;
+    host_dep_ready <= !drop && $urandom_range(99) < dep_ready_percent;
+    host_ring_ready <= !ring_hold && $urandom_range(99) < ring_ready_percent;
+    host_cnt_ready <= !cnt_hold && $urandom_range(99) < cnt_ready_percent;
+  endfunction
+
+  // reset windows: what the ports must show while a reset acts
+  function automatic void reset_checks(int edge_index);
+    if (core_quiet && edge_index >= core_quiet_from && edge_index <= core_quiet_until) begin
+      if (host_dep_valid || host_ring_valid || host_cnt_valid) error("host valid during core reset");
+      if (net_hdr_ready || net_pld_ready) error("network ready during core reset");
+      if (axil_awready || axil_wready || axil_arready) error("control ready during core reset");
+    end
+    if (ctl_quiet && edge_index >= ctl_quiet_from && edge_index <= ctl_quiet_until) begin
+      if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)
+        error("control port active during control reset");
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    int edge_index;
+    bit control_edge_past;
+    edge_index = cycle;
+    control_edge_past = s_ctl_phase;
+    header_taken_now = 0;
+    flit_taken_now = 0;
+    if (checking && !core_quiet) begin
+      network_edge(edge_index);
+      deposit_edge(edge_index);
+      counter_edge(edge_index);
+      ring_edge(edge_index);
+    end
+    control_edge(control_edge_past);
+    reset_checks(edge_index);
+    sample_outputs(control_edge_past);
+    if (checking && !core_quiet) latency_sample(edge_index);
+    network_drive();
+    host_drive(edge_index);
+  end
+
+  // waiting helpers
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_header_ready(int limit, string what);
+    int start = cycle;
+    while (!net_hdr_ready && cycle - start < limit) @(negedge clk);
+    check(net_hdr_ready, $sformatf("net_hdr_ready still low %0d cycles after %s", limit, what));
+  endtask
+
+  function automatic bit outputs_settled();
+    if (model.deposits.size() != 0 || model.pending_records() != 0) return 0;
+    if (header_queue.size() != 0 || payload_queue.size() != 0) return 0;
+    foreach (active_key[k]) if (adds_accepted[k] != records_accepted[k]) return 0;
+    return !s_dep_valid && !s_ring_valid && !s_cnt_valid;
+  endfunction
+
+  // every expected beat, record and add has been seen
+  task automatic wait_quiet(int limit = 4000);
+    int start = cycle;
+    while (!outputs_settled() && cycle - start < limit) @(negedge clk);
+    cycles(8);
+    if (!outputs_settled()) begin
+      error($sformatf("not settled after %0d cycles: %0d headers and %0d puts of flits unsent, %0d beats and %0d records due",
+                      limit, header_queue.size(), payload_queue.size(), model.deposits.size(),
+                      model.pending_records()));
+      for (int k = 0; k < KEYS; k++) begin
+        if (model.records[k].size() > 0)
+          error($sformatf("stream %0d.%0d: %0d records due, next at %h sequence %0d", k / 128, k % 128,
+                          model.records[k].size(), model.records[k][0].addr, model.records[k][0].record[15:0]));
+        if (active_key.exists(k) && adds_accepted[k] != records_accepted[k])
+          error($sformatf("stream %0d.%0d: %0d records written, %0d counted", k / 128, k % 128,
+                          records_accepted[k], adds_accepted[k]));
+      end
+      stop_run();
+    end
+  endtask
+
+  // network traffic
+  function automatic npm_put make_put(bit [10:0] window, bit [15:0] tag, bit [15:0] seq_number, bit [31:0] offset,
+                                      bit [15:0] length);
+    npm_put p;
+    int id = next_put_id;
+    bit [127:0] header = make_header(window, tag, seq_number, offset, length, 16'($urandom()), 21'(id));
+    next_put_id++;
+    // the header goes through a variable because Verilator 5.046 passes zero for a call inside new()
+    p = new(id, header);
+    p.fill_random();
+    return p;
+  endfunction
+
+  function automatic void queue_put(npm_put p);
+    header_queue.push_back(p);
+    if (p.flits.size() > 0) payload_queue.push_back(p);
+  endfunction
+
+  function automatic void send(bit [10:0] window, bit [15:0] tag, bit [15:0] seq_number, bit [31:0] offset,
+                               bit [15:0] length);
+    queue_put(make_put(window, tag, seq_number, offset, length));
+  endfunction
+
+  task automatic wait_sent(int limit = 20000);
+    int start = cycle;
+    while ((header_queue.size() > 0 || payload_queue.size() > 0) && cycle - start < limit) @(negedge clk);
+    if (header_queue.size() != 0 || payload_queue.size() != 0) begin
+      error("network port stalled");
+      stop_run();
+    end
+  endtask
+
+  // control master tasks
+  task automatic axil_post(bit write, bit [15:0] addr, bit [31:0] data, bit [3:0] strb);
+    axil_queue.push_back('{write: write, addr: addr, data: data, strb: strb});
+    axil_issued++;
+  endtask
+
+  task automatic axil_wait(int ticket, int limit = 3000);
+    int start = cycle;
+    while (axil_finished < ticket && cycle - start < limit) @(negedge clk);
+    if (axil_finished < ticket) begin
+      error("control access did not complete");
+      stop_run();
+    end
+  endtask
+
+  task automatic axil_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    axil_post(1, addr, data, strb);
+    axil_wait(axil_issued);
+  endtask
+
+  task automatic axil_read(bit [15:0] addr, output bit [31:0] data);
+    axil_post(0, addr, 0, 0);
+    axil_wait(axil_issued);
+    data = axil_data_out;
+  endtask
+
+  task automatic expect_register(bit [15:0] addr, bit [31:0] value, string name);
+    bit [31:0] data;
+    axil_read(addr, data);
+    check(data == value, $sformatf("%s reads %h, expected %h", name, data, value));
+  endtask
+
+  task automatic wait_command(output bit [31:0] status);
+    for (int i = 0; i < 200; i++) begin
+      axil_read(REG_STATUS, status);
+      if (!status[4]) return;
+    end
+    error("command still busy");
+    stop_run();
+  endtask
+
+  task automatic command(int opcode, int slice, int index, int way, bit [127:0] args, int arg_words,
+                         output bit [127:0] result);
+    bit [31:0] status;
+    for (int i = 0; i < arg_words; i++) begin
+      if (!arg_known[i] || arg_cache[i] != args[32*i +: 32]) begin
+        axil_write(REG_ARG0 + 16'(4 * i), args[32*i +: 32]);
+        arg_cache[i] = args[32*i +: 32];
+        arg_known[i] = 1;
+      end
+    end
+    axil_write(REG_COMMAND, {14'h0, 2'(way), 8'(index), 1'b0, 3'(slice), 4'(opcode)});
+    wait_command(status);
+    result = '0;
+    if (opcode == OP_MATCH_READ || opcode == OP_DESC_READ || opcode == OP_STREAM_READ) begin
+      for (int i = 0; i < 4; i++) begin
+        bit [31:0] word;
+        axil_read(REG_RESULT0 + 16'(4 * i), word);
+        result[32*i +: 32] = word;
+      end
+    end
+  endtask
+
+  function automatic void forget_arguments();
+    foreach (arg_known[i]) arg_known[i] = 0;
+  endfunction
+
+  task automatic match_write(int slice, int set, int way, bit [32:0] entry);
+    bit [127:0] result;
+    model.match_write(slice, set, way, entry);
+    command(OP_MATCH_WRITE, slice, set, way, {95'h0, entry}, 2, result);
+  endtask
+
+  task automatic desc_write(int slice, int index, bit [63:0] word);
+    bit [127:0] result;
+    model.desc_write(slice, index, word);
+    command(OP_DESC_WRITE, slice, index, 0, {64'h0, word}, 2, result);
+  endtask
+
+  task automatic stream_write(int slice, int stream, context_t c);
+    bit [127:0] result;
+    bit [127:0] word = context_word(c);
+    model.stream_write(slice, stream, word);
+    command(OP_STREAM_WRITE, slice, stream, 0, word, 4, result);
+    active_key[key_of(slice, stream)] = 1;
+    if (!records_accepted.exists(key_of(slice, stream))) begin
+      records_accepted[key_of(slice, stream)] = 0;
+      adds_accepted[key_of(slice, stream)] = 0;
+    end
+  endtask
+
+  task automatic skip(int slice, int stream, bit [15:0] target);
+    bit [127:0] result;
+    model.skip(slice, stream, target);
+    command(OP_SKIP, slice, stream, 0, {112'h0, target}, 1, result);
+  endtask
+
+  task automatic expect_stream(int slice, int stream, string what);
+    bit [127:0] result;
+    bit [127:0] expected = model.stream_read(slice, stream);
+    command(OP_STREAM_READ, slice, stream, 0, '0, 0, result);
+    check(result[103:0] == expected[103:0], $sformatf("%s: stream %0d.%0d reads %h, expected %h", what, slice,
+                                                      stream, result[103:0], expected[103:0]));
+  endtask
+
+  // configuration helpers
+  function automatic bit [63:0] window_address(int slice, int index);
+    return WINDOW_AREA + (64'(slice * 256 + index) << 24);
+  endfunction
+
+  function automatic bit [63:0] ring_address(int slice, int stream);
+    return RING_AREA + (64'(key_of(slice, stream)) << 21);
+  endfunction
+
+  task automatic setup_window(int slice, int index, int size = 4, bit enable = 1);
+    desc_write(slice, index, desc_word(window_address(slice, index) >> 12, 4'(size), enable, 7'(ANONYMOUS_STREAM)));
+  endtask
+
+  task automatic setup_stream(int slice, int stream, bit arrival, int limit = 96, bit [15:0] next = 0,
+                              int ring_size = 0);
+    context_t c;
+    c.next = next;
+    c.write_index = 16'($urandom());
+    c.ring_base = ring_address(slice, stream) >> 12;
+    c.ring_size = 4'(ring_size);
+    c.arrival = arrival;
+    c.limit = 7'(limit);
+    stream_write(slice, stream, c);
+  endtask
+
+  // a matched stream: window, tag, match entry in the lowest free way and its context
+  typedef struct {
+    int slice;
+    int index;
+    bit [10:0] window;
+    bit [15:0] tag;
+    int stream;
+    bit arrival;
+    bit [15:0] seq_number;
+  } target_t;
+
+  target_t targets[$];
+  int ways_used[int];
+
+  task automatic add_target(output int handle, input int slice, int index, bit [15:0] tag, int stream,
+                            bit arrival, int limit = 96, bit [15:0] next = 0);
+    target_t t;
+    int set = int'(set_of(8'(index), tag));
+    int way;
+    if (!ways_used.exists(slice * 256 + set)) ways_used[slice * 256 + set] = 0;
+    way = ways_used[slice * 256 + set];
+    ways_used[slice * 256 + set] = way + 1;
+    match_write(slice, set, way, match_entry(1, 8'(index), tag, 7'(stream)));
+    setup_stream(slice, stream, arrival, limit, next);
+    t.slice = slice;
+    t.index = index;
+    t.window = window_for(slice, 8'(index));
+    t.tag = tag;
+    t.stream = stream;
+    t.arrival = arrival;
+    t.seq_number = next;
+    handle = targets.size();
+    targets.push_back(t);
+  endtask
+
+  task automatic setup_anonymous(int slice);
+    setup_stream(slice, ANONYMOUS_STREAM, 1);
+  endtask
+
+  function automatic void send_next(int handle, bit [31:0] offset, bit [15:0] length);
+    send(targets[handle].window, targets[handle].tag, targets[handle].seq_number, offset, length);
+    targets[handle].seq_number++;
+  endfunction
+
+  function automatic void send_sequence(int handle, bit [15:0] seq_number, bit [31:0] offset = 0,
+                                        bit [15:0] length = 32);
+    send(targets[handle].window, targets[handle].tag, seq_number, offset, length);
+  endfunction
+
+  function automatic void send_miss(int handle, bit [15:0] seq_number, bit [31:0] offset, bit [15:0] length);
+    send(targets[handle].window, ANONYMOUS_TAG_BASE + 16'(next_put_id), seq_number, offset, length);
+  endfunction
+
+  function automatic bit [31:0] aligned_offset(int window_bytes, int length);
+    return 32'(32 * $urandom_range(0, (window_bytes - length) / 32));
+  endfunction
+
+  // TAP driver
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TAP_RESET;
+  bit tap_abort = 0;
+  int tap_unchecked = 8;
+
+  function automatic tap_state_t tap_next(tap_state_t s, bit m);
+    case (s)
+      TAP_RESET: return m ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return m ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return m ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return m ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return m ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return m ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return m ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return m ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return m ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return m ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return m ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return m ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return m ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return m ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return m ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return m ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // tdo is 0 outside the shift states
+  always @(posedge tck) begin
+    if (!trst_n) begin
+      tap_state <= TAP_RESET;
+      tap_unchecked <= 8;
+    end else begin
+      if (tap_unchecked > 0) tap_unchecked <= tap_unchecked - 1;
+      else if (checking && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0)
+        error("tdo not 0 outside Shift-IR and Shift-DR");
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  task automatic tap_step(bit m, bit d, output bit out);
+    out = 0;
+    if (tap_abort) return;
+    @(negedge tck);
+    if (tap_abort) return;
+    tms <= m;
+    tdi <= d;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit out;
+    repeat (5) tap_step(1, 0, out);
+    tap_step(0, 0, out);
+  endtask
+
+  task automatic tap_scan(bit instruction, int length, bit [63:0] data_in, output bit [63:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_step(1, 0, out);
+    if (instruction) tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < length; i++) begin
+      if (tap_abort) return;
+      tap_step(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+  endtask
+
+  task automatic tap_instruction(bit [3:0] code);
+    bit [63:0] captured;
+    tap_scan(1, 4, 64'(code), captured);
+    if (!tap_abort) check(captured[3:0] == 4'b0001, $sformatf("instruction register captures %b", captured[3:0]));
+  endtask
+
+  task automatic tap_data(int length, bit [63:0] data_in, output bit [63:0] data_out);
+    tap_scan(0, length, data_in, data_out);
+  endtask
+
+  task automatic tap_pulse_reset();
+    @(negedge tck);
+    trst_n <= 0;
+    tms <= 1;
+    repeat (5) @(negedge tck);
+    trst_n <= 1;
+    repeat (6) @(negedge tck);
+  endtask
+
+  task automatic bist_status(output bit [31:0] status);
+    bit [63:0] d;
+    tap_data(32, 0, d);
+    status = d[31:0];
+  endtask
+
+  // resets
+  task automatic power_on();
+    rst_n = 0;
+    ctl_rst_n = 0;
+    trst_n = 0;
+    #100;
+    @(negedge clk);
+    rst_n = 1;
+    ctl_rst_n = 1;
+    trst_n = 1;
+    checking = 1;
+    wait_header_ready(300, "power-on reset");
+    forget_arguments();
+  endtask
+
+  // a run that has lost its way ends at once, so that a failing design costs little time
+  function automatic void stop_run();
+    $display("%0d errors, stopped at cycle %0d", errors, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    wait_quiet();
+    $display("%0d cycles: %0d headers, %0d flits, %0d deposit beats, %0d ring beats, %0d counter adds", cycle,
+             headers_accepted, flits_accepted, deposit_beats, ring_beats, counter_adds);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // window of steady traffic for the throughput figures
+  task automatic measure_rate(int skip_cycles, int window_cycles, output real headers_per_cycle,
+                              output real flits_per_cycle, output real bytes_per_cycle);
+    int headers_start;
+    int flits_start;
+    longint bytes_start;
+    cycles(skip_cycles);
+    headers_start = headers_accepted;
+    flits_start = flits_accepted;
+    bytes_start = payload_bytes_accepted;
+    cycles(window_cycles);
+    headers_per_cycle = real'(headers_accepted - headers_start) / window_cycles;
+    flits_per_cycle = real'(flits_accepted - flits_start) / window_cycles;
+    bytes_per_cycle = real'(payload_bytes_accepted - bytes_start) / window_cycles;
+  endtask
+
+  // sustained minimum-size puts over every slice
+  task automatic test_workload();
+    int handles[8][$];
+    real headers_per_cycle;
+    real flits_per_cycle;
+    real bytes_per_cycle;
+    for (int s = 0; s < 8; s++) begin
+      setup_anonymous(s);
+      for (int w = 0; w < 2; w++) begin
+        setup_window(s, 1 + w);
+        for (int t = 0; t < 2; t++) begin
+          int h;
+          add_target(h, s, 1 + w, 16'h1000 + 16'(16 * w + t), 2 * w + t, t[0]);
+          handles[s].push_back(h);
+        end
+      end
+    end
+    for (int i = 0; i < 3200; i++) begin
+      int s = i % 8;
+      if ($urandom_range(15) == 0) send_miss(handles[s][0], 16'(i), aligned_offset(65536, 32), 32);
+      else send_next(handles[s][$urandom_range(handles[s].size() - 1)], aligned_offset(65536, 32), 32);
+    end
+    measure_rate(400, 2400, headers_per_cycle, flits_per_cycle, bytes_per_cycle);
+    $display("FIGURE payload_gbyte_s %0.2f", bytes_per_cycle / period_ns);
+    $display("FIGURE header_mega_per_s %0.1f", 1000.0 * headers_per_cycle / period_ns);
+    wait_sent();
+    wait_quiet(6000);
+  endtask
+
+  // one put at a time into each slice
+  task automatic test_latency();
+    int handles[8];
+    int worst = 0;
+    for (int s = 0; s < 8; s++) begin
+      setup_anonymous(s);
+      setup_window(s, 9);
+      add_target(handles[s], s, 9, 16'h2200 + 16'(s), 1, 0);
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < 8; s++) begin
+        int id = next_put_id;
+        send_next(handles[s], aligned_offset(65536, 128), round == 2 ? 16'd128 : 16'd32);
+        wait_sent();
+        wait_quiet();
+        if (!latency_of.exists(id)) error($sformatf("no latency measured for put %0d", id));
+        else if (latency_of[id] > worst) worst = latency_of[id];
+      end
+    end
+    $display("FIGURE deposit_latency_cycles %0d", worst);
+    check(worst <= 14, $sformatf("deposit latency %0d cycles, limit 14", worst));
+  endtask
+
+  // reorder, loss, skip, stale and overflow cases
+  task automatic test_ordering();
+    int h;
+    int lost;
+    int jump;
+    int limited;
+    int far;
+    int edge_case;
+    int late;
+    int arrival;
+    int ordered[$];
+    bit [15:0] plan[$][$];
+    for (int s = 1; s < 8; s += 3) begin
+      setup_anonymous(s);
+      setup_window(s, 30);
+      setup_window(s, 31);
+    end
+
+    // arrivals 5, 7, 6
+    add_target(h, 1, 30, 16'h3013, 3, 0, 96, 5);
+    send_sequence(h, 5);
+    send_sequence(h, 7);
+    send_sequence(h, 6);
+    wait_sent();
+    wait_quiet();
+    expect_stream(1, 3, "after arrivals 5 7 6");
+
+    // random reorder within the span across three slices
+    for (int s = 1; s < 8; s += 3)
+      for (int n = 0; n < 2; n++) begin
+        add_target(h, s, 30, 16'h3000 + 16'(16 * s + n), n, 0);
+        ordered.push_back(h);
+      end
+    add_target(arrival, 4, 30, 16'h3042, 2, 1);
+    foreach (ordered[i]) begin
+      bit [15:0] q[$];
+      for (int block = 0; block < 6; block++) begin
+        bit [15:0] part[$];
+        for (int k = 0; k < 8; k++) part.push_back(16'(8 * block + k));
+        part.shuffle();
+        foreach (part[k]) q.push_back(part[k]);
+      end
+      plan.push_back(q);
+    end
+    header_gap_percent = 20;
+    payload_gap_percent = 10;
+    dep_ready_percent = 70;
+    ring_ready_percent = 80;
+    cnt_ready_percent = 80;
+    for (int left = 48 * ordered.size(); left > 0;) begin
+      int i = $urandom_range(ordered.size() - 1);
+      if (plan[i].size() == 0) continue;
+      send_sequence(ordered[i], plan[i].pop_front(), 32'($urandom_range(0, 60000)), 16'($urandom_range(1, 100)));
+      if ($urandom_range(3) == 0) send_next(arrival, 32'($urandom_range(0, 60000)), 16'($urandom_range(0, 70)));
+      left--;
+    end
+    wait_sent();
+    wait_quiet(10000);
+    header_gap_percent = 0;
+    payload_gap_percent = 0;
+    dep_ready_percent = 100;
+    ring_ready_percent = 100;
+    cnt_ready_percent = 100;
+    foreach (ordered[i]) targets[ordered[i]].seq_number = 48;
+
+    // a lost put: the stream waits, its neighbours keep order, a skip recovers it
+    add_target(lost, 4, 31, 16'h3143, 3, 0);
+    for (int q = 1; q <= 10; q++) begin
+      send_sequence(lost, 16'(q));
+      send_next(ordered[2], aligned_offset(65536, 64), 64);
+      send_next(arrival, aligned_offset(65536, 32), 32);
+    end
+    wait_sent();
+    wait_quiet();
+    expect_stream(4, 3, "ten records behind a lost put");
+    skip(4, 3, 1);
+    wait_quiet();
+    for (int q = 11; q <= 13; q++) send_sequence(lost, 16'(q));
+    wait_sent();
+    wait_quiet();
+    expect_stream(4, 3, "after skip");
+
+    // a skip whose target lies ahead
+    add_target(jump, 4, 31, 16'h3144, 4, 0);
+    send_sequence(jump, 2);
+    send_sequence(jump, 3);
+    wait_sent();
+    wait_quiet();
+    skip(4, 4, 5);
+    wait_quiet();
+    send_sequence(jump, 5);
+    send_sequence(jump, 6);
+    wait_sent();
+    wait_quiet();
+    expect_stream(4, 4, "after skip ahead");
+
+    // a done pulse in the cycle that ends a skip, with the put moved around the command
+    add_target(late, 1, 31, 16'h3115, 5, 0, 96, 6);
+    for (int shift = -8; shift <= 8; shift++) begin
+      bit [15:0] base = 16'(6 + 4 * (shift + 8));
+      bit [31:0] status;
+      axil_write(REG_ARG0, {16'h0, base + 16'd2});
+      arg_cache[0] = {16'h0, base + 16'd2};
+      arg_known[0] = 1;
+      if (shift < 0) begin
+        send_sequence(late, base + 2);
+        cycles(-shift);
+      end
+      model.skip(1, 5, base + 2);
+      axil_post(1, REG_COMMAND, {14'h0, 2'd0, 8'd5, 1'b0, 3'd1, 4'(OP_SKIP)}, 4'hF);
+      if (shift >= 0) begin
+        cycles(shift);
+        send_sequence(late, base + 2);
+      end
+      axil_wait(axil_issued);
+      wait_command(status);
+      wait_sent();
+      wait_quiet();
+      send_sequence(late, base + 3);
+      wait_sent();
+      wait_quiet();
+    end
+    expect_stream(1, 5, "after skips around a done pulse");
+
+    // stale sequences, including a distance of exactly 2^15
+    // a stale record may leave before or after an in-order one deposited with it, so each waits alone
+    send_sequence(lost, 3);
+    wait_sent();
+    wait_quiet();
+    send_sequence(lost, 14);
+    wait_sent();
+    wait_quiet();
+    send_sequence(lost, 16'(15 + 32768));
+    wait_sent();
+    wait_quiet();
+    send_sequence(lost, 15);
+    wait_sent();
+    wait_quiet();
+    expect_stream(4, 3, "after stale records");
+
+    // the waiting limit reached while the first put is late
+    add_target(limited, 6, 30, 16'h3062, 2, 0, 4);
+    for (int q = 1; q <= 4; q++) send_sequence(limited, 16'(q));
+    wait_sent();
+    wait_quiet();
+    expect_stream(6, 2, "four records at the limit");
+    send_sequence(limited, 5);
+    wait_sent();
+    wait_quiet();
+    send_sequence(limited, 0);
+    for (int q = 6; q <= 8; q++) send_sequence(limited, 16'(q));
+    wait_sent();
+    wait_quiet();
+    expect_stream(6, 2, "after overflow flush");
+
+    // a record at the first distance beyond the span
+    add_target(far, 6, 31, 16'h3163, 3, 0);
+    send_sequence(far, 1);
+    send_sequence(far, 2);
+    wait_sent();
+    wait_quiet();
+    keep_span = 0;
+    send_sequence(far, 96);
+    wait_sent();
+    wait_quiet();
+    keep_span = 1;
+    send_sequence(far, 97);
+    wait_sent();
+    wait_quiet();
+    expect_stream(6, 3, "after a record beyond the span");
+
+    // the last distance inside the span waits
+    add_target(edge_case, 6, 31, 16'h3164, 4, 0);
+    send_sequence(edge_case, 95);
+    for (int q = 0; q < 95; q++) send_sequence(edge_case, 16'(q), aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+    expect_stream(6, 4, "after distance 95");
+  endtask
+
+  // full rate into the farthest slice
+  task automatic test_farslice();
+    int handles[4];
+    real headers_per_cycle;
+    real flits_per_cycle;
+    real bytes_per_cycle;
+    setup_anonymous(7);
+    setup_window(7, 10);
+    setup_window(7, 11);
+    for (int n = 0; n < 4; n++) add_target(handles[n], 7, 10 + n / 2, 16'h7100 + 16'(n), n, 0);
+    for (int i = 0; i < 1500; i++) send_next(handles[i % 4], aligned_offset(65536, 32), 32);
+    measure_rate(300, 1000, headers_per_cycle, flits_per_cycle, bytes_per_cycle);
+    $display("farslice ordered streams: %0.3f headers per cycle", headers_per_cycle);
+    check(headers_per_cycle >= 0.99, $sformatf("ordered streams into slice 7 at %0.3f headers per cycle",
+                                               headers_per_cycle));
+    wait_sent();
+    wait_quiet(6000);
+    for (int i = 0; i < 1500; i++) send_miss(handles[i % 4], 16'(i), aligned_offset(65536, 32), 32);
+    measure_rate(300, 1000, headers_per_cycle, flits_per_cycle, bytes_per_cycle);
+    $display("farslice anonymous puts: %0.3f headers per cycle", headers_per_cycle);
+    check(headers_per_cycle >= 0.99, $sformatf("anonymous puts into slice 7 at %0.3f headers per cycle",
+                                               headers_per_cycle));
+    wait_sent();
+    wait_quiet(6000);
+    check(overflow_records == 0, $sformatf("%0d records carry the overflow flag", overflow_records));
+  endtask
+
+  // deposits completing on alternate cycles with single-cycle ready drops
+  task automatic test_done_alternate();
+    int a;
+    int b;
+    int c;
+    int chain;
+    setup_anonymous(2);
+    setup_window(2, 5);
+    add_target(a, 2, 5, 16'h2500, 0, 0);
+    add_target(b, 2, 5, 16'h2501, 1, 0);
+    add_target(c, 2, 5, 16'h2502, 2, 1);
+    add_target(chain, 2, 5, 16'h2503, 3, 0);
+
+    // sixteen puts back to back, so that every put number is reused at once
+    for (int i = 0; i < 16; i++) send_next(a, aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+
+    // a chain end with a one-cycle ready drop moved over the cycles after the first put
+    for (int delay = 0; delay < 5; delay++) begin
+      drop_after_put = next_put_id;
+      drop_delay = delay;
+      send_next(chain, aligned_offset(65536, 32), 32);
+      send_next(chain, aligned_offset(65536, 32), 32);
+      wait_sent();
+      wait_quiet();
+    end
+    drop_after_put = -1;
+
+    header_spacing = 2;
+    dep_drop_period = 7;
+    for (int i = 0; i < 200; i++) send_next(a, aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet(3000);
+
+    dep_drop_period = 5;
+    for (int k = 0; k < 100; k++) begin
+      send_sequence(a, 16'(216 + 2 * k + 1));
+      send_sequence(b, 16'(2 * k + 1));
+      send_sequence(a, 16'(216 + 2 * k));
+      send_sequence(b, 16'(2 * k));
+    end
+    wait_sent();
+    wait_quiet(3000);
+    targets[a].seq_number = 416;
+    targets[b].seq_number = 200;
+
+    header_spacing = 3;
+    dep_drop_period = 4;
+    for (int i = 0; i < 150; i++) begin
+      int pick = $urandom_range(2);
+      send_next(pick == 0 ? a : pick == 1 ? b : c, aligned_offset(65536, 64), 64);
+    end
+    wait_sent();
+    wait_quiet(3000);
+
+    header_spacing = 1;
+    dep_drop_period = 2;
+    for (int k = 0; k < 100; k++) begin
+      bit [15:0] base_a = targets[a].seq_number;
+      bit [15:0] base_b = targets[b].seq_number;
+      send_sequence(a, base_a + 1);
+      send_sequence(b, base_b + 1);
+      send_sequence(a, base_a);
+      send_sequence(b, base_b);
+      targets[a].seq_number += 2;
+      targets[b].seq_number += 2;
+    end
+    wait_sent();
+    wait_quiet(3000);
+    dep_drop_period = 0;
+  endtask
+
+  // dropped, empty, misframed, multiply matched and unmatched puts
+  task automatic test_errors();
+    int disabled;
+    int bounded;
+    npm_put p;
+    bit [15:0] shared_tag = 16'h3530;
+    int set = int'(set_of(20, shared_tag));
+    setup_anonymous(3);
+    setup_window(3, 20, 0);
+    setup_window(3, 21, 4, 0);
+    add_target(disabled, 3, 21, 16'h3521, 0, 1);
+    add_target(bounded, 3, 20, 16'h3520, 1, 0);
+
+    // disabled window, matched and unmatched
+    send_next(disabled, 0, 64);
+    send_miss(disabled, 7, 0, 32);
+    send_next(disabled, 4096, 0);
+
+    // bounds of a 4 KiB window
+    send_next(bounded, 4064, 32);
+    send_next(bounded, 4065, 32);
+    send_next(bounded, 5000, 0);
+    send_next(bounded, 32'hFFFF_FFF0, 32);
+    send_next(bounded, 0, 4096);
+    send_next(bounded, 1, 4096);
+    send_next(bounded, 4096, 0);
+
+    // length 0 between ordinary puts
+    send_next(bounded, 64, 64);
+    send_next(bounded, 100, 0);
+    send_next(bounded, 200, 33);
+    send_next(bounded, 300, 0);
+    send_next(bounded, 301, 0);
+    send_next(bounded, 333, 1);
+    wait_sent();
+    wait_quiet();
+
+    // last bits that disagree with the length
+    p = make_put(targets[bounded].window, targets[bounded].tag, targets[bounded].seq_number++, 512, 96);
+    p.last_bits[0] = 1;
+    queue_put(p);
+    p = make_put(targets[bounded].window, targets[bounded].tag, targets[bounded].seq_number++, 700, 40);
+    p.last_bits[1] = 0;
+    queue_put(p);
+    p = make_put(targets[bounded].window, targets[bounded].tag, targets[bounded].seq_number++, 800, 5);
+    p.last_bits[0] = 0;
+    queue_put(p);
+    send_next(bounded, 900, 64);
+    wait_sent();
+    wait_quiet();
+    expect_register(REG_FRAMING_ERRORS, 3, "FRAMING_ERRORS");
+
+    // several matching ways: the lowest valid one wins
+    setup_stream(3, 2, 1);
+    setup_stream(3, 4, 1);
+    setup_stream(3, 5, 1);
+    match_write(3, set, 0, match_entry(0, 20, shared_tag, 5));
+    match_write(3, set, 1, match_entry(1, 20, shared_tag, 2));
+    match_write(3, set, 2, match_entry(1, 21, shared_tag, 5));
+    match_write(3, set, 3, match_entry(1, 20, shared_tag, 4));
+    for (int i = 0; i < 4; i++) send(window_for(3, 20), shared_tag, 16'(i), 32'(64 * i), 32);
+    wait_sent();
+    wait_quiet();
+    match_write(3, set, 1, match_entry(0, 20, shared_tag, 2));
+    for (int i = 0; i < 4; i++) send(window_for(3, 20), shared_tag, 16'(i), 32'(64 * i), 32);
+    wait_sent();
+    wait_quiet();
+
+    // misses go to the window's anonymous stream with their sequence as received
+    for (int i = 0; i < 20; i++) send_miss(bounded, 16'($urandom()), aligned_offset(4096, 64), 16'($urandom_range(0, 64)));
+    wait_sent();
+    wait_quiet();
+    expect_register(REG_HEADERS, 32'(headers_since_reset), "HEADERS");
+  endtask
+
+  // unaligned puts of one, two and four flits
+  task automatic test_unaligned();
+    int handles[8];
+    real headers_per_cycle;
+    real flits_per_cycle;
+    real bytes_per_cycle;
+    for (int s = 0; s < 8; s++) begin
+      setup_anonymous(s);
+      setup_window(s, 40, 8);
+      add_target(handles[s], s, 40, 16'h4000 + 16'(s), 0, 1);
+    end
+    for (int n = 1; n <= 4; n *= 2) begin
+      real expected = real'(n) / real'(n + 1);
+      for (int i = 0; i < 1200 / n; i++)
+        send_next(handles[i % 8], 32'(32 * $urandom_range(0, 16000) + 16), 16'(32 * n));
+      measure_rate(300, 800, headers_per_cycle, flits_per_cycle, bytes_per_cycle);
+      $display("FIGURE unaligned_%0d_flit_rate %0.3f", n, flits_per_cycle);
+      check(flits_per_cycle >= 0.98 * expected, $sformatf("unaligned %0d-flit puts at %0.3f flits per cycle, expected %0.3f",
+                                                          n, flits_per_cycle, expected));
+      wait_sent();
+      wait_quiet(6000);
+    end
+    dep_ready_percent = 80;
+    payload_gap_percent = 10;
+    for (int i = 0; i < 200; i++) begin
+      int length = $urandom_range(1, 300);
+      send_next(handles[$urandom_range(7)], 32'($urandom_range(0, 1048576 - length)), 16'(length));
+    end
+    wait_sent();
+    wait_quiet(8000);
+    dep_ready_percent = 100;
+    payload_gap_percent = 0;
+  endtask
+
+  // registers, commands and their interplay with traffic
+  task automatic test_config();
+    bit [31:0] word;
+    bit [127:0] result;
+    bit [15:0] unmapped[6] = '{16'h0004, 16'h000C, 16'h0028, 16'h004C, 16'h0100, 16'hFFFC};
+    int reading;
+    int fresh;
+    int lost;
+    bit [15:0] first_tag = 16'h2050;
+    bit [15:0] second_tag;
+    int set;
+
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_ID | 16'h3, ID_VALUE, "ID at byte address 3");
+    expect_register(REG_STATUS, 32'h1, "STATUS when idle");
+    expect_register(REG_HEADERS, 0, "HEADERS after reset");
+    expect_register(REG_FRAMING_ERRORS, 0, "FRAMING_ERRORS after reset");
+    expect_register(REG_BIST_RESULT, 0, "BIST_RESULT after reset");
+    for (int i = 0; i < 4; i++) expect_register(REG_ARG0 + 16'(4 * i), 0, "ARG after reset");
+
+    // byte strobes and read-only or unmapped addresses
+    axil_write(REG_ARG0, 32'h1122_3344);
+    axil_write(REG_ARG0, 32'hAABB_CCDD, 4'b0101);
+    expect_register(REG_ARG0, 32'h11BB_33DD, "ARG0 after a strobed write");
+    axil_write(REG_ARG0 + 4, 32'hCAFE_F00D);
+    axil_write(REG_ARG0 + 8, 32'h0BAD_BEEF, 4'b1000);
+    axil_write(REG_ARG0 + 12, 32'h1234_5678, 4'b0011);
+    expect_register(REG_ARG0 + 4, 32'hCAFE_F00D, "ARG1");
+    expect_register(REG_ARG0 + 8, 32'h0B00_0000, "ARG2");
+    expect_register(REG_ARG0 + 12, 32'h0000_5678, "ARG3");
+    forget_arguments();
+    axil_write(REG_ID, 32'hFFFF_FFFF);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    axil_write(REG_HEADERS, 32'hFFFF_FFFF);
+    expect_register(REG_HEADERS, 0, "HEADERS after a write");
+    foreach (unmapped[i]) begin
+      axil_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 0, $sformatf("unmapped %h", unmapped[i]));
+    end
+
+    // table writes and reads, parity included
+    for (int i = 0; i < 6; i++) begin
+      int s = $urandom_range(7);
+      int index = $urandom_range(255);
+      int way = $urandom_range(3);
+      bit [32:0] entry = match_entry(1'($urandom()), 8'($urandom()), 16'($urandom()), 7'($urandom()));
+      bit [63:0] desc = {$urandom(), $urandom()};
+      match_write(s, index, way, entry);
+      command(OP_MATCH_READ, s, index, way, '0, 0, result);
+      check(result[33:0] == model.match_read(s, index, way), $sformatf("match %0d.%0d.%0d reads %h, expected %h",
+                                                                       s, index, way, result[33:0],
+                                                                       model.match_read(s, index, way)));
+      desc_write(s, index, desc);
+      command(OP_DESC_READ, s, index, 0, '0, 0, result);
+      check(result[63:0] == desc, $sformatf("descriptor %0d.%0d reads %h, expected %h", s, index, result[63:0], desc));
+    end
+    for (int s = 0; s < 8; s++) begin
+      setup_stream(s, 20 + s, s[0], 1 + 11 * s, 16'($urandom()), s);
+      expect_stream(s, 20 + s, "after a stream write");
+    end
+
+    // busy while a read command runs
+    axil_write(REG_COMMAND, {14'h0, 2'd2, 8'd77, 1'b0, 3'd5, 4'(OP_MATCH_READ)});
+    axil_read(REG_STATUS, word);
+    check(word[4], "STATUS busy not set just after a read command");
+    wait_command(word);
+    for (int i = 0; i < 4; i++) begin
+      axil_read(REG_RESULT0 + 16'(4 * i), word);
+      check(word == model.match_read(5, 77, 2) >> (32 * i), "RESULT after a read command");
+    end
+
+    // two commands back to back: the second waits for the first
+    axil_write(REG_COMMAND, {14'h0, 2'd0, 8'd21, 1'b0, 3'd1, 4'(OP_STREAM_READ)});
+    axil_write(REG_COMMAND, {14'h0, 2'd0, 8'd22, 1'b0, 3'd2, 4'(OP_STREAM_READ)});
+    wait_command(word);
+    for (int i = 0; i < 4; i++) begin
+      axil_read(REG_RESULT0 + 16'(4 * i), word);
+      result[32*i +: 32] = word;
+    end
+    check(result[103:0] == model.stream_read(2, 22)[103:0], "second of two back-to-back commands");
+
+    // opcodes and indices that do nothing
+    command(0, 4, 3, 0, '0, 0, result);
+    command(8, 4, 3, 0, '0, 0, result);
+    command(15, 4, 3, 0, '0, 0, result);
+    command(OP_STREAM_WRITE, 4, 64 + 24, 0, '1, 4, result);
+    command(OP_SKIP, 4, 100, 0, '1, 1, result);
+    expect_stream(4, 24, "after commands that do nothing");
+    command(OP_DESC_READ, 4, 0, 0, '0, 0, result);
+    check(result[63:0] == model.desc_read(4, 0), "descriptor after commands that do nothing");
+
+    // traffic through one set while another way of it is written
+    setup_anonymous(2);
+    setup_window(2, 50);
+    add_target(reading, 2, 50, first_tag, 0, 0);
+    set = int'(set_of(50, first_tag));
+    second_tag = tag_for_set(50, 8'(set), 8'h77);
+    setup_stream(2, 1, 0);
+    add_target(lost, 2, 50, 16'h2052, 3, 0);
+    for (int q = 1; q <= 5; q++) send_sequence(lost, 16'(q));
+    wait_sent();
+    wait_quiet();
+    header_gap_percent = 30;
+    for (int i = 0; i < 700; i++) send_next(reading, aligned_offset(65536, 32), 32);
+    cycles(100);
+    match_write(2, set, 2, match_entry(1, 50, second_tag, 1));
+    for (int i = 0; i < 20; i++) send(window_for(2, 50), second_tag, 16'(i), aligned_offset(65536, 32), 32);
+
+    // stream writes, skips and reads during the drain of another stream
+    setup_stream(2, 5, 1);
+    add_target(fresh, 2, 50, 16'h2055, 5, 1);
+    for (int i = 0; i < 20; i++) send_next(fresh, aligned_offset(65536, 32), 32);
+    skip(2, 3, 1);
+    command(OP_DESC_READ, 2, 50, 0, '0, 0, result);
+    check(result[63:0] == model.desc_read(2, 50), "descriptor read during traffic");
+    wait_sent();
+    wait_quiet(6000);
+    header_gap_percent = 0;
+    expect_stream(2, 3, "after a skip during traffic");
+    expect_stream(2, 0, "after traffic");
+    expect_register(REG_HEADERS, 32'(headers_since_reset), "HEADERS after traffic");
+  endtask
+
+  // a common setup: one window and two streams in every slice
+  int basic[8][2];
+
+  task automatic setup_basic(int index);
+    ways_used.delete();
+    for (int s = 0; s < 8; s++) begin
+      setup_anonymous(s);
+      setup_window(s, index);
+      add_target(basic[s][0], s, index, 16'h6000 + 16'(s), 0, 0);
+      add_target(basic[s][1], s, index, 16'h6100 + 16'(s), 1, 1);
+    end
+  endtask
+
+  // the tables alone, for after BIST, which keeps the stream contexts
+  task automatic setup_tables(int index);
+    ways_used.delete();
+    for (int s = 0; s < 8; s++) begin
+      setup_window(s, index);
+      for (int n = 0; n < 2; n++) begin
+        bit [15:0] tag = 16'h6000 + 16'(256 * n + s);
+        int set = int'(set_of(8'(index), tag));
+        if (!ways_used.exists(s * 256 + set)) ways_used[s * 256 + set] = 0;
+        match_write(s, set, ways_used[s * 256 + set], match_entry(1, 8'(index), tag, 7'(n)));
+        ways_used[s * 256 + set]++;
+      end
+    end
+  endtask
+
+  task automatic send_basic(int count, int length);
+    for (int i = 0; i < count; i++)
+      send_next(basic[i % 8][$urandom_range(1)], aligned_offset(65536, length), 16'(length));
+  endtask
+
+  // state of the bench after a core reset
+  function automatic void bench_core_reset();
+    header_queue.delete();
+    payload_queue.delete();
+    payload_flit = 0;
+    flits_owed = 0;
+    header_wait = 0;
+    net_hdr_valid <= 0;
+    net_pld_valid <= 0;
+    model.clear();
+    active_key.delete();
+    records_accepted.delete();
+    adds_accepted.delete();
+    for (int s = 0; s < 8; s++) begin
+      active_key[key_of(s, 0)] = 1;
+      records_accepted[key_of(s, 0)] = 0;
+      adds_accepted[key_of(s, 0)] = 0;
+    end
+    headers_since_reset = 0;
+    ways_used.delete();
+  endfunction
+
+  task automatic test_resets();
+    bit [31:0] word;
+    bit [127:0] result;
+    bit [63:0] captured;
+    int ready_edge;
+    int first_id;
+    int ticket;
+    bit [63:0] kept = desc_word(52'h0_1234_5678_9, 4'd3, 1, 7'd9);
+
+    // core reset in the middle of a put
+    setup_basic(60);
+    begin
+      npm_put p = make_put(targets[basic[2][1]].window, targets[basic[2][1]].tag, targets[basic[2][1]].seq_number++,
+                           0, 64);
+      p.last_bits[0] = 1;
+      queue_put(p);
+    end
+    send_basic(300, 128);
+    while (!(headers_accepted > 40 && payload_flit == 2)) @(negedge clk);
+    rst_n = 0;
+    core_quiet = 1;
+    core_quiet_from = cycle + 5;
+    core_quiet_until = cycle + 1000000;
+    bench_core_reset();
+    cycles(10);
+    rst_n = 1;
+    core_quiet_until = cycle + 4;
+    core_quiet = 0;
+    first_id = next_put_id;
+    send(window_for(5, 60), 16'h6005, 0, 0, 32);
+    axil_post(0, REG_ID, 0, 0);
+    ticket = axil_issued;
+    while (!net_hdr_ready && cycle < core_quiet_until + 300) @(negedge clk);
+    check(net_hdr_ready, "net_hdr_ready did not rise after core reset");
+    ready_edge = cycle + 1;
+    cycles(2);
+    check(header_edge.exists(first_id) && header_edge[first_id] == ready_edge,
+          "header held across the core reset not accepted in the first ready cycle");
+    axil_wait(ticket);
+    check(axil_data_out == ID_VALUE, "first control read after core reset");
+    wait_quiet();
+    expect_register(REG_HEADERS, 1, "HEADERS after core reset");
+    expect_register(REG_FRAMING_ERRORS, 0, "FRAMING_ERRORS after core reset");
+    forget_arguments();
+    setup_basic(60);
+    send_basic(200, 64);
+    wait_sent();
+    wait_quiet();
+
+    // control reset during an access, with traffic running
+    header_gap_percent = 50;
+    send_basic(600, 32);
+    axil_write(REG_ARG0, kept[31:0]);
+    axil_write(REG_ARG0 + 4, kept[63:32]);
+    axil_write(REG_COMMAND, {14'h0, 2'd0, 8'd200, 1'b0, 3'd0, 4'(OP_DESC_WRITE)});
+    model.desc_write(0, 200, kept);
+    cycles(4);
+    axil_post(1, REG_ARG0 + 8, 32'h5555_AAAA, 4'hF);
+    ticket = axil_issued;
+    cycles(3);
+    ctl_rst_n = 0;
+    axil_abort_request = 1;
+    ctl_quiet = 1;
+    ctl_quiet_from = cycle + 9;
+    ctl_quiet_until = cycle + 1000000;
+    cycles(12);
+    axil_wait(ticket);
+    ctl_rst_n = 1;
+    ctl_quiet_until = cycle + 7;
+    axil_post(0, REG_ARG0 + 8, 0, 0);
+    ticket = axil_issued;
+    axil_wait(ticket);
+    check(axil_data_out == 0, "ARG2 not cleared by the control reset");
+    ctl_quiet = 0;
+    forget_arguments();
+    for (int i = 0; i < 4; i++) begin
+      expect_register(REG_ARG0 + 16'(4 * i), 0, "ARG after control reset");
+      expect_register(REG_RESULT0 + 16'(4 * i), 0, "RESULT after control reset");
+    end
+    expect_register(REG_ID, ID_VALUE, "ID after control reset");
+    command(OP_DESC_READ, 0, 200, 0, '0, 0, result);
+    check(result[63:0] == kept, "command passed to the core before the control reset was lost");
+    wait_sent();
+    wait_quiet();
+
+    // test reset during a shift, with traffic running
+    send_basic(600, 32);
+    tap_reset();
+    fork
+      begin
+        bit [63:0] lost;
+        tap_data(32, 0, lost);
+      end
+    join_none
+    repeat (12) @(negedge tck);
+    tap_abort = 1;
+    tap_pulse_reset();
+    tap_abort = 0;
+    begin
+      bit out;
+      tap_step(0, 0, out);
+    end
+    tap_data(32, 0, captured);
+    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after test reset reads %h", captured[31:0]));
+    wait_sent();
+    wait_quiet();
+    header_gap_percent = 0;
+  endtask
+
+  // wait for done through the TAP, reading three status bits per scan
+  task automatic bist_wait_done(int limit, output int seen_at);
+    bit [63:0] status;
+    int start = cycle;
+    seen_at = -1;
+    tap_instruction(IR_BIST_STATUS);
+    while (cycle - start < limit) begin
+      tap_data(3, 0, status);
+      if (status[0]) begin
+        seen_at = cycle;
+        return;
+      end
+    end
+    error("BIST done not seen");
+  endtask
+
+  task automatic bist_control(bit [1:0] value);
+    bit [63:0] captured;
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(2, 64'(value), captured);
+  endtask
+
+  task automatic check_tables_cleared(string what);
+    bit [127:0] result;
+    command(OP_DESC_READ, 3, 60, 0, '0, 0, result);
+    check(result[63:0] == 0, $sformatf("descriptor not cleared %s", what));
+    command(OP_MATCH_READ, 3, int'(set_of(60, 16'h6003)), 0, '0, 0, result);
+    check(result[33:0] == 0, $sformatf("match entry not cleared %s", what));
+  endtask
+
+  task automatic test_bist();
+    bit [63:0] captured;
+    bit [31:0] word;
+    int start;
+    int done_at;
+    int header_count;
+
+    setup_basic(60);
+    send_basic(40, 64);
+    wait_sent();
+    wait_quiet();
+
+    // a run on an idle block
+    tap_reset();
+    start = cycle;
+    bist_control(2'b11);
+    bist_wait_done(60000, done_at);
+    $display("FIGURE bist_cycles %0d", done_at - start);
+    check(done_at > 0 && done_at - start < 50000, $sformatf("BIST took %0d cycles", done_at - start));
+    tap_data(32, 0, captured);
+    check(captured[31:0] == 32'h1, $sformatf("BIST status %h after a run, expected done alone", captured[31:0]));
+    axil_read(REG_BIST_RESULT, word);
+    check(word == captured[31:0], $sformatf("BIST_RESULT %h differs from the TAP's %h", word, captured[31:0]));
+    axil_read(REG_STATUS, word);
+    check(word[3:0] == 4'b0110, $sformatf("STATUS %h in BIST mode after a run", word));
+    check(!net_hdr_ready, "net_hdr_ready high in BIST mode");
+    bist_control(2'b00);
+    model.clear_tables();
+    wait_header_ready(600, "BIST exit");
+    expect_register(REG_STATUS, 32'h5, "STATUS after BIST exit");
+    check_tables_cleared("after BIST");
+    forget_arguments();
+    setup_tables(60);
+    send_basic(40, 64);
+    wait_sent();
+    wait_quiet();
+
+    // a start while a put's payload is still arriving
+    payload_hold = 1;
+    header_count = headers_accepted;
+    send_next(basic[6][0], 0, 256);
+    while (headers_accepted == header_count) @(negedge clk);
+    bist_control(2'b11);
+    cycles(40);
+    check(!net_hdr_ready, "net_hdr_ready high after a BIST start");
+    check(net_pld_ready, "payload of an accepted put not taken during BIST preparation");
+    send_next(basic[1][1], 0, 32);
+    cycles(20);
+    payload_hold = 0;
+    bist_wait_done(60000, done_at);
+    tap_data(32, 0, captured);
+    check(captured[31:0] == 32'h1, $sformatf("BIST status %h after a run during traffic", captured[31:0]));
+    check(header_queue.size() == 1, "header accepted during BIST");
+    bist_control(2'b00);
+    model.clear_tables();
+    wait_header_ready(600, "BIST exit");
+    wait_sent();
+    wait_quiet();
+    setup_tables(60);
+    send_basic(40, 64);
+    wait_sent();
+    wait_quiet();
+
+    // a run aborted by the test reset, then traffic on rewritten tables
+    bist_control(2'b11);
+    cycles(1000);
+    tap_pulse_reset();
+    model.clear_tables();
+    wait_header_ready(1000, "BIST abort");
+    begin
+      bit out;
+      tap_step(0, 0, out);
+    end
+    tap_instruction(IR_BIST_STATUS);
+    tap_data(32, 0, captured);
+    check(captured[2] == 0, "BIST still running after the test reset");
+    check_tables_cleared("after BIST abort");
+    forget_arguments();
+    send_basic(8, 32);
+    wait_sent();
+    wait_quiet();
+    setup_tables(60);
+    send_basic(200, 96);
+    wait_sent();
+    wait_quiet();
+  endtask
+
+  task automatic test_tap();
+    bit [63:0] captured;
+    bit out;
+    bit [7:0] pattern = 8'b1011_0011;
+
+    tap_step(0, 0, out);
+    tap_data(32, 0, captured);
+    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after reset reads %h", captured[31:0]));
+    tap_instruction(IR_BYPASS);
+    tap_data(9, 64'(pattern), captured);
+    check(captured[0] == 0 && captured[8:1] == pattern, $sformatf("BYPASS shifts %b", captured[8:0]));
+    tap_instruction(4'b0101);
+    tap_data(9, 64'(pattern), captured);
+    check(captured[0] == 0 && captured[8:1] == pattern, "an unused instruction does not select BYPASS");
+    tap_instruction(IR_BIST_STATUS);
+    tap_data(32, 64'hFFFF_FFFF, captured);
+    check(captured[31:0] == 0, $sformatf("BIST_STATUS captures %h before any run", captured[31:0]));
+    tap_data(32, 0, captured);
+    check(captured[31:0] == 0, "BIST_STATUS not captured afresh");
+    tap_instruction(IR_IDCODE);
+    tap_data(32, 0, captured);
+    check(captured[31:0] == IDCODE_VALUE, "IDCODE by instruction");
+    tap_instruction(IR_BYPASS);
+    tap_reset();
+    tap_data(32, 0, captured);
+    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after Test-Logic-Reset reads %h", captured[31:0]));
+    expect_register(REG_BIST_RESULT, 0, "BIST_RESULT");
+  endtask
+
+  // the ring port held back while deposits and headers keep coming
+  task automatic test_ring_stall();
+    int headers_before;
+    int deposits_before;
+    setup_basic(80);
+    send_basic(2000, 32);
+    cycles(300);
+    ring_hold = 1;
+    deposits_before = deposit_beats;
+    cycles(1500);
+    headers_before = headers_accepted;
+    cycles(300);
+    check(headers_accepted == headers_before && !net_hdr_ready,
+          "headers still accepted after 1,500 cycles of ring back-pressure");
+    check(deposit_beats > deposits_before, "no deposits while the ring was held");
+    ring_hold = 0;
+    cycles(500);
+    cnt_hold = 1;
+    cycles(600);
+    cnt_hold = 0;
+    wait_sent();
+    wait_quiet(10000);
+    ring_ready_percent = 50;
+    cnt_ready_percent = 30;
+    send_basic(300, 32);
+    wait_sent();
+    wait_quiet(10000);
+  endtask
+
+  initial begin
+    int seed;
+    int limit_cycles;
+    seed = 1;
+    limit_cycles = 200000;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    fork
+      begin
+        #(limit_cycles * period_ns);
+        $display("watchdog: %s still running after %0d cycles", test_name, limit_cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      begin
+        power_on();
+        case (test_name)
+          "workload": test_workload();
+          "latency": test_latency();
+          "ordering": test_ordering();
+          "farslice": test_farslice();
+          "done_alternate": test_done_alternate();
+          "errors": test_errors();
+          "unaligned": test_unaligned();
+          "config": test_config();
+          "resets": test_resets();
+          "bist": test_bist();
+          "tap": test_tap();
+          "ring_stall": test_ring_stall();
+          default: error($sformatf("no test named %s", test_name));
+        endcase
+        finish_run();
+      end
+    join_none
+  end
+
+  always @(negedge clk) begin
+    if (errors > 40) stop_run();
+  end
+
+endmodule
