@@ -600,7 +600,7 @@ module npm_tb;
     host_drive(edge_index);
   end
 
-  // waiting helpers
+  // waiting tasks
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -776,7 +776,7 @@ module npm_tb;
                                                       stream, result[103:0], expected[103:0]));
   endtask
 
-  // configuration helpers
+  // configuration tasks
   function automatic bit [63:0] window_address(int slice, int index);
     return WINDOW_AREA + (64'(slice * 256 + index) << 24);
   endfunction
@@ -1348,8 +1348,8 @@ module npm_tb;
     int disabled;
     int bounded;
     npm_put p;
-    bit [15:0] shared_tag = 16'h3530;
-    int set = int'(set_of(20, shared_tag));
+    bit [15:0] common_tag = 16'h3530;
+    int set = int'(set_of(20, common_tag));
     setup_anonymous(3);
     setup_window(3, 20, 0);
     setup_window(3, 21, 4, 0);
@@ -1399,15 +1399,15 @@ module npm_tb;
     setup_stream(3, 2, 1);
     setup_stream(3, 4, 1);
     setup_stream(3, 5, 1);
-    match_write(3, set, 0, match_entry(0, 20, shared_tag, 5));
-    match_write(3, set, 1, match_entry(1, 20, shared_tag, 2));
-    match_write(3, set, 2, match_entry(1, 21, shared_tag, 5));
-    match_write(3, set, 3, match_entry(1, 20, shared_tag, 4));
-    for (int i = 0; i < 4; i++) send(window_for(3, 20), shared_tag, 16'(i), 32'(64 * i), 32);
+    match_write(3, set, 0, match_entry(0, 20, common_tag, 5));
+    match_write(3, set, 1, match_entry(1, 20, common_tag, 2));
+    match_write(3, set, 2, match_entry(1, 21, common_tag, 5));
+    match_write(3, set, 3, match_entry(1, 20, common_tag, 4));
+    for (int i = 0; i < 4; i++) send(window_for(3, 20), common_tag, 16'(i), 32'(64 * i), 32);
     wait_sent();
     wait_quiet();
-    match_write(3, set, 1, match_entry(0, 20, shared_tag, 2));
-    for (int i = 0; i < 4; i++) send(window_for(3, 20), shared_tag, 16'(i), 32'(64 * i), 32);
+    match_write(3, set, 1, match_entry(0, 20, common_tag, 2));
+    for (int i = 0; i < 4; i++) send(window_for(3, 20), common_tag, 16'(i), 32'(64 * i), 32);
     wait_sent();
     wait_quiet();
 
