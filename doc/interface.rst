@@ -30,7 +30,7 @@ Clocks and resets
 
 The control clock is `clk` divided by two inside the block. Its rising edge coincides with the rising edge of `clk` that ends a cycle in which ``ctl_phase`` is high. AXI4-Lite signals are sampled and launched on those edges only, so the master sees a 1882.2 ps clock.
 
-Every reset is released through a synchronizer in its own domain and then passes two further flops without reset before it reaches any logic. Assertion therefore takes effect two to four cycles after the pin falls, and release four to five cycles after it rises. A reset pulse must last at least four cycles of its domain.
+Every reset is released through a synchronizer in its own domain and then passes two further flops without reset before it reaches any logic. Assertion therefore takes effect two to four cycles after the pin falls, and release four to five cycles after it rises. The control reset passes a synchronizer on `clk` first, so its release takes up to eight control-clock cycles. A reset pulse must last at least four cycles of its domain.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -145,7 +145,7 @@ The block sustains one header and one flit per cycle (34 GB/s of payload) when e
 Steering
 ~~~~~~~~
 
-A window belongs to slice ``window[2:0] ^ window[5:3] ^ window[8:6] ^ {1'b0, window[10:9]}``, and is entry ``window[10:3]`` (the window index) of that slice's descriptor table. Streams are numbered inside their slice, 0 to ``STREAMS``-1 (``STREAMS`` is 64).
+A window belongs to slice ``window[2:0] ^ window[5:3] ^ window[8:6] ^ {1'b0, window[10:9]}``, and is entry ``window[10:3]`` (the window index) of that slice's descriptor table. Streams are numbered inside their slice, 0 to ``STREAMS``-1 (``STREAMS`` is 32).
 
 Matching
 ~~~~~~~~
