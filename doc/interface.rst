@@ -74,12 +74,12 @@ Each budget is the time that the neighbouring block takes outside this one, coun
      - 750 ps
    * - ``tms``, ``tdi``, ``tdo``
      - ``tck``
-     - 10 ns
-     - 10 ns
+     - 5 ns
+     - 5 ns
    * - ``scan_in``, ``scan_out``
-     - ``clk`` in scan shift (10 ns)
-     - 5 ns
-     - 5 ns
+     - ``clk``
+     - 470 ps
+     - 470 ps
 
 ``test_mode`` and ``scan_en`` are static in each mode. The three resets are asynchronous.
 

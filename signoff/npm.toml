@@ -1,6 +1,71 @@
 include = "signoff/npm.limits.toml"
 design = "design.json"
 
+# modes, one constraint file read with the mode's name
+[[mode]]
+name = "func"
+sdc = ["sdc/npm.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/npm.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/npm.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/npm.sdc"]
+vars = { SIGNOFF_MODE = "bist" }
+
+# ports the specification's budgets leave out: the phase output is budgeted like a host output,
+# and the TAP gives half a test-clock period to the board
+[[timing.port]]
+name = "ctl_phase"
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 5.0]
+
+# in scan shift and capture the same budgets hold, and the AXI4-Lite port runs on clk through the
+# bypass, with the host ports' budget
+[[timing.port]]
+name = "net_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# drivers and loads of the neighbouring blocks
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # memories: the kit's views, with the project's own behavioural models
 [[macro]]
 name = "fakeram7_256x34"
@@ -13,3 +78,7 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# the hardened slice
+[[macro]]
+name = "npm_slice"
