@@ -1,0 +1,71 @@
+npm_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+npm_hooks := $(npm_root)/flow/npm_slice
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = npm_slice
+export DESIGN_NICKNAME = npm_slice
+export VERILOG_FILES ?= $(sort $(wildcard $(npm_root)/rtl/common/*.sv)) \
+                        $(sort $(wildcard $(npm_root)/rtl/slice/*.sv))
+export SDC_FILE = $(npm_root)/sdc/npm_slice.sdc
+export NPM_FREE_TEST_PINS = 1
+
+# memories
+npm_memories = fakeram7_256x34 fakeram_256x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(npm_memories),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(npm_memories),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# LVT comes first, so flops and clock buffers are LVT. RVT stays in for the clock gate wrapper.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# The stream contexts and reorder tags are register arrays of up to 6,000 bits.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# floorplan
+# The core holds cells, scan flops, taps and memories at 52%: 2,862 sites by 569 rows.
+export DIE_AREA = 0 0 156.708 155.790
+export CORE_AREA = 1.080 1.080 155.628 154.710
+export MACRO_PLACEMENT_TCL = $(npm_hooks)/macros.tcl
+export MACRO_PLACE_HALO = 3.0 3.0
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 3.0
+export POST_FLOORPLAN_TCL = $(npm_hooks)/scan_flops.tcl
+export IO_CONSTRAINTS = $(npm_hooks)/pins.tcl
+export PDN_TCL = $(npm_hooks)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export LAYER_PARASITICS_FILE = $(npm_hooks)/rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(npm_hooks)/post_place.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(npm_hooks)/post_cts.tcl
+export NPM_SLICE_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export OR_SEED = 7
