@@ -1,6 +1,50 @@
 include = "signoff/npm_slice.limits.toml"
 design = "designs/npm_slice.json"
 
+[files]
+synth = "build/npm_slice/synth.v"
+odb = "build/npm_slice/final.odb"
+gds = "build/npm_slice/final.gds"
+
+# modes, one constraint file read with the mode's name
+[[mode]]
+name = "func"
+sdc = ["sdc/npm_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/npm_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/npm_slice.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/npm_slice.sdc"]
+vars = { SIGNOFF_MODE = "bist" }
+
+# The top registers both sides of every slice crossing, so each side has half the period
+# (specification, slice boundary).
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.4705]
+output_ns = [0.0, 0.4705]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
 # memories: the kit's views, with the project's own behavioural models
 [[macro]]
 name = "fakeram7_256x34"
