@@ -9,7 +9,7 @@ module npm_tb;
   localparam bit [31:0] ID_VALUE = 32'h4E50_4D01;
   localparam bit [31:0] IDCODE_VALUE = 32'h14E5_0001;
   localparam bit [15:0] ANONYMOUS_TAG_BASE = 16'hA000;
-  localparam int ANONYMOUS_STREAM = 63;
+  localparam int ANONYMOUS_STREAM = 31;
 
   localparam int OP_MATCH_WRITE = 1;
   localparam int OP_MATCH_READ = 2;
