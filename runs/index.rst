@@ -1,0 +1,118 @@
+Runs
+====
+
+Each row is one flow run that reached the stage shown. Slack and hold are at the slow and fast corners with ideal clocks until the clock tree is built, in ps. Overflow is from global routing where it was run. Area is standard-cell area. The records below the table give cause and fix for the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Netlist
+     - Stage
+     - WNS func
+     - TNS func
+     - WNS bist
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - slice-p1
+     - ``npm_slice``
+     - STREAMS 64, 77,336 cells
+     - placed
+     - -228.5
+     - -460,882
+     - -228.5
+     - -20.5
+     - not run
+     - not run
+     - not measured
+   * - slice-p2
+     - ``npm_slice``
+     - 57,003 cells
+     - placed, setup repair
+     - +1.1
+     - 0
+     - +1.1
+     - -16.9
+     - not run
+     - not run
+     - not measured
+   * - slice-p3
+     - ``npm_slice``
+     - 61,796 cells
+     - placed, setup repair
+     - -1.2
+     - -3.8
+     - -1.2
+     - -16.8
+     - not run
+     - not run
+     - not measured
+   * - slice-p4
+     - ``npm_slice``
+     - STREAMS 32, 61,368 cells
+     - placed, setup repair
+     - +0.4
+     - 0
+     - +0.4
+     - -16.8
+     - not run
+     - not run
+     - not measured
+   * - slice-p5
+     - ``npm_slice``
+     - STREAMS 32, 61,368 cells
+     - placed, setup repair
+     - +2.1
+     - 0
+     - +2.1
+     - -16.8
+     - not run
+     - not run
+     - 9,462
+   * - top-p1
+     - ``npm``
+     - 76,037 cells, trial slice abstract
+     - placed
+     - -862.4
+     - -556,694
+     - not run
+     - -194.7
+     - not run
+     - not run
+     - 13,174
+   * - top-p2
+     - ``npm``
+     - as top-p1
+     - placed
+     - -251.0
+     - -86,157
+     - -251.0
+     - -186.8
+     - not run
+     - not run
+     - 13,045
+   * - top-p3
+     - ``npm``
+     - as top-p1
+     - placed, setup repair
+     - -73.8
+     - -2,649
+     - -73.8
+     - -186.7
+     - 0
+     - not run
+     - 12,719
+
+The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures are against a trial abstract with a placeholder hold window and mean nothing yet.
+
+Records
+-------
+
+.. toctree::
+
+   first_synthesis
+   slice_placement
+   top_placement

@@ -1,0 +1,51 @@
+# Buea-NPM: notified-put matcher
+
+The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off: the design is at trial placement.
+
+![Top level placed against a trial slice abstract (run top-p3)](doc/images/npm_placed.png)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Payload throughput, aligned minimum-size puts | 34.0 GB/s | 34.0 | testbench workload, commit 0a75fc5 |
+| Header rate | 1062.5 M/s | 1062.6 | testbench workload, commit 0a75fc5 |
+| Header to first deposit beat | 14 cycles | 13 | testbench latency, commit 0a75fc5 |
+| March C- on all 56 memories through the TAP | under 50,000 cycles | 3,291 | testbench bist, commit 0a75fc5 |
+| Unaligned rate, 1, 2 and 4 flits | N/(N+1), listed | 0.500, 0.667, 0.800 | testbench unaligned, commit 0a75fc5 |
+| Slice placed setup slack at SS, func and bist | no worse than -47 ps at placement | +2.1 ps | slice-p5 |
+| Top placed setup slack at SS, func and bist | no worse than -47 ps at placement | -73.8 ps (missed) | top-p3, trial slice abstract |
+| Slice utilization | 52% | 51.9% | slice-p5 |
+| SLVT share | at most 32% | 12.7% slice, 25.0% top | slice-p5, top-p3 |
+| Cells, eight slices and the top | about 222,000 | about 567,000 (missed) | first synthesis, runs/first_synthesis.rst |
+| Top's own cells | 28,000 planned, 42,000 at sign-off | 54,000 to 76,000 (missed) | first synthesis |
+| Insertion delay, skew, IR drop, hold, DRC, LVS | see the specification | not measured yet | |
+
+## Status
+
+Closed: the interface and specification, the Murphi models of the ordering protocol (`make model`), the full RTL of both levels, the testbench with its reference model, the constraints of all four modes at both levels, placement of the slice on its macro plan and of the top on its floorplan, scan stitching with lockup latches and its chain check and shift simulation on trial placements.
+
+Open: two testbench runs fail (ordering, with a missing record, and ring_stall), while the reorder tracker's drain loop is being restructured for timing; the top's placed slack; the cell counts; the clock trees, routing, GDS and every sign-off check after placement. Each miss is listed in `signoff/pending`.
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `rtl/` | RTL: `npm.sv`, `top/` (the top's units), `slice/` (the partition), `common/` (clock gate, synchronizer and reset wrappers) |
+| `models/` | behavioural models of the three SRAM macros |
+| `tb/` | testbench and reference model |
+| `model/` | Murphi models of the message protocol and the reorder tracker |
+| `sdc/` | constraints, one file for each level, with the mode from `SIGNOFF_MODE` |
+| `flow/` | OpenROAD-flow-scripts configuration and hooks for each level, scan stitching |
+| `scripts/` | floorplan, scan and four-state checks |
+| `signoff/` | sign-off configuration and limits of each level |
+| `doc/` | specification, interface, design review, integration and test notes |
+| `runs/` | table of flow runs and their records |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, together with OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog and KLayout, and the ASAP7 platform of the flow. `make model` installs Debian's `rumur` if it is missing.
+
+## Test
+
+    make ci
+
+This runs, for both levels, `signoff run --only lock,design,bench,mutants`, the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, and `signoff run --early` on the top's synthesized netlist. `.ci/run` calls it. `make model` runs the Murphi models outside CI.
