@@ -112,3 +112,28 @@ Before design work started, the architecture of the block was checked by working
      - medium
      - 32 put numbers, command table entries and payload buffer flits.
      - workload run, loop budget (Specification, Budgets)
+   * - R21
+     - Several streams of one slice, each inside its own waiting limit, fill the slice's cap of waiting records, and the next record of another stream overflows although its sender kept every rule (Murphi messages model, finding F5).
+     - medium
+     - The interface states that traffic never overflows only when the limits of a slice's streams add up to 96 or less.
+     - ``make model``, ordering run
+   * - R22
+     - A flush that lasts while any record of its stream waits never ends under steady reordering, and a skip applied as a jump at the end of a flush strands a waiting record (Murphi pipeline model, findings F6 and F7).
+     - high
+     - A flush ends when the next sequence passes the furthest record that waited when it began, and a skip flushes up to the number before its target.
+     - ``make model``, ordering run
+   * - R23
+     - A put number reused before its done pulse reaches the slice gives the slice more undeposited records than its put-order FIFO holds (Murphi messages model, finding F3).
+     - medium
+     - None needed in the design: the done line is three registers and a reused number needs at least eight cycles to reach the slice's insert. The specification keeps that order.
+     - ``make model``, done_alternate run
+   * - R24
+     - Records held behind a stalled ring port count as waiting, so under long back-pressure in-order records can take the overflow flag, although their order is kept.
+     - medium
+     - None yet. The flag then means that the stream reached its limit. Counting only records whose predecessor has not been deposited would need another search.
+     - ring_stall run (open)
+   * - R25
+     - The first synthesis gives slices of about 61,000 cells (156.7 um square at 52%) and a top of 54,000 to 76,000 cells, so the planned 120 by 122 um slice and the 580 by 290 um die do not hold.
+     - high
+     - The die is derived from the slice's abstract as a 2:1 rectangle, and the cell counts stay open (runs, first synthesis).
+     - slice and top placement runs

@@ -47,7 +47,7 @@ slice_floorplan: slice_synth
 
 slice_place: slice_floorplan
 	$(call hashed_stage,$(slice_work)/place.hash,$(slice_work)/placed.odb,\
-	  $(slice_work)/floorplan.hash,$(slice_settings),\
+	  $(slice_work)/floorplan.hash $(sort $(wildcard $(flow_root)/flow/scan/*.tcl)),$(slice_settings),\
 	  $(slice_orfs) do-place && \
 	  cp $(slice_results)/3_place.odb $(slice_work)/placed.odb && \
 	  cp $(slice_results)/3_place.sdc $(slice_work)/placed.sdc)
