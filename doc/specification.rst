@@ -126,7 +126,7 @@ The TAP runs on ``tck`` and holds the instruction register, IDCODE, BYPASS, the 
 Slice boundary
 --------------
 
-Every slice input goes straight into a flop and every slice output leaves a flop, except the clock and the scan chains. The top registers both sides of each crossing, so a slice port has half a period on each side.
+Every slice input goes straight into a flop and every slice output leaves a flop, except the clock and the scan chains. The top registers both sides of each crossing, so a slice port has half a period on each side. Because a ready cannot pass through a flop and still answer in the same cycle, ``cmd_ready`` and ``rec_ready`` are permits: a slice may send one item in the cycle after a cycle in which the permit was high, and the top takes every item so sent.
 
 .. list-table:: ``npm_slice`` ports
    :header-rows: 1

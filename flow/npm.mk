@@ -19,7 +19,7 @@ top_orfs = $(MAKE) --no-print-directory -C $(ORFS_HOME) DESIGN_CONFIG=$(top_conf
 .PHONY: top_synth top_floorplan top_place top_report top_early
 
 # the slices are black boxes, timed by their abstract
-top_synth:
+top_synth: slice_abstract
 	$(call hashed_stage,$(top_work)/synth.hash,$(top_work)/synth.odb,\
 	  $(top_rtl) $(flow_root)/sdc/npm.sdc $(top_config) $(top_slice_views),$(top_settings),\
 	  $(top_orfs) do-yosys-canonicalize do-yosys do-1_synth && \
