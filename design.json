@@ -97,7 +97,8 @@
  "macros": [
   "fakeram7_256x34",
   "fakeram_256x64",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "npm_slice"
  ],
  "platform": "asap7",
  "flow": {

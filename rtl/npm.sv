@@ -141,8 +141,13 @@ module npm (
   logic [7:0]   bist_fail_addr [8];
   logic [15:0]  slice_scan_out [8];
 
-  always_ff @(posedge clk) begin
-    slice_rst_n <= {8{core_rst_n}};
+  // Every slice has its own reset flop, kept apart in synthesis so that it is
+  // placed beside its slice.
+  for (genvar s = 0; s < 8; s++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_rst_n[s] <= core_rst_n;
+    end
   end
 
   // north row, column 0
@@ -442,6 +447,12 @@ module npm (
   );
 
   // ingress
+  // At one put per cycle a put number returns about 17 cycles after it is
+  // taken and a payload credit about 9 cycles after its flit, so 20 numbers
+  // and 12 flits keep the full rate with a few to spare.
+  localparam int PUTS  = 24;
+  localparam int FLITS = 16;
+
   logic         open;
   logic         hold;
   logic         flit_valid;
@@ -454,7 +465,7 @@ module npm (
   logic         ingress_drained;
   logic         puts_returned;
 
-  npm_ingress u_ingress (
+  npm_ingress #(.PUTS(PUTS), .FLITS(FLITS)) u_ingress (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -488,7 +499,7 @@ module npm (
   logic [2:0]   lane_cmd_source;
   logic         lane_rec_valid;
   logic         lane_rec_ready;
-  logic [194:0] lane_rec_data;
+  logic [176:0] lane_rec_data;
   logic         merge_idle;
 
   npm_merge u_merge (
@@ -513,7 +524,7 @@ module npm (
   // egress
   logic egress_idle;
 
-  npm_egress u_egress (
+  npm_egress #(.PUTS(PUTS), .FLITS(FLITS)) u_egress (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),

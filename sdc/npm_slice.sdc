@@ -104,8 +104,10 @@ set_output_delay {*}$outside -max $half [get_ports {bist_fail[*] bist_fail_mem[*
 set_output_delay {*}$outside -min 0.0 [get_ports {bist_fail[*] bist_fail_mem[*] bist_fail_addr[*]}]
 
 # scan control, outer edge, only while the flow leaves it free
+# The tester changes scan_en and test_mode at least one 10 ns shift cycle before they are used, so
+# the flow gives their trees the whole core period and no outside delay.
 if {$free_test_pins} {
-  set_input_delay {*}$outside -max $half [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -max 0.0 [get_ports {test_mode scan_en}]
   set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en}]
 }
 

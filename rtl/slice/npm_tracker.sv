@@ -57,11 +57,20 @@ module npm_tracker #(
   logic                     r1_wait;
   logic                     r1_over;
   logic                     r1_stale;
+  logic                     rel_stale;
+  logic                     rel_check;
+  logic [15:0]              rel_key;
+  logic                     r1_check;
+  logic [15:0]              r1_key;
   logic [15:0]              r1_index;
+  logic                     r2_valid;
+  logic [SW-1:0]            r2_stream;
+  logic [15:0]              r2_index;
 
   logic                     coal_space;
   logic                     coal_empty;
   logic [SW-1:0]            stream_a;
+  logic [STREAMS-1:0]       ring_select;
   logic [51:0]              base_a;
   logic [3:0]               size_a;
   logic [15:0]              index_a;
@@ -81,7 +90,9 @@ module npm_tracker #(
   logic                     pend_load;
   logic                     pend_finish;
   logic                     skip_reached;
+  logic                     stall_command;
   logic                     load_pending;
+  logic                     load_wait;
   logic                     load_apply;
 
   // tag array
@@ -90,12 +101,12 @@ module npm_tracker #(
   logic [127:0][7:0]        tag_seq;
   logic [127:0]             flag_wait;
   logic [127:0]             flag_over;
-  logic [127:0]             flag_stale;
+  logic [127:0]             member;
+  logic [127:0]             member_next;
+  logic [127:0]             member_vector;
 
   // per-stream state
   logic [STREAMS-1:0][7:0]  wait_count;
-  logic [STREAMS-1:0][15:0] last;
-  logic [STREAMS-1:0][15:0] flush_end;
   logic [STREAMS-1:0]       flush;
   logic [STREAMS-1:0]       gap;
   logic [STREAMS-1:0]       queued;
@@ -108,7 +119,6 @@ module npm_tracker #(
   logic [15:0]              cur_next1;
   logic [15:0]              cur_next2;
   logic                     cur_gap;
-  logic [15:0]              cur_end;
   logic                     head_valid;
   logic [SW-1:0]            head_stream;
   logic [15:0]              head_next;
@@ -118,7 +128,7 @@ module npm_tracker #(
   logic                     second_valid;
   logic [SW-1:0]            second_stream;
   logic [15:0]              second_next;
-  logic [15:0]              second_next1;
+  logic [7:0]               second_next1;
   logic                     second_gap;
 
   logic                     wb_valid;
@@ -156,9 +166,26 @@ module npm_tracker #(
   logic                     pick_any;
   logic [6:0]               pick;
   logic                     offer;
+  logic [5:0]               reserved;
+  logic [5:0]               order_count;
+  logic                     order_room;
 
   assign available = free | freed;
   assign offer     = ~slot_valid | slot_take;
+
+  // A slot is offered only while the put-order FIFO has room for its record,
+  // counting the slots taken and not yet inserted. Done pulses that stage one
+  // has not taken yet hold their entries, and without this check a long
+  // stall there would let returned put numbers overrun the FIFO.
+  assign order_room = ({1'b0, order_count} + {1'b0, reserved} + {6'd0, slot_take}) < 7'd32;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + {5'd0, slot_take} - {5'd0, ins_valid};
+    end
+  end
 
   npm_tracker_encode u_free_encode (
     .request (available),
@@ -171,10 +198,13 @@ module npm_tracker #(
       free       <= '1;
       slot_valid <= 1'b0;
       slot_id    <= '0;
-    end else if (offer) begin
+    end else if (offer && order_room) begin
       free       <= available & ~(128'(pick_any) << pick);
       slot_valid <= pick_any;
       slot_id    <= pick;
+    end else if (offer) begin
+      free       <= available;
+      slot_valid <= 1'b0;
     end else begin
       free       <= available;
     end
@@ -184,7 +214,6 @@ module npm_tracker #(
   logic                     order_pop;
   logic [30:0]              order_front;
   logic                     order_empty;
-  logic [5:0]               order_count;
   logic [5:0]               owed;
 
   npm_tracker_fifo #(
@@ -237,6 +266,31 @@ module npm_tracker #(
   // done stage one: distance to the live key
   // The record becomes searchable at the end of this stage, so it is measured
   // against the key as it stands after this cycle's release, step or jump.
+  logic                     dh_zero;
+  logic                     dh_stale;
+  logic                     dh_far;
+  logic                     dh_wait;
+  logic                     dh_over;
+  logic                     dh_wake;
+  logic                     dh_immediate;
+  logic                     dh_release;
+  logic                     limit_full;
+  logic                     cap_full;
+  logic                     held_release;
+  logic [SW-1:0]            stream_c;
+  logic [SW-1:0]            stream_b;
+  logic [SW-1:0]            stream_b_next;
+  logic [15:0]              stored_b;
+  logic [15:0]              next_b;
+  logic [7:0]               count_b;
+  logic [6:0]               limit_b;
+  logic [SW-1:0]            front_stream;
+  logic                     dq_valid;
+  logic                     dq_move;
+  logic [6:0]               dq_slot;
+  logic [SW-1:0]            dq_stream;
+  logic [15:0]              dq_seq;
+  logic                     dq_arrival;
   logic                     dr_valid;
   logic                     dr_move;
   logic [6:0]               dr_slot;
@@ -257,44 +311,89 @@ module npm_tracker #(
   logic                     dh_go;
   logic [6:0]               dh_slot;
   logic [SW-1:0]            dh_stream;
-  logic [15:0]              dh_seq;
   logic                     dh_ordered;
   logic                     dh_tentative;
-  logic [15:0]              dh_key;
-  logic [15:0]              dh_distance;
+  logic                     dh_limit_reached;
+  logic                     dh_limit_exact;
+  logic [8:0]               dr_count;
+  logic [15:0]              dr_target_distance;
+  logic                     dh_behind;
 
-  // two free immediate entries cover the record in stage two and this one
+  // Two free immediate entries cover the record in stage two and this one.
+  // Stage one holds while a command waits, so that stage two is empty when
+  // the command is applied.
   assign imm_room  = (imm_count <= 4'(IMMEDIATE_DEPTH - 2));
-  assign order_pop = (owed != '0) & ~order_empty & (~dr_valid | dr_move);
-  assign dr_move   = dr_valid & ~cfg_apply & imm_room;
+  assign order_pop = (owed != '0) & ~order_empty & (~dq_valid | dq_move);
+  assign dq_move   = dq_valid & (~dr_valid | dr_move);
+  assign dr_move   = dr_valid & ~cfg_pending & ~cfg_apply & imm_room;
 
+  // The deposited record waits a cycle in a register ahead of stage one, so
+  // that the read port's select starts from registers.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      dq_valid <= 1'b0;
       dr_valid <= 1'b0;
-    end else if (order_pop) begin
-      dr_valid <= 1'b1;
-    end else if (dr_move) begin
-      dr_valid <= 1'b0;
+    end else begin
+      dq_valid <= order_pop | (dq_valid & ~dq_move);
+      dr_valid <= dq_move | (dr_valid & ~dr_move);
     end
   end
 
   // a stream number past the table is released in arrival order on stream 0's ring
+  assign front_stream = (order_front[13:7] < 7'(STREAMS)) ? SW'(order_front[13:7]) : '0;
+
   always_ff @(posedge clk) begin
     if (order_pop) begin
-      dr_slot    <= order_front[6:0];
-      dr_stream  <= (order_front[13:7] < 7'(STREAMS)) ? SW'(order_front[13:7]) : '0;
-      dr_seq     <= order_front[29:14];
-      dr_arrival <= order_front[30] | (order_front[13:7] >= 7'(STREAMS));
+      dq_slot    <= order_front[6:0];
+      dq_stream  <= front_stream;
+      dq_seq     <= order_front[29:14];
+      dq_arrival <= order_front[30] | (order_front[13:7] >= 7'(STREAMS));
     end
   end
 
-  assign dr_ordered  = ~dr_arrival & ~ctx_mode[dr_stream];
-  assign dr_key      = live_next(dr_stream);
+  always_ff @(posedge clk) begin
+    if (dq_move) begin
+      dr_slot    <= dq_slot;
+      dr_stream  <= dq_stream;
+      dr_seq     <= dq_seq;
+      dr_arrival <= dq_arrival;
+    end
+  end
+
+  // Stage one and a command share the key, count and limit read port. The
+  // stored key and the count are read a cycle ahead, the count as it will
+  // stand after this cycle's updates.
+  assign stream_b_next = cfg_pending ? cfg_slot : dq_move ? dq_stream : dr_stream;
+
+  always_ff @(posedge clk) begin
+    stream_b <= stream_b_next;
+    stored_b <= stored_next(stream_b_next);
+    count_b  <= wait_count[stream_b_next] + {7'd0, dh_go & dh_wait & (dh_stream == stream_b_next)}
+                - {7'd0, r1_wait & (r1_stream == stream_b_next)};
+  end
+
+  always_comb begin
+    if (cur_valid && cur_stream == stream_b) begin
+      next_b = cur_next;
+    end else if (wb_valid && wb_stream == stream_b) begin
+      next_b = wb_next;
+    end else begin
+      next_b = stored_b;
+    end
+  end
+
+  assign limit_b     = (ctx_limit[stream_b] > 7'(SPAN)) ? 7'(SPAN) : ctx_limit[stream_b];
+  assign dr_ordered  = ~dr_arrival & ~ctx_mode[stream_b];
+  assign dr_key      = next_b;
   assign dr_distance = dr_seq - dr_key;
   assign dr_current  = cur_valid & (dr_stream == cur_stream);
   assign dr_head     = head_valid & (dr_stream == head_stream);
   assign dr_stepped  = (dr_current & advance) | (dr_head & go_found);
   assign dr_jumped   = dr_current & leave & move;
+
+  // distance classes for the three keys this cycle can leave, picked by the
+  // drain's late decision
+  assign dr_target_distance = dr_seq - cfg_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -306,84 +405,67 @@ module npm_tracker #(
     end
   end
 
+  // the stream's waiting count as it will stand in stage two, against its limit
+  assign dr_count = {1'b0, count_b}
+                    + {8'd0, dh_go & dh_wait & (dh_stream == dr_stream)}
+                    - {8'd0, r1_wait & (r1_stream == dr_stream)};
+
   always_ff @(posedge clk) begin
     if (dr_move) begin
+      dh_limit_reached <= (dr_count >= {2'b00, limit_b});
+      dh_limit_exact   <= (dr_count == {2'b00, limit_b});
       dh_slot      <= dr_slot;
       dh_stream    <= dr_stream;
-      dh_seq       <= dr_seq;
       dh_ordered   <= dr_ordered;
       dh_tentative <= dr_ordered & ~dr_distance[15];
       if (dr_jumped) begin
-        dh_key      <= cfg_target;
-        dh_distance <= dr_seq - cfg_target;
+        dh_zero   <= (dr_target_distance == '0);
+        dh_behind <= dr_target_distance[15];
+        dh_far    <= (dr_target_distance >= 16'(SPAN));
       end else if (dr_stepped) begin
-        dh_key      <= dr_key + 16'd1;
-        dh_distance <= dr_distance - 16'd1;
+        dh_zero   <= (dr_distance == 16'd1);
+        dh_behind <= (dr_distance == '0) | (dr_distance > 16'h8000);
+        dh_far    <= (dr_distance >= 16'(SPAN + 1));
       end else begin
-        dh_key      <= dr_key;
-        dh_distance <= dr_distance;
+        dh_zero   <= (dr_distance == '0);
+        dh_behind <= dr_distance[15];
+        dh_far    <= (dr_distance >= 16'(SPAN));
       end
     end
   end
 
-  // done stage two: classify and count
-  logic                     dh_zero;
-  logic                     dh_stale;
-  logic                     dh_far;
-  logic                     dh_wait;
-  logic                     dh_over;
-  logic                     dh_wake;
-  logic                     dh_immediate;
-  logic [7:0]               dh_count;
-  logic [6:0]               dh_limit;
-  logic                     dh_release;
-  logic                     dh_first;
-  logic                     limit_full;
-  logic                     cap_full;
-  logic                     held_release;
-  logic [15:0]              last_distance;
-  logic [15:0]              end_distance;
-  logic                     last_take;
-  logic [15:0]              last_new;
-  logic [15:0]              last_new_distance;
-  logic [15:0]              end_new;
-  logic                     end_keep;
+  // stream of stage two, or of a command while it is applied
+  always_ff @(posedge clk) begin
+    if (cfg_pending) begin
+      stream_c <= cfg_slot;
+    end else if (dr_move) begin
+      stream_c <= dr_stream;
+    end else begin
+      stream_c <= dh_stream;
+    end
+  end
 
+  // done stage two: classify and count
   assign dh_go        = dh_valid & ~cfg_apply;
-  assign dh_zero      = (dh_distance == '0);
-  assign dh_stale     = dh_ordered & dh_distance[15];
-  assign dh_far       = (dh_distance >= 16'(SPAN));
-  assign dh_count     = wait_count[dh_stream];
-  assign dh_limit     = (ctx_limit[dh_stream] > 7'(SPAN)) ? 7'(SPAN) : ctx_limit[dh_stream];
+  assign dh_stale     = dh_ordered & dh_behind;
   assign dh_release   = r1_wait & (r1_stream == dh_stream);
   assign held_release = r1_wait & ~r1_over;
 
   // the counts lag the release in stage one by a cycle, which is taken off here
-  assign limit_full   = (dh_count > {1'b0, dh_limit}) | ((dh_count == {1'b0, dh_limit}) & ~dh_release);
+  assign limit_full   = dh_limit_reached & ~(dh_limit_exact & dh_release);
   assign cap_full     = (held > 7'(SPAN)) | ((held == 7'(SPAN)) & ~held_release);
-  assign dh_first     = (dh_count == 8'd0) | ((dh_count == 8'd1) & dh_release);
 
   assign dh_wake      = dh_ordered & dh_zero;
-  assign dh_wait      = dh_ordered & ~dh_zero & ~dh_distance[15];
+  assign dh_wait      = dh_ordered & ~dh_zero & ~dh_behind;
   assign dh_over      = dh_wait & (dh_far | limit_full | cap_full);
   assign dh_immediate = ~dh_ordered | dh_stale;
-
-  // furthest waiting sequence, and the flush end that an overflow moves on
-  assign last_distance     = last[dh_stream] - dh_key;
-  assign end_distance      = flush_end[dh_stream] - dh_key;
-  assign last_take         = dh_first | last_distance[15] | (dh_distance > last_distance);
-  assign last_new          = last_take ? dh_seq : last[dh_stream];
-  assign last_new_distance = last_take ? dh_distance : last_distance;
-  assign end_keep          = flush[dh_stream] & ~end_distance[15] & (end_distance >= last_new_distance);
-  assign end_new           = end_keep ? flush_end[dh_stream] : last_new;
 
   // flags, written with the class
   always_ff @(posedge clk) begin
     for (int i = 0; i < 128; i++) begin
       if (dh_go && dh_slot == 7'(i)) begin
-        flag_wait[i]  <= dh_wait;
-        flag_over[i]  <= dh_over;
-        flag_stale[i] <= dh_stale;
+        flag_wait[i] <= dh_wait;
+        flag_over[i] <= dh_over;
       end
     end
   end
@@ -410,9 +492,10 @@ module npm_tracker #(
   logic                     imm_empty;
   logic [6:0]               imm_slot;
   logic [SW-1:0]            imm_stream;
+  logic                     imm_stale;
 
   npm_tracker_fifo #(
-    .WIDTH (7 + SW),
+    .WIDTH (8 + SW),
     .DEPTH (IMMEDIATE_DEPTH)
   ) u_immediate (
     .clk       (clk),
@@ -420,26 +503,18 @@ module npm_tracker #(
     .scan_en   (scan_en),
     .clear     (clear),
     .push      (dh_go & dh_immediate),
-    .push_data ({dh_stream, dh_slot}),
+    .push_data ({dh_stale, dh_stream, dh_slot}),
     .pop       (go_imm),
-    .front     ({imm_stream, imm_slot}),
+    .front     ({imm_stale, imm_stream, imm_slot}),
     .count     (imm_count)
   );
 
   assign imm_empty = (imm_count == '0);
 
   // configuration commands
-  logic [15:0]              cfg_key;
-  logic [15:0]              cfg_before;
-  logic [15:0]              cfg_before_distance;
   logic [15:0]              cfg_target_distance;
-  logic [15:0]              cfg_last_distance;
-  logic                     cfg_waiting;
-  logic [15:0]              cfg_end;
   logic                     cfg_flush;
   logic                     cfg_pend;
-  logic [SW-1:0]            stream_b;
-  logic [15:0]              next_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -469,31 +544,8 @@ module npm_tracker #(
   assign cfg_flush    = config_write | config_skip;
 
   // the key read port serves stage one and a command, which never meet
-  assign stream_b = cfg_apply ? cfg_slot : dr_stream;
-  assign next_b   = live_next(stream_b);
-  assign cfg_key  = next_b;
 
-  // a skip flushes to the number before its target, or to the furthest
-  // waiting record when that lies beyond; an end behind the key means none
-  assign cfg_before          = cfg_target - 16'd1;
-  assign cfg_before_distance = cfg_before - cfg_key;
-  assign cfg_target_distance = cfg_target - cfg_key;
-  assign cfg_last_distance   = last[cfg_slot] - cfg_key;
-  assign cfg_waiting         = (wait_count[cfg_slot] != '0);
-
-  always_comb begin
-    if (config_skip && !cfg_before_distance[15]) begin
-      if (cfg_waiting && cfg_last_distance > cfg_before_distance) begin
-        cfg_end = last[cfg_slot];
-      end else begin
-        cfg_end = cfg_before;
-      end
-    end else if (cfg_waiting) begin
-      cfg_end = last[cfg_slot];
-    end else begin
-      cfg_end = {~cfg_key[15], cfg_key[14:0]};
-    end
-  end
+  assign cfg_target_distance = cfg_target - next_b;
 
   // a skip to the key or behind it only flushes
   assign cfg_pend = config_write | (config_skip & (cfg_target_distance != '0) & ~cfg_target_distance[15]);
@@ -514,16 +566,28 @@ module npm_tracker #(
     end
   end
 
-  // a stream write loads the rest of its context after its flush, again with
-  // the drain stalled for two cycles, because the index shares its data mux
-  // with the ring update
+  // commands stall the drain from the cycle after they arrive until they are
+  // applied, kept in one register for the loop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_command <= 1'b0;
+    end else begin
+      stall_command <= scfg_valid | cfg_pending | (~clear & ((pend_finish & pend_load) | load_pending | load_wait));
+    end
+  end
+
+  // a stream write loads the rest of its context after its flush, with the
+  // drain stalled until both release stages are empty, because the index
+  // shares its data mux with the ring update
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       load_pending <= 1'b0;
+      load_wait    <= 1'b0;
       load_apply   <= 1'b0;
     end else begin
       load_pending <= pend_finish & pend_load;
-      load_apply   <= load_pending;
+      load_wait    <= load_pending;
+      load_apply   <= load_wait;
     end
   end
 
@@ -537,42 +601,51 @@ module npm_tracker #(
 
   always_ff @(posedge clk) begin
     if (config_read) begin
-      scfg_rdata <= {24'd0, flush[cfg_slot], wait_count[cfg_slot][7] ? 7'h7f : wait_count[cfg_slot][6:0],
-                     ctx_limit[cfg_slot], ctx_mode[cfg_slot], size_a, base_a, index_a, next_b};
+      scfg_rdata[103:0] <= {flush[cfg_slot], count_b[7] ? 7'h7f : count_b[6:0],
+                            ctx_limit[stream_b], ctx_mode[stream_b], size_a, base_a, r1_index, next_b};
     end else if (cfg_apply) begin
-      scfg_rdata <= '0;
+      scfg_rdata[103:0] <= '0;
     end
   end
 
-  // ready queue: head and second registers ahead of a FIFO
+  assign scfg_rdata[127:104] = '0;
+
+  // ready queue: head, second and third registers ahead of a FIFO
   logic                     wake;
   logic [SW-1:0]            wake_stream;
   logic                     rq_push;
   logic                     push_second;
+  logic                     push_third;
   logic                     second_load;
+  logic                     third_load;
+  logic                     third_valid;
+  logic [SW-1:0]            third_stream;
   logic                     body_push;
-  logic                     body_pop;
   logic                     body_empty;
   logic [SW-1:0]            body_front;
-  logic [15:0]              next_body;
-  logic [15:0]              next_wake;
+  logic [SW-1:0]            second_source;
+  logic [15:0]              second_source_next;
   logic [SW:0]              body_count;
 
   assign wake        = cfg_flush | (dh_go & (dh_wake | dh_over));
-  assign wake_stream = cfg_apply ? cfg_slot : dh_stream;
+  assign wake_stream = stream_c;
   assign rq_push     = wake & ~queued[wake_stream] & ~(cur_valid & (cur_stream == wake_stream));
 
   assign body_empty  = (body_count == '0);
-  assign next_body   = stored_next(body_front);
-  assign next_wake   = stored_next(wake_stream);
 
-  // the head takes the second entry when it is empty or leaves; a wake goes
-  // straight to the second entry only when nothing queues ahead of it
+  // Each entry moves up when the one ahead is empty or moves. A wake goes to
+  // the first empty entry with nothing queued behind it. The second entry
+  // reads its stream's key from a register select, which is why the FIFO
+  // front waits in the third.
   assign head_load   = second_valid & (~head_valid | go_head);
-  assign push_second = rq_push & ~second_valid & body_empty;
-  assign body_push   = rq_push & ~push_second;
-  assign second_load = ~body_empty & (~second_valid | head_load);
-  assign body_pop    = second_load;
+  assign second_load = third_valid & (~second_valid | head_load);
+  assign third_load  = ~body_empty & (~third_valid | second_load);
+  assign push_second = rq_push & ~second_valid & ~third_valid & body_empty;
+  assign push_third  = rq_push & ~push_second & ~third_valid & body_empty;
+  assign body_push   = rq_push & ~push_second & ~push_third;
+
+  assign second_source      = third_valid ? third_stream : wake_stream;
+  assign second_source_next = stored_next(second_source);
 
   npm_tracker_fifo #(
     .WIDTH (SW),
@@ -584,30 +657,34 @@ module npm_tracker #(
     .clear     (clear),
     .push      (body_push),
     .push_data (wake_stream),
-    .pop       (body_pop),
+    .pop       (third_load),
     .front     (body_front),
     .count     (body_count)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      third_valid  <= 1'b0;
       second_valid <= 1'b0;
     end else begin
+      third_valid  <= third_load | push_third | (third_valid & ~second_load);
       second_valid <= second_load | push_second | (second_valid & ~head_load);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (second_load) begin
-      second_stream <= body_front;
-      second_next   <= next_body;
-      second_next1  <= next_body + 16'd1;
-      second_gap    <= gap[body_front];
-    end else if (push_second) begin
-      second_stream <= wake_stream;
-      second_next   <= next_wake;
-      second_next1  <= next_wake + 16'd1;
-      second_gap    <= gap[wake_stream];
+    if (third_load) begin
+      third_stream <= body_front;
+    end else if (push_third) begin
+      third_stream <= wake_stream;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_load || push_second) begin
+      second_stream <= second_source;
+      second_next   <= second_source_next;
+      second_gap    <= gap[second_source];
     end
   end
 
@@ -623,7 +700,7 @@ module npm_tracker #(
     if (head_load) begin
       head_stream <= second_stream;
       head_next   <= second_next;
-      head_next1  <= second_next1;
+      head_next1  <= second_next + 16'd1;
       head_gap    <= second_gap;
     end
   end
@@ -655,9 +732,17 @@ module npm_tracker #(
   logic [127:0]             cmp_head2;
   logic [127:0]             cmp_second;
   logic [127:0]             cmp_second1;
+  logic [127:0]             cmp_stream_second;
+  logic [127:0]             member_cur;
+  logic [127:0]             stream_cur;
+  logic [127:0]             stream_head;
   logic [127:0]             hit_cur;
   logic [127:0]             hit_head;
   logic [127:0]             wait_now;
+  logic [127:0]             over_now;
+  logic                     over_cur;
+  logic                     over_head;
+  logic                     rel_over;
   logic                     hit_cur_any;
   logic                     hit_head_any;
   logic [6:0]               hit_cur_slot;
@@ -665,21 +750,20 @@ module npm_tracker #(
   logic                     wait_cur;
   logic                     wait_head;
 
-  assign cur_next2  = cur_next1 + 16'd1;
+  assign cur_next2    = cur_next1 + 16'd1;
+  assign second_next1 = second_next[7:0] + 8'd1;
   assign head_next2 = head_next1 + 16'd1;
 
   for (genvar i = 0; i < 128; i++) begin : g_search
-    logic stream_cur;
-    logic stream_head;
     logic stream_second;
 
-    assign stream_cur     = (tag_stream[i] == cur_stream);
-    assign stream_head    = (tag_stream[i] == head_stream);
-    assign stream_second  = (tag_stream[i] == second_stream);
-    assign cmp_cur2[i]    = stream_cur & (tag_seq[i] == cur_next2[7:0]);
-    assign cmp_head2[i]   = stream_head & (tag_seq[i] == head_next2[7:0]);
+    assign stream_second        = (tag_stream[i] == second_stream);
+    assign cmp_stream_second[i] = stream_second;
+    assign cmp_cur2[i]    = stream_cur[i] & (tag_seq[i] == cur_next2[7:0]);
+    assign cmp_head2[i]   = stream_head[i] & (tag_seq[i] == head_next2[7:0]);
     assign cmp_second[i]  = stream_second & (tag_seq[i] == second_next[7:0]);
-    assign cmp_second1[i] = stream_second & (tag_seq[i] == second_next1[7:0]);
+    assign cmp_second1[i] = stream_second & (tag_seq[i] == second_next1);
+    assign member_cur[i]  = member_vector[i] & tag_valid[i];
   end
 
   // insert compare against every key of this cycle
@@ -699,15 +783,17 @@ module npm_tracker #(
   assign ins_second     = (SW'(ins_stream) == second_stream);
   assign ins_cur_seq    = {ins_record[7:0] == cur_next2[7:0], ins_record[7:0] == cur_next1[7:0], ins_record[7:0] == cur_next[7:0]} & {3{ins_cur}};
   assign ins_head_seq   = {ins_record[7:0] == head_next2[7:0], ins_record[7:0] == head_next1[7:0], ins_record[7:0] == head_next[7:0]} & {3{ins_head}};
-  assign ins_second_seq = {ins_record[7:0] == second_next1[7:0], ins_record[7:0] == second_next[7:0]} & {2{ins_second}};
+  assign ins_second_seq = {ins_record[7:0] == second_next1, ins_record[7:0] == second_next[7:0]} & {2{ins_second}};
 
-  // the released record's waiting flag travels with it, to count its stream
-  // down; a record found in its own class cycle waits only when it is an
-  // overflow found at an alias of its sequence
+  // the released record's flags travel with it, to count its stream and the
+  // slice down; a record found in its own class cycle waits only when it is
+  // an overflow found at an alias of its sequence
   always_comb begin
     wait_now = flag_wait;
+    over_now = flag_over;
     if (dh_valid) begin
       wait_now[dh_slot] = ~dh_zero;
+      over_now[dh_slot] = ~dh_zero;
     end
   end
 
@@ -715,6 +801,8 @@ module npm_tracker #(
   assign hit_head  = vector_head & tag_valid;
   assign wait_cur  = |(hit_cur & wait_now);
   assign wait_head = |(hit_head & wait_now);
+  assign over_cur  = |(hit_cur & over_now);
+  assign over_head = |(hit_head & over_now);
 
   npm_tracker_encode u_cur_encode (
     .request (hit_cur),
@@ -733,25 +821,22 @@ module npm_tracker #(
   logic                     hold;
   logic                     miss;
   logic                     open;
-  logic [7:0]               cur_count;
-  logic                     cur_release;
+  logic                     cur_flush;
   logic                     cur_more;
   logic                     cur_load;
-  logic                     cur_within;
+  logic                     cur_skip;
+  logic                     cur_members;
   logic                     step_ok;
   logic                     finish;
 
-  assign stall            = cfg_pending | cfg_apply | load_pending | load_apply | ~coal_space;
-  assign cur_count        = wait_count[cur_stream];
-  assign cur_release      = r1_wait & (r1_stream == cur_stream);
-  assign cur_more         = (cur_count > 8'd1) | ((cur_count == 8'd1) & ~cur_release);
-  assign cur_load         = pend_active & pend_load & (cfg_slot == cur_stream);
-  assign cur_within       = (cur_end - cur_next) < 16'h8000;
-  assign step_ok          = flush[cur_stream] & cur_more & (cur_load | cur_within);
+  assign stall       = stall_command | ~coal_space;
+  assign cur_members = |member_cur;
 
-  // a record of the current stream in class keeps the stream current for
-  // that cycle, so that its wake-up or flush is never lost
-  assign hold = dh_valid & cur_valid & (dh_stream == cur_stream);
+  // A flush steps while records that waited when it began, or when an
+  // overflow moved it on, remain. Released in order, the last of them is the
+  // furthest, so this is the flush end. A pending skip or stream write keeps
+  // it going to the number before the target, or while any record waits.
+  assign step_ok     = cur_flush & cur_more & (cur_load | cur_skip | cur_members);
 
   assign go_cur   = ~stall & cur_valid & hit_cur_any;
   assign miss     = ~stall & cur_valid & ~hit_cur_any;
@@ -771,20 +856,33 @@ module npm_tracker #(
       rel_stream = cur_stream;
       rel_gap    = cur_gap;
       rel_wait   = wait_cur;
+      rel_over   = over_cur;
+      rel_stale  = 1'b0;
+      rel_check  = 1'b1;
+      rel_key    = cur_next;
     end else if (go_imm) begin
       rel_slot   = imm_slot;
       rel_stream = imm_stream;
       rel_gap    = 1'b0;
       rel_wait   = 1'b0;
+      rel_over   = 1'b0;
+      rel_stale  = imm_stale;
+      rel_check  = 1'b0;
+      rel_key    = head_next;
     end else begin
       rel_slot   = hit_head_slot;
       rel_stream = head_stream;
       rel_gap    = head_gap;
       rel_wait   = wait_head;
+      rel_over   = over_head;
+      rel_stale  = 1'b0;
+      rel_check  = 1'b1;
+      rel_key    = head_next;
     end
   end
 
-  // compare vectors of the next cycle
+  // compare vectors of the next cycle, with the stream halves of the current
+  // and head keys kept alongside
   always_ff @(posedge clk) begin
     for (int i = 0; i < 128; i++) begin
       if (ins_valid && ins_slot == 7'(i)) begin
@@ -792,10 +890,13 @@ module npm_tracker #(
         vector_cur1[i]  <= patch_cur1;
         vector_head[i]  <= patch_head;
         vector_head1[i] <= patch_head1;
+        stream_cur[i]   <= go_head ? ins_head : ins_cur;
+        stream_head[i]  <= head_load ? ins_second : ins_head;
       end else begin
         if (go_head) begin
           vector_cur[i]  <= hit_head_any ? vector_head1[i] : vector_head[i];
           vector_cur1[i] <= hit_head_any ? cmp_head2[i] : vector_head1[i];
+          stream_cur[i]  <= stream_head[i];
         end else if (advance) begin
           vector_cur[i]  <= vector_cur1[i];
           vector_cur1[i] <= cmp_cur2[i];
@@ -803,6 +904,7 @@ module npm_tracker #(
         if (head_load) begin
           vector_head[i]  <= cmp_second[i];
           vector_head1[i] <= cmp_second1[i];
+          stream_head[i]  <= cmp_stream_second[i];
         end
       end
     end
@@ -829,13 +931,6 @@ module npm_tracker #(
   end
 
   // current key
-  logic                     end_write;
-  logic [SW-1:0]            end_stream;
-  logic [15:0]              end_value;
-  logic [15:0]              head_end;
-
-  assign head_end = (end_write && end_stream == head_stream) ? end_value : flush_end[head_stream];
-
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       cur_valid <= 1'b0;
@@ -859,25 +954,75 @@ module npm_tracker #(
     end
   end
 
+  logic                     mark;
+  logic [SW-1:0]            mark_stream;
+
+  // state of the next cycle's current stream, read ahead for both candidates
+  // so that the step decision starts from registers
+  logic [7:0]               count_cur;
+  logic [7:0]               count_head;
+  logic [7:0]               count_cur_next;
+  logic [7:0]               count_head_next;
+  logic                     more_cur;
+  logic                     more_head;
+  logic                     pend_active_next;
+  logic                     pend_load_next;
+  logic                     dh_next_valid;
+  logic [SW-1:0]            dh_next_stream;
+
+  assign count_cur       = wait_count[cur_stream];
+  assign count_head      = wait_count[head_stream];
+  assign count_cur_next  = count_cur + {7'd0, dh_go & dh_wait & (dh_stream == cur_stream)}
+                           - {7'd0, r1_wait & (r1_stream == cur_stream)};
+  assign count_head_next = count_head + {7'd0, dh_go & dh_wait & (dh_stream == head_stream)}
+                           - {7'd0, r1_wait & (r1_stream == head_stream)};
+
+  // a waiting record released in this cycle is counted down one cycle late
+  assign more_cur  = (go_cur & wait_cur) ? (count_cur_next > 8'd1) : (count_cur_next != '0);
+  assign more_head = wait_head ? (count_head_next > 8'd1) : (count_head_next != '0);
+
+  assign pend_active_next = cfg_pend | (pend_active & ~pend_finish & ~skip_reached);
+  assign pend_load_next   = cfg_pend ? config_write : pend_load;
+  assign dh_next_valid    = dr_move | (dh_valid & ~dh_go);
+  assign dh_next_stream   = dr_move ? dr_stream : dh_stream;
+
   always_ff @(posedge clk) begin
     if (go_head) begin
-      cur_end <= head_end;
-    end else if (end_write && end_stream == cur_stream) begin
-      cur_end <= end_value;
+      cur_flush <= flush[head_stream] | (mark & (mark_stream == head_stream));
+      cur_more  <= more_head;
+      cur_load  <= pend_active_next & pend_load_next & (cfg_slot == head_stream);
+      cur_skip  <= pend_active_next & ~pend_load_next & (cfg_slot == head_stream);
+      hold      <= dh_next_valid & (dh_next_stream == head_stream);
+    end else begin
+      cur_flush <= flush[cur_stream] | (mark & (mark_stream == cur_stream));
+      cur_more  <= more_cur;
+      cur_load  <= pend_active_next & pend_load_next & (cfg_slot == cur_stream);
+      cur_skip  <= pend_active_next & ~pend_load_next & (cfg_slot == cur_stream);
+      hold      <= dh_next_valid & (dh_next_stream == cur_stream);
+    end
+  end
+
+  // Members of the next cycle's current stream. The slot released in this
+  // cycle stays valid for one more cycle and is left out here.
+  always_ff @(posedge clk) begin
+    if (go_head) begin
+      member_vector <= member_next & stream_head & ~hit_head;
+    end else if (go_cur) begin
+      member_vector <= member_next & stream_cur & ~hit_cur;
+    end else begin
+      member_vector <= member_next & stream_cur;
     end
   end
 
   // end of a flush: a pending write loads the next sequence, a pending skip
   // moves it when the target lies ahead
-  logic                     pend_cur;
   logic [15:0]              skip_distance;
   logic                     skip_ahead;
   logic [15:0]              leave_next;
   logic                     leave_gap;
 
-  assign pend_cur      = pend_active & (cfg_slot == cur_stream);
-  assign finish        = leave & flush[cur_stream];
-  assign pend_finish   = finish & pend_cur;
+  assign finish        = leave & cur_flush;
+  assign pend_finish   = finish & (cur_load | cur_skip);
   assign skip_distance = cfg_target - cur_next;
   assign skip_ahead    = (skip_distance != '0) & ~skip_distance[15];
   assign move          = pend_finish & (pend_load | skip_ahead);
@@ -886,7 +1031,7 @@ module npm_tracker #(
 
   // a skip is done once the drain reaches its target
   assign skip_reached = pend_active & ~pend_load
-                        & ((advance & (cfg_slot == cur_stream) & (cur_next1 == cfg_target))
+                        & ((advance & cur_skip & (cur_next1 == cfg_target))
                            | (go_found & (cfg_slot == head_stream) & (head_next1 == cfg_target)));
 
   // write-back of the left stream's next sequence, one cycle later
@@ -903,10 +1048,28 @@ module npm_tracker #(
     wb_next   <= leave_next;
   end
 
-  // per-stream flush state
-  assign end_write  = cfg_flush | (dh_go & dh_over);
-  assign end_stream = cfg_apply ? cfg_slot : dh_stream;
-  assign end_value  = cfg_apply ? cfg_end : end_new;
+  // flush state: a flush starts, or an overflow moves it on, by marking every
+  // waiting record of the stream
+
+  assign mark        = cfg_flush | (dh_go & dh_over);
+  assign mark_stream = stream_c;
+
+  always_comb begin
+    member_next = member;
+    for (int i = 0; i < 128; i++) begin
+      if (dr_move && dr_slot == 7'(i)) begin
+        member_next[i] = 1'b0;
+      end else if (dh_go && dh_slot == 7'(i)) begin
+        member_next[i] = dh_over;
+      end else if (mark && tag_stream[i] == mark_stream && flag_wait[i]) begin
+        member_next[i] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    member <= member_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -914,7 +1077,7 @@ module npm_tracker #(
       gap   <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        if (end_write && end_stream == SW'(s)) begin
+        if (mark && mark_stream == SW'(s)) begin
           flush[s] <= 1'b1;
         end else if (finish && cur_stream == SW'(s)) begin
           flush[s] <= 1'b0;
@@ -924,38 +1087,6 @@ module npm_tracker #(
         end
       end
     end
-  end
-
-  for (genvar s = 0; s < STREAMS; s++) begin : g_flush
-    logic        last_clk;
-    logic        end_clk;
-    logic [15:0] last_q;
-    logic [15:0] end_q;
-
-    npm_clock_gate last_gate (
-      .clk         (clk),
-      .enable      (dh_go & dh_wait & (dh_stream == SW'(s))),
-      .test_enable (scan_en),
-      .gated_clk   (last_clk)
-    );
-
-    npm_clock_gate end_gate (
-      .clk         (clk),
-      .enable      (end_write & (end_stream == SW'(s))),
-      .test_enable (scan_en),
-      .gated_clk   (end_clk)
-    );
-
-    always_ff @(posedge last_clk) begin
-      last_q <= last_new;
-    end
-
-    always_ff @(posedge end_clk) begin
-      end_q <= end_value;
-    end
-
-    assign last[s]      = last_q;
-    assign flush_end[s] = end_q;
   end
 
   // waiting records of each stream, and of the slice without the overflow flag
@@ -987,18 +1118,28 @@ module npm_tracker #(
     r1_slot   <= rel_slot;
     r1_stream <= rel_stream;
     r1_gap    <= rel_gap;
+    r1_stale  <= rel_stale;
+    r1_over   <= rel_over;
+    r1_check  <= rel_check;
+    r1_key    <= rel_key;
   end
 
-  assign r1_over  = flag_over[r1_slot];
-  assign r1_stale = flag_stale[r1_slot];
+  // Ring read port: the released record's stream, or a command's while the
+  // drain is stalled for it. The select is also held decoded, because it
+  // steers 72 bits of every stream's context.
+  always_ff @(posedge clk) begin
+    stream_a    <= cfg_pending ? cfg_slot : rel_stream;
+    ring_select <= STREAMS'(1) << (cfg_pending ? cfg_slot : rel_stream);
+  end
+
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= ~cur_valid & ~head_valid & ~second_valid & imm_empty & ~(|flush) & coal_empty & (owed == '0)
-              & ~dr_valid & ~dh_valid & ~scfg_valid & ~cfg_pending & ~cfg_apply & ~pend_active
-              & ~load_pending & ~load_apply;
+      idle <= ~cur_valid & ~head_valid & ~second_valid & ~third_valid & imm_empty & ~(|flush) & coal_empty & (owed == '0)
+              & ~dq_valid & ~dr_valid & ~dh_valid & ~scfg_valid & ~cfg_pending & ~cfg_apply & ~pend_active
+              & ~load_pending & ~load_wait & ~load_apply;
     end
   end
 
@@ -1021,9 +1162,9 @@ module npm_tracker #(
     .next_we       (wb_valid),
     .next_stream   (7'(wb_stream)),
     .next_value    (wb_next),
-    .index_we      (r1_valid),
-    .index_stream  (7'(r1_stream)),
-    .index_value   (r1_index + 16'd1),
+    .index_we      (r2_valid),
+    .index_stream  (7'(r2_stream)),
+    .index_value   (r2_index),
     .next          (ctx_next),
     .index         (ctx_index),
     .base          (ctx_base),
@@ -1034,22 +1175,47 @@ module npm_tracker #(
 
   // release stage one: free the slot, count down, read the ring position
   // the ring read port also serves a configuration read, when no record is in this stage
-  assign stream_a = cfg_apply ? cfg_slot : r1_stream;
-  assign base_a   = ctx_base[stream_a];
-  assign size_a   = ctx_size[stream_a];
-  assign index_a  = ctx_index[stream_a];
-  assign r1_index = index_a;
+  always_comb begin
+    base_a  = '0;
+    size_a  = '0;
+    index_a = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      base_a  = base_a | ({52{ring_select[s]}} & ctx_base[s]);
+      size_a  = size_a | ({4{ring_select[s]}} & ctx_size[s]);
+      index_a = index_a | ({16{ring_select[s]}} & ctx_index[s]);
+    end
+  end
+
+  // the ring index is written back a cycle later, so a record of the same
+  // stream right behind takes it from that stage
+  assign r1_index = (r2_valid && r2_stream == stream_a) ? r2_index : index_a;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      r2_valid <= 1'b0;
+    end else begin
+      r2_valid <= r1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r2_stream <= r1_stream;
+    r2_index  <= r1_index + 16'd1;
+  end
   assign freed    = r1_valid ? (128'd1 << r1_slot) : '0;
 
   npm_coalescer u_coalescer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (clear),
     .issue       (rel_valid),
     .space       (coal_space),
     .line_valid  (r1_valid),
     .line_stream (7'(r1_stream)),
     .line_flags  ({r1_gap, r1_over, r1_stale}),
+    .line_check  (r1_check),
+    .line_key    (r1_key),
     .line_base   (base_a),
     .line_size   (size_a),
     .line_index  (r1_index),

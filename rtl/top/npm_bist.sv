@@ -314,13 +314,33 @@ module npm_bist (
     end
   end
 
-  assign status      = {captured ? failing : 8'd0,
-                        captured ? addr_far[first_slice] : 8'd0,
-                        captured ? mem_far[first_slice] : 3'd0,
-                        first_slice,
-                        (state == PRESET) | checking,
-                        fail,
-                        done};
+  // status word for the test clock
+  // The word leaves flops, and done rises one cycle after the other fields
+  // are final and falls before they change, so a capture that sees done
+  // also sees the final result. The fields hold while done is shown.
+  logic        done_settled;
+  logic [23:0] fields;
+
+  assign fields = {captured ? failing : 8'd0,
+                   captured ? addr_far[first_slice] : 8'd0,
+                   captured ? mem_far[first_slice] : 3'd0,
+                   first_slice,
+                   (state == PRESET) | checking,
+                   fail};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_settled <= 1'b0;
+      status       <= 25'd0;
+    end else begin
+      done_settled <= done;
+      status[0]    <= done & done_settled;
+      if (!status[0]) begin
+        status[24:1] <= fields;
+      end
+    end
+  end
+
   assign core_status = {fail, done, (state != FUNCTIONAL), open & all_ready & (state == FUNCTIONAL)};
 
   // broadcast, with the same number of registers to every slice
@@ -337,24 +357,27 @@ module npm_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_bist_en    <= 8'd0;
-      slice_bist_valid <= 8'd0;
-      slice_bist_clear <= 8'd0;
-      slice_clear      <= 8'd0;
-    end else begin
-      slice_bist_en    <= {8{spread[11]}};
-      slice_bist_valid <= {8{spread[10]}};
-      slice_bist_clear <= {8{spread[12]}};
-      slice_clear      <= {8{spread[13]}};
+  // one copy for each slice, kept apart in synthesis to sit beside it
+  for (genvar s = 0; s < 8; s++) begin : g_slice_bus
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_bist_en[s]    <= 1'b0;
+        slice_bist_valid[s] <= 1'b0;
+        slice_bist_clear[s] <= 1'b0;
+        slice_clear[s]      <= 1'b0;
+      end else begin
+        slice_bist_en[s]    <= spread[11];
+        slice_bist_valid[s] <= spread[10];
+        slice_bist_clear[s] <= spread[12];
+        slice_clear[s]      <= spread[13];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    slice_bist_we <= {8{spread[9]}};
-    slice_bist_bg <= {8{spread[8]}};
-    for (int s = 0; s < 8; s++) begin
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_bist_we[s]   <= spread[9];
+      slice_bist_bg[s]   <= spread[8];
       slice_bist_addr[s] <= spread[7:0];
     end
   end

@@ -134,8 +134,10 @@ module npm_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
+  // one copy for each slice, kept apart in synthesis to sit beside it
+  for (genvar s = 0; s < 8; s++) begin : g_slice_data
+    (* keep *)
+    always_ff @(posedge clk) begin
       slice_cfg_data[s] <= send_data;
     end
   end

@@ -1,4 +1,7 @@
-module npm_deposit (
+module npm_deposit #(
+  parameter int PUTS  = 24,
+  parameter int FLITS = 16
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -24,15 +27,15 @@ module npm_deposit (
 );
 
   // payload buffer
-  logic [5:0]   flit_write;
-  logic [5:0]   flit_read;
-  logic [31:0]  buffer_clk;
-  logic [256:0] buffer [32];
+  logic [FLITS-1:0] write_select;
+  logic [FLITS-1:0] fetch_select;
+  logic [FLITS-1:0] buffer_clk;
+  logic [256:0]     buffer [FLITS];
 
-  for (genvar i = 0; i < 32; i++) begin : g_buffer
+  for (genvar i = 0; i < FLITS; i++) begin : g_buffer
     npm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (flit_valid && flit_write[4:0] == 5'(i)),
+      .enable      (flit_valid & write_select[i]),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk[i])
     );
@@ -47,11 +50,11 @@ module npm_deposit (
   end
 
   // command table, one entry for each put number
-  logic [31:0] table_clk;
-  logic [84:0] command [32];
-  logic [31:0] present;
+  logic [PUTS-1:0] table_clk;
+  logic [84:0]     command [PUTS];
+  logic [PUTS-1:0] present;
 
-  for (genvar i = 0; i < 32; i++) begin : g_table
+  for (genvar i = 0; i < PUTS; i++) begin : g_table
     npm_clock_gate u_gate (
       .clk         (clk),
       .enable      (cmd_valid && cmd_data[4:0] == 5'(i)),
@@ -83,18 +86,17 @@ module npm_deposit (
   logic         load;
   logic         finish;
 
-  logic [31:0]  head_select;
-  logic [31:0]  read_select;
+  logic [PUTS-1:0] head_select;
 
-  // one-hot pointers keep the 32-entry reads to an AND-OR
+  // one-hot pointers keep the table and buffer reads to an AND-OR
   always_comb begin
     next_command = 85'd0;
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < PUTS; i++) begin
       next_command = next_command | ({85{head_select[i]}} & command[i]);
     end
   end
 
-  assign load = (!current_valid | finish) & ((present & head_select) != 32'd0);
+  assign load = (!current_valid | finish) & ((present & head_select) != '0);
 
   // beat issue
   logic         have_flit;
@@ -108,14 +110,37 @@ module npm_deposit (
   logic         beat_taken;
   logic [350:0] beat_taken_data;
 
-  assign have_flit = (flit_write != flit_read);
+  // next flit, read from the buffer a cycle ahead
+  // The read pointer only steps forward, so the flit that the engine takes
+  // next is fetched into a register while it waits, and the buffer read is
+  // kept out of the rotator's cycle.
+  localparam int STORED_BITS = $clog2(FLITS + 1);
+
+  logic [STORED_BITS-1:0] stored;
+  logic                   fetch;
+  logic [256:0]           fetched;
+  logic                   flit_clk;
 
   always_comb begin
-    flit = 257'd0;
-    for (int i = 0; i < 32; i++) begin
-      flit = flit | ({257{read_select[i]}} & buffer[i]);
+    fetched = 257'd0;
+    for (int i = 0; i < FLITS; i++) begin
+      fetched = fetched | ({257{fetch_select[i]}} & buffer[i]);
     end
   end
+
+  assign fetch = (stored != '0) & (!have_flit | consume);
+
+  npm_clock_gate u_flit_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gated_clk   (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
+    flit <= fetched;
+  end
+
   assign last_beat = (current_left == 12'd1);
 
   always_comb begin
@@ -142,15 +167,16 @@ module npm_deposit (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_select   <= 32'd1;
-      read_select   <= 32'd1;
-      present       <= 32'd0;
+      head_select   <= PUTS'(1);
+      present       <= '0;
       current_valid <= 1'b0;
-      flit_write    <= 6'd0;
-      flit_read     <= 6'd0;
+      write_select  <= FLITS'(1);
+      fetch_select  <= FLITS'(1);
+      stored        <= '0;
+      have_flit     <= 1'b0;
       pending_last  <= 3'd0;
     end else begin
-      for (int i = 0; i < 32; i++) begin
+      for (int i = 0; i < PUTS; i++) begin
         if (cmd_valid && cmd_data[4:0] == 5'(i)) begin
           present[i] <= 1'b1;
         end else if (load && head_select[i]) begin
@@ -158,7 +184,7 @@ module npm_deposit (
         end
       end
       if (load) begin
-        head_select <= {head_select[30:0], head_select[31]};
+        head_select <= {head_select[PUTS-2:0], head_select[PUTS-1]};
       end
       if (load) begin
         current_valid <= 1'b1;
@@ -166,11 +192,14 @@ module npm_deposit (
         current_valid <= 1'b0;
       end
       if (flit_valid) begin
-        flit_write <= flit_write + 6'd1;
+        write_select <= {write_select[FLITS-2:0], write_select[FLITS-1]};
       end
-      if (consume) begin
-        flit_read   <= flit_read + 6'd1;
-        read_select <= {read_select[30:0], read_select[31]};
+      if (fetch) begin
+        fetch_select <= {fetch_select[FLITS-2:0], fetch_select[FLITS-1]};
+      end
+      stored <= stored + STORED_BITS'(flit_valid) - STORED_BITS'(fetch);
+      if (!have_flit || consume) begin
+        have_flit <= (stored != '0);
       end
       pending_last <= pending_last + {2'd0, issue & last_beat} - {2'd0, beat_taken & beat_taken_data[347]};
     end
@@ -216,10 +245,17 @@ module npm_deposit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      previous <= rotated;
-    end
+  logic previous_clk;
+
+  npm_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (consume),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous <= rotated;
   end
 
   always_comb begin
@@ -281,6 +317,6 @@ module npm_deposit (
     end
   end
 
-  assign idle = !current_valid & (present == 32'd0) & (pending_last == 3'd0) & queue_empty;
+  assign idle = !current_valid & (present == '0) & (pending_last == 3'd0) & queue_empty;
 
 endmodule

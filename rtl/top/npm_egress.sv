@@ -1,4 +1,7 @@
-module npm_egress (
+module npm_egress #(
+  parameter int PUTS  = 24,
+  parameter int FLITS = 16
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -14,7 +17,7 @@ module npm_egress (
   input  logic [2:0]   cmd_source,
   input  logic         rec_valid,
   output logic         rec_ready,
-  input  logic [194:0] rec_data,
+  input  logic [176:0] rec_data,
   output logic [7:0]   slice_done,
 
   output logic         host_dep_valid,
@@ -38,7 +41,7 @@ module npm_egress (
   logic deposit_idle;
   logic ring_idle;
 
-  npm_deposit u_deposit (
+  npm_deposit #(.PUTS(PUTS), .FLITS(FLITS)) u_deposit (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),

@@ -1,4 +1,7 @@
-module npm_ingress (
+module npm_ingress #(
+  parameter int PUTS  = 24,
+  parameter int FLITS = 16
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -181,7 +184,7 @@ module npm_ingress (
       for (int s = 0; s < 8; s++) begin
         slice_credits[s] <= 4'd8;
       end
-      free_puts <= 6'd32;
+      free_puts <= 6'(PUTS);
       next_put  <= 5'd0;
     end else begin
       for (int s = 0; s < 8; s++) begin
@@ -189,7 +192,7 @@ module npm_ingress (
       end
       free_puts <= free_puts + {5'd0, put_return_q} - {5'd0, send};
       if (send) begin
-        next_put <= next_put + 5'd1;
+        next_put <= (next_put == 5'(PUTS - 1)) ? 5'd0 : next_put + 5'd1;
       end
     end
   end
@@ -225,8 +228,10 @@ module npm_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
+  // one copy for each slice, kept apart in synthesis to sit beside it
+  for (genvar s = 0; s < 8; s++) begin : g_slice_header
+    (* keep *)
+    always_ff @(posedge clk) begin
       slice_hdr_data[s] <= launch_data;
       slice_hdr_put[s]  <= launch_put;
     end
@@ -242,7 +247,7 @@ module npm_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_flits    <= 6'd32;
+      free_flits    <= 6'(FLITS);
       flit_credit_q <= 1'b0;
       bus_valid     <= 1'b0;
       flit_valid    <= 1'b0;
@@ -263,6 +268,6 @@ module npm_ingress (
   // every accepted header has all its flits and has left for its slice
   assign drained       = (owed_headers == 4'd0) & !header_valid & !launch_valid & (slice_hdr_valid == 8'd0)
                        & !flit_in_valid & !bus_valid & !flit_valid;
-  assign puts_returned = (free_puts == 6'd32) & !put_return_q;
+  assign puts_returned = (free_puts == 6'(PUTS)) & !put_return_q;
 
 endmodule

@@ -13,22 +13,20 @@ module npm_merge (
   output logic [2:0]   cmd_source,
   output logic         rec_valid,
   input  logic         rec_ready,
-  output logic [194:0] rec_data,
+  output logic [176:0] rec_data,
   output logic         idle
 );
-
-  logic [2:0]   token;
 
   logic [7:0]   cmd_head_valid;
   logic [86:0]  cmd_head_data [8];
   logic [7:0]   cmd_take;
   logic [7:0]   rec_head_valid;
-  logic [194:0] rec_head_data [8];
+  logic [176:0] rec_head_data [8];
   logic [7:0]   rec_take;
 
   // top side of every slice crossing
   for (genvar s = 0; s < 8; s++) begin : g_port
-    npm_slice_port #(.WIDTH(87), .PERMIT(1'b1)) u_cmd_port (
+    npm_slice_port #(.WIDTH(87)) u_cmd_port (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
@@ -40,13 +38,14 @@ module npm_merge (
       .take        (cmd_take[s])
     );
 
-    npm_slice_port #(.WIDTH(195), .PERMIT(1'b0)) u_rec_port (
+    // record bits 127:117 and 63:57 are zero, so they are not carried
+    npm_slice_port #(.WIDTH(177)) u_rec_port (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .slice_valid (slice_rec_valid[s]),
       .slice_ready (slice_rec_ready[s]),
-      .slice_data  (slice_rec_data[s]),
+      .slice_data  ({slice_rec_data[s][194:128], slice_rec_data[s][116:64], slice_rec_data[s][56:0]}),
       .out_valid   (rec_head_valid[s]),
       .out_data    (rec_head_data[s]),
       .take        (rec_take[s])
@@ -54,11 +53,15 @@ module npm_merge (
   end
 
   // the token visits one slice per cycle
+  // Each select point has its own flops of the one-hot token, so no decode
+  // and no long wire lies ahead of the lane selects.
+  logic [7:0] turn;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      token <= 3'd0;
+      turn <= 8'd1;
     end else begin
-      token <= token + 3'd1;
+      turn <= {turn[6:0], turn[7]};
     end
   end
 
@@ -92,7 +95,8 @@ module npm_merge (
     end
 
     npm_merge_select #(.WIDTH(87), .COLUMN(c)) u_select (
-      .token       (token),
+      .turn_north  (turn[c]),
+      .turn_south  (turn[c+4]),
       .west_valid  (west_valid),
       .west_data   (west_data),
       .west_source (west_source),
@@ -144,17 +148,17 @@ module npm_merge (
 
   // record lane
   logic [3:0]   rec_lane_valid;
-  logic [194:0] rec_lane_data [4];
+  logic [176:0] rec_lane_data [4];
   logic [3:0]   rec_lane_ready;
   logic [3:0]   rec_west_take;
   logic         rec_mid_valid;
-  logic [194:0] rec_mid;
+  logic [176:0] rec_mid;
   logic         rec_mid_in_ready;
   logic         rec_end_in_ready;
 
   for (genvar c = 0; c < 4; c++) begin : g_rec_select
     logic         west_valid;
-    logic [194:0] west_data;
+    logic [176:0] west_data;
 
     if (c == 0) begin : g_first
       assign west_valid = 1'b0;
@@ -167,8 +171,9 @@ module npm_merge (
       assign west_data  = rec_lane_data[c-1];
     end
 
-    npm_merge_select #(.WIDTH(195), .COLUMN(c)) u_select (
-      .token       (token),
+    npm_merge_select #(.WIDTH(177), .COLUMN(c)) u_select (
+      .turn_north  (turn[c]),
+      .turn_south  (turn[c+4]),
       .west_valid  (west_valid),
       .west_data   (west_data),
       .west_source (3'd0),
@@ -191,7 +196,7 @@ module npm_merge (
   assign rec_lane_ready[2] = rec_west_take[3];
   assign rec_lane_ready[3] = rec_end_in_ready;
 
-  npm_skid_in #(.WIDTH(195)) u_rec_register_mid (
+  npm_skid_in #(.WIDTH(177)) u_rec_register_mid (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -204,7 +209,7 @@ module npm_merge (
     .out_data  (rec_mid)
   );
 
-  npm_skid_in #(.WIDTH(195)) u_rec_register_end (
+  npm_skid_in #(.WIDTH(177)) u_rec_register_end (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

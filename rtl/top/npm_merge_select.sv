@@ -2,7 +2,8 @@ module npm_merge_select #(
   parameter int WIDTH  = 8,
   parameter int COLUMN = 0
 ) (
-  input  logic [2:0]       token,
+  input  logic             turn_north,
+  input  logic             turn_south,
   input  logic             west_valid,
   input  logic [WIDTH-1:0] west_data,
   input  logic [2:0]       west_source,
@@ -29,8 +30,8 @@ module npm_merge_select #(
   logic pick_west;
 
   // the token holder goes first, then the west lane, then the north and south slices
-  assign token_north = (token == NORTH) & north_valid;
-  assign token_south = (token == SOUTH) & south_valid;
+  assign token_north = turn_north & north_valid;
+  assign token_south = turn_south & south_valid;
 
   always_comb begin
     pick_north = 1'b0;
@@ -49,9 +50,11 @@ module npm_merge_select #(
     end
   end
 
+  // the picks are one-hot, so the data select is a flat AND-OR
   assign out_valid  = pick_west | pick_north | pick_south;
-  assign out_data   = pick_north ? north_data : (pick_south ? south_data : west_data);
-  assign out_source = pick_north ? NORTH : (pick_south ? SOUTH : west_source);
+  assign out_data   = ({WIDTH{pick_north}} & north_data) | ({WIDTH{pick_south}} & south_data)
+                    | ({WIDTH{pick_west}} & west_data);
+  assign out_source = ({3{pick_north}} & NORTH) | ({3{pick_south}} & SOUTH) | ({3{pick_west}} & west_source);
   assign west_take  = pick_west & out_ready;
   assign north_take = pick_north & out_ready;
   assign south_take = pick_south & out_ready;

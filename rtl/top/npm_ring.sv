@@ -5,7 +5,7 @@ module npm_ring (
 
   input  logic         rec_valid,
   output logic         rec_ready,
-  input  logic [194:0] rec_data,
+  input  logic [176:0] rec_data,
 
   output logic         host_ring_valid,
   input  logic         host_ring_ready,
@@ -21,23 +21,23 @@ module npm_ring (
   output logic         idle
 );
 
-  // piece fields
-  logic [127:0] record;
+  // piece fields, with the record's zero bits left out
+  logic [109:0] record;
   logic [58:0]  line;
   logic         half;
   logic [3:0]   size_code;
   logic [2:0]   count;
 
-  assign record    = rec_data[127:0];
-  assign line      = rec_data[187:129];
-  assign half      = rec_data[128];
-  assign size_code = rec_data[191:188];
-  assign count     = rec_data[194:192];
+  assign record    = rec_data[109:0];
+  assign line      = rec_data[169:111];
+  assign half      = rec_data[110];
+  assign size_code = rec_data[173:170];
+  assign count     = rec_data[176:174];
 
   // open beat
   logic         open_valid;
   logic [58:0]  open_line;
-  logic [255:0] open_data;
+  logic [219:0] open_data;
   logic [1:0]   open_halves;
   logic         open_closed;
   logic [2:0]   open_count;
@@ -70,12 +70,12 @@ module npm_ring (
     if (go && rec_valid) begin
       if (mergeable) begin
         open_halves[half] <= 1'b1;
-        open_data[128*half +: 128] <= record;
+        open_data[110*half +: 110] <= record;
       end else begin
         open_line   <= line;
         open_code   <= size_code;
         open_halves <= half ? 2'b10 : 2'b01;
-        open_data   <= half ? {record, 128'd0} : {128'd0, record};
+        open_data   <= half ? {record, 110'd0} : {110'd0, record};
       end
       open_closed <= (count != 3'd0);
       open_count  <= count;
@@ -86,17 +86,17 @@ module npm_ring (
   logic ring_taken;
   logic ring_empty;
   logic push_beat;
-  logic [346:0] ring_out;
+  logic [280:0] ring_out;
 
   assign push_beat = go & flush;
 
-  npm_skid_out #(.WIDTH(347)) u_ring_port (
+  npm_skid_out #(.WIDTH(281)) u_ring_port (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .in_valid   (push_beat),
     .in_ready   (ring_ready),
-    .in_data    ({{16{open_halves[1]}}, {16{open_halves[0]}}, open_data, open_line}),
+    .in_data    ({open_halves, open_data, open_line}),
     .port_valid (host_ring_valid),
     .port_ready (host_ring_ready),
     .port_data  (ring_out),
@@ -106,16 +106,18 @@ module npm_ring (
   );
 
   assign host_ring_addr = {ring_out[58:0], 5'd0};
-  assign host_ring_data = ring_out[314:59];
-  assign host_ring_strb = ring_out[346:315];
+  assign host_ring_data = {11'd0, ring_out[278:226], 7'd0, ring_out[225:169],
+                           11'd0, ring_out[168:116], 7'd0, ring_out[115:59]};
+  assign host_ring_strb = {{16{ring_out[280]}}, {16{ring_out[279]}}};
 
   // counter adds wait until the ring beats before them are accepted
   logic [7:0]  beats_issued;
   logic [7:0]  beats_accepted;
   logic [63:0] ring_mask;
   logic [63:0] counter_address;
+  logic [51:0] counter_line;
   logic        push_counter;
-  logic [74:0] pending [4];
+  logic [62:0] pending [4];
   logic [2:0]  pending_count;
   logic [1:0]  pending_write;
   logic [1:0]  pending_read;
@@ -128,7 +130,8 @@ module npm_ring (
   assign counter_address = ({open_line, 5'd0} | ring_mask) + 64'd1;
   assign push_counter    = push_beat & open_closed;
   assign counter_space   = (pending_count != 3'd4);
-  assign behind          = pending[pending_read][74:67] - beats_accepted;
+  assign counter_line    = counter_address[63:12];
+  assign behind          = pending[pending_read][62:55] - beats_accepted;
   assign release_counter = (pending_count != 3'd0) & ((behind == 8'd0) | behind[7]);
 
   always_ff @(posedge clk) begin
@@ -157,19 +160,20 @@ module npm_ring (
 
   always_ff @(posedge clk) begin
     if (push_counter) begin
-      pending[pending_write] <= {beats_issued + 8'd1, open_count, counter_address};
+      pending[pending_write] <= {beats_issued + 8'd1, open_count, counter_line};
     end
   end
 
-  logic [127:0] counter_out;
+  logic [54:0] counter_out;
 
-  npm_skid_out #(.WIDTH(128)) u_counter_port (
+  // the counter lies at the end of its ring, so its address is 4 KiB aligned
+  npm_skid_out #(.WIDTH(55)) u_counter_port (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .in_valid   (release_counter),
     .in_ready   (counter_ready),
-    .in_data    ({61'd0, pending[pending_read][66:64], pending[pending_read][63:0]}),
+    .in_data    (pending[pending_read][54:0]),
     .port_valid (host_cnt_valid),
     .port_ready (host_cnt_ready),
     .port_data  (counter_out),
@@ -178,8 +182,8 @@ module npm_ring (
     .empty      (counter_empty)
   );
 
-  assign host_cnt_addr = counter_out[63:0];
-  assign host_cnt_data = counter_out[127:64];
+  assign host_cnt_addr = {counter_out[51:0], 12'd0};
+  assign host_cnt_data = {61'd0, counter_out[54:52]};
 
   assign idle = !open_valid & (pending_count == 3'd0) & ring_empty & counter_empty;
 

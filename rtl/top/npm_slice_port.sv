@@ -1,6 +1,5 @@
 module npm_slice_port #(
-  parameter int WIDTH  = 8,
-  parameter bit PERMIT = 1'b1
+  parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,11 +12,10 @@ module npm_slice_port #(
   input  logic             take
 );
 
-  // With PERMIT set, a high slice_ready lets the slice send in the next
-  // cycle, so every permit holds an entry for two cycles and three entries
-  // keep the full rate. Without it the handshake is the usual one in the
-  // same cycle and two entries are enough.
-  localparam int DEPTH = PERMIT ? 3 : 2;
+  // A high slice_ready lets the slice send in the next cycle. The loop from
+  // the ready flop through the slice's output flop and back to the count is
+  // three cycles long, so three entries keep the full rate.
+  localparam int DEPTH = 3;
 
   logic             permit_q;
   logic             pending_q;
@@ -29,10 +27,10 @@ module npm_slice_port #(
   logic             write;
   logic [2:0]       reserved;
 
-  assign write       = slice_valid & (PERMIT ? pending_q : permit_q);
+  assign write       = slice_valid & pending_q;
   assign slice_ready = permit_q;
   assign out_valid   = (count != 2'd0);
-  assign reserved    = {1'b0, count} + {2'b0, PERMIT & pending_q} + {2'b0, permit_q} - {2'b0, take};
+  assign reserved    = {1'b0, count} + {2'b0, pending_q} + {2'b0, permit_q} - {2'b0, take};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
