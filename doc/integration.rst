@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The notified-put matcher (``npm``) is a hard block of about 580 by 290 um in ASAP7, clocked at 1.0625 GHz. It sits between the network receive block on its west side and the host write block on its east side, and is controlled from the chip's AXI4-Lite interconnect on its north side. Its ports, registers and data layouts are given in Interface, and its floorplan and clocking in the Specification.
+The notified-put matcher (``npm``) is a hard block in ASAP7, clocked at 1.0625 GHz. Its die is a 2:1 rectangle derived from the slice outline, 719.28 by 359.64 um with the current slice (Specification, Floorplan). It sits between the network receive block on its west side and the host write block on its east side, and is controlled from the chip's AXI4-Lite interconnect on its north side. Its ports, registers and data layouts are given in Interface, and its floorplan and clocking in the Specification.
 
 Ports
 -----
@@ -37,20 +37,20 @@ Ports
    * - north
      - control
      - ``axil_*``, ``ctl_phase``, ``ctl_rst_n``
-     - control clock
-     - 750 ps in and out
+     - control clock, ``clk`` in shift and capture
+     - 750 ps in and out, 470 ps on ``clk``
    * - north
      - test
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - ``tck``, ``clk`` in scan
-     -
+     - ``tck`` for the TAP, ``clk`` for the scan ports
+     - 5 ns on ``tck``, 470 ps on ``clk``
    * - north, centre
      - clock and reset
      - ``clk``, ``rst_n``
      -
      -
 
-An external budget is the part of the cycle that the neighbouring block uses, measured from the clock edge at its own port register: the 420 ps of a network input are the neighbour's clock to output and wire, and the block keeps the rest of the 941.1 ps. Every input of the block enters a flop and every output leaves one, so each valid/ready channel behaves as a two-entry skid buffer seen from outside. ``ctl_phase`` leaves a flop on ``clk`` and is budgeted like a host output. The three resets are asserted asynchronously and carry no budget, and ``test_mode`` and ``scan_en`` are static within each mode. The scan ports are timed in shift at 10 ns, and the TAP ports against ``tck``, with ``tdo`` changing on the falling edge.
+An external budget is the part of the cycle that the neighbouring block uses, measured from the clock edge at its own port register: the 420 ps of a network input are the neighbour's clock to output and wire, and the block keeps the rest of the 941.1 ps. Every input of the block enters a flop and every output leaves one, so each valid/ready channel behaves as a two-entry skid buffer seen from outside. ``ctl_phase`` leaves a flop on ``clk`` and is budgeted like a host output, with 470 ps. The three resets are asserted asynchronously and carry no budget, and ``test_mode`` and ``scan_en`` are static within each mode. The scan ports are timed on ``clk`` with 470 ps in every mode, and the TAP ports against ``tck`` with 5 ns, with ``tdo`` changing on the falling edge. Every input is budgeted as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded with 4 fF.
 
 In functional use ``test_mode``, ``scan_en`` and ``scan_in`` are tied low. ``trst_n`` may be held low when the TAP is not used, which keeps the TAP in Test-Logic-Reset and the block out of BIST mode.
 
@@ -64,21 +64,21 @@ The clock tree of the block reaches every flop and SRAM clock pin at most 595 ps
 Resets
 ------
 
-``rst_n`` (core), ``ctl_rst_n`` (control) and ``trst_n`` (TAP) are independent, active low and asserted asynchronously. Each is released through a synchronizer in its own domain, so its clock must run during release. A pulse must last at least four cycles of its domain, which is eight ``clk`` cycles for ``ctl_rst_n``.
+``rst_n`` (core), ``ctl_rst_n`` (control) and ``trst_n`` (TAP) are independent, active low and asserted asynchronously. Each is released through a synchronizer in its own domain, so its clock must run during release. A pulse must last at least four cycles of its domain, which is eight ``clk`` cycles for ``ctl_rst_n``. The control reset passes a synchronizer on ``clk`` first, so its release takes up to eight control-clock cycles. The clock divider stops only while ``rst_n`` and ``ctl_rst_n`` are both low, so a core reset alone leaves the control clock running.
 
 At power-up, all three are held low while ``clk`` and ``tck`` start, and they can then be released in any order. After ``rst_n`` is released, each slice clears its tables, and the receive readies and the AXI4-Lite address and data readies stay low until that sweep has ended (Interface, Clocks and resets, gives the bound). The network and AXI4-Lite masters need no other wait, because the block accepts nothing before it is ready. Software then writes the match entries, descriptors and stream contexts before traffic is sent to a window.
 
-Each reset can also be asserted alone during operation. A core reset loses the puts in flight without notifying them, and the network side must then discard every put begun before the reset, so that the first header and the first flit accepted afterwards belong to the same put. A control reset loses only an AXI4-Lite transfer in progress. A TAP reset aborts a running BIST and otherwise leaves traffic alone.
+Each reset can also be asserted alone during operation. A core reset loses the puts in flight without notifying them, and the network side must then discard every put begun before the reset, so that the first header and the first flit accepted afterwards belong to the same put. A control reset loses only an AXI4-Lite transfer in progress, and the AXI4-Lite readies stay low while it is asserted. A TAP reset aborts a running BIST and otherwise leaves traffic alone.
 
 Host ordering
 -------------
 
-The block orders its host writes by the order in which the host accepts them. A record is presented only after the last deposit beat of its put has been accepted, and a counter add only after every ring beat that it counts has been accepted. The host must therefore make transfers accepted on its three ports visible in host memory in the order of acceptance, across the ports: a ring beat must not overtake a deposit beat accepted before it, and a counter add must not overtake a ring beat accepted before it. Transfers accepted in the same cycle never depend on each other. A host that cannot keep this order on its memory path can hold ``host_ring_ready`` or ``host_cnt_ready`` low until its earlier writes are visible.
+The block orders its host writes by the order in which the host accepts them. A record is presented only after the last deposit beat of its put has been accepted, and a counter add only after every earlier ring beat has been accepted. The host must therefore make transfers accepted on its three ports visible in host memory in the order of acceptance, across the ports: a ring beat must not overtake a deposit beat accepted before it, and a counter add must not overtake a ring beat accepted before it. Transfers accepted in the same cycle never depend on each other. A host that cannot keep this order on its memory path can hold ``host_ring_ready`` or ``host_cnt_ready`` low until its earlier writes are visible.
 
 Power
 -----
 
-The block has one supply, ``VDD``, and ground, ``VSS``. It is fed from flip-chip bumps on a 50 um grid over the whole block, about 11 by 5 sites centred on it, with ``VDD`` and ``VSS`` alternating. The block's pins are the M9 straps of its M8 and M9 mesh under those sites, and it uses M1 to M7 for signals, so no chip-level signal crosses it. The block holds its static drop, from the bumps to every cell, to 3% of the supply at 1.25 times its greater power (2.4% at the measured power). Drop ahead of the bumps belongs to the chip's budget.
+The block has one supply, ``VDD``, and ground, ``VSS``. It is fed from flip-chip bumps on a 50 um grid over the whole block, at (24.2 + 50i, 24.2 + 50j) um from its lower left corner, with ``VDD`` where i + j is even and ``VSS`` elsewhere, 14 by 7 sites on the current die. The block's pins are the M9 straps of its M8 and M9 mesh under those sites, and it uses M1 to M7 for signals, so no chip-level signal crosses it. The block holds its static drop, from the bumps to every cell, to 3% of the supply at 1.25 times its greater power (2.4% at the measured power). Drop ahead of the bumps belongs to the chip's budget.
 
 Hand-off views
 --------------

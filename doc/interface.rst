@@ -28,7 +28,7 @@ Clocks and resets
      - in
      - Test clock (20 ns, asynchronous) and test reset, active low.
 
-The control clock is `clk` divided by two inside the block. Its rising edge coincides with the rising edge of `clk` that ends a cycle in which ``ctl_phase`` is high. AXI4-Lite signals are sampled and launched on those edges only, so the master sees a 1882.2 ps clock.
+The control clock is `clk` divided by two inside the block. The divider stops only while both ``rst_n`` and ``ctl_rst_n`` are low. Its rising edge coincides with the rising edge of `clk` that ends a cycle in which ``ctl_phase`` is high. AXI4-Lite signals are sampled and launched on those edges only, so the master sees a 1882.2 ps clock.
 
 Every reset is released through a synchronizer in its own domain and then passes two further flops without reset before it reaches any logic. Assertion therefore takes effect two to four cycles after the pin falls, and release four to five cycles after it rises. The control reset passes a synchronizer on `clk` first, so its release takes up to eight control-clock cycles. A reset pulse must last at least four cycles of its domain.
 
@@ -38,20 +38,20 @@ Every reset is released through a synchronizer in its own domain and then passes
    * - Reset
      - Effect
    * - ``rst_n``
-     - Clears every core register: ingress, egress, merge, slices (reorder tags, stream state, contexts) and the BIST controller. Puts in flight are lost and are not notified. Then each slice clears all 256 match sets and 256 window descriptors, one per cycle. ``net_hdr_ready``, ``net_pld_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low from assertion until the sweep ends (270 cycles after release at most). Host ports drop valid in the first cycle of reset and do not raise it again until traffic comes.
+     - Clears every core register: ingress, egress, merge, slices (reorder tags, stream state, contexts) and the BIST controller. Puts in flight are lost and are not notified. Then each slice clears all 256 match sets and 256 window descriptors, one per cycle. ``RESULT0`` to ``RESULT3`` are cleared as well. ``net_hdr_ready``, ``net_pld_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low from assertion until the sweep ends (270 cycles after release at most). Host ports drop valid in the first cycle of reset and do not raise it again until traffic comes.
    * - ``ctl_rst_n``
-     - Returns the control registers and the AXI4-Lite slave to reset values. An AXI4-Lite transfer in progress is lost without response. A configuration command already passed to the core completes. Traffic continues.
+     - Returns the control registers and the AXI4-Lite slave to reset values. The AXI4-Lite readies are low while it is asserted. An AXI4-Lite transfer in progress is lost without response. A configuration command already passed to the core completes. Traffic continues.
    * - ``trst_n``
-     - Returns the TAP to Test-Logic-Reset with IDCODE selected, clears the BIST control register and so aborts a running BIST (see Memory BIST). Traffic is not affected otherwise.
+     - Returns the TAP to Test-Logic-Reset with IDCODE selected, clears the BIST control register and so aborts a running BIST (see Memory BIST). Test-Logic-Reset reached through ``tms`` does the same. Traffic is not affected otherwise.
 
-After a core reset the sender must discard every put begun before it. The first header and the first flit accepted afterwards belong to the same new put. A flit is never accepted ahead of its header: ``net_pld_ready`` is high only while accepted headers are owed flits, or in the cycle in which such a header is accepted.
+After a core reset the sender must discard every put begun before it. The first header and the first flit accepted afterwards belong to the same new put. A flit is never accepted ahead of its header: ``net_pld_ready`` is high in a cycle only when accepted headers still owe flits after the edge that starts it, so a put's first flit is accepted one cycle after its header at the earliest.
 
 In the first cycle after a reset ends (its ready is high again), a transfer on that port is accepted as in normal operation.
 
 Port timing
 ~~~~~~~~~~~
 
-Each budget is the time that the neighbouring block takes outside this one, counted from the mean clock arrival at the port registers.
+Each budget is the time that the neighbouring block takes outside this one, counted from the mean clock arrival at the port registers. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +69,9 @@ Each budget is the time that the neighbouring block takes outside this one, coun
      - 470 ps
      - 470 ps
    * - ``axil_*``
-     - control clock
-     - 750 ps
-     - 750 ps
+     - control clock, ``clk`` in shift and capture
+     - 750 ps, 470 ps on ``clk``
+     - 750 ps, 470 ps on ``clk``
    * - ``tms``, ``tdi``, ``tdo``
      - ``tck``
      - 5 ns
@@ -110,9 +110,9 @@ Network receive port
 
 Valid must stay high, with its data unchanged, until accepted. Both readies leave a flop, and the block registers every input, so the network block may treat each channel as a two-entry skid buffer.
 
-A put of length L bytes carries ceil(L/32) flits. Flit k holds payload bytes 32k to 32k+31, and bytes past L in the last flit are ignored. A put of length 0 carries no flit and writes only its notification. Flits of one put follow those of the put before it, whatever the order of headers and flits on the two channels. The block counts flits from the length. A flit whose ``net_pld_last`` differs from that count increments ``FRAMING_ERRORS`` and is otherwise treated as the count says.
+A put of length L bytes carries ceil(L/32) flits. Flit k holds payload bytes 32k to 32k+31, and bytes past L in the last flit are ignored. A put of length 0 carries no flit and writes only its notification. Flits of one put follow those of the put before it, whatever the order of headers and flits on the two channels. The block counts flits from the length. A flit whose ``net_pld_last`` differs from that count increments ``FRAMING_ERRORS`` and is otherwise treated as the count says. ``net_hdr_ready`` falls while 7 accepted headers are still owed flits.
 
-The block sustains one header and one flit per cycle (34 GB/s of payload) when every put is 32-byte aligned at the host (see Deposit writes).
+The block sustains one header and one flit per cycle when every put is 32-byte aligned at the host (see Deposit writes). The testbench's workload run at commit 47c9f57 measures 34.0 GB/s of payload and 1062.6 M headers/s.
 
 .. list-table:: Header layout
    :header-rows: 1
@@ -150,7 +150,7 @@ A window belongs to slice ``window[2:0] ^ window[5:3] ^ window[8:6] ^ {1'b0, win
 Matching
 ~~~~~~~~
 
-The slice looks up set ``window_index ^ tag[7:0] ^ tag[15:8]`` in its four-way match table. A way hits when its entry is valid, has correct parity, and holds the header's window index and tag. The lowest hitting way gives the stream. With no hit the put goes to the window's anonymous stream, named in its descriptor, and its record carries the anonymous flag. An entry with a parity error never hits and sets the parity flag of the record.
+The slice looks up set ``window_index ^ tag[7:0] ^ tag[15:8]`` in its four-way match table. A way hits when its entry is valid, has correct parity, and holds the header's window index and tag. The lowest hitting way gives the stream. With no hit the put goes to the window's anonymous stream, named in its descriptor, and its record carries the anonymous flag. An entry with a parity error never hits, and a parity error in any way of the set, valid or not, sets the parity flag of the record.
 
 Deposit writes
 --------------
@@ -176,9 +176,9 @@ Deposit writes
 
 A put with window base B and offset O starts at byte address A = B + O. It is written as beats to the 32-byte lines from ``A & ~31`` to ``(A + L - 1) & ~31``, in ascending order, with the strobe of each byte set exactly where the byte lies in [A, A+L). Host byte ``a`` receives payload byte ``a - A``. A put of N flits therefore takes N beats when A is a multiple of 32 and N+1 beats when its payload crosses N+1 lines, so an unaligned stream of N-flit puts runs at N/(N+1) flits per cycle. Puts are deposited in the order in which their headers were accepted, across all slices.
 
-A put is dropped, with its flits read and discarded and no beat written, when its window is disabled or when O + L exceeds the window size. Its record is still written, with the disabled or bounds flag.
+A put is dropped, with its flits read and discarded and no beat written, when its window is disabled or when O + L exceeds the window size. Its record is still written, with the disabled or bounds flag. Dropped puts and puts of length 0 complete in put order too.
 
-From a header accepted at edge t, with no other traffic and every ready high, the first beat of its put is valid at edge t+14 at the latest (figure ``deposit_latency_cycles``).
+From a header accepted at edge t, with no other traffic and every ready high, the first beat of its put is valid at edge t+13, or t+12 for slices 2, 3, 6 and 7. The limit is t+14 (figure ``deposit_latency_cycles``).
 
 Ring writes and counter atomics
 -------------------------------
@@ -209,9 +209,9 @@ Ring writes and counter atomics
      - Byte address of the 64-bit counter, a multiple of 8.
    * - ``host_cnt_data[63:0]``
      - out
-     - Value to add.
+     - Value to add, 1 to 4 in bits 2:0.
 
-Every put gives one 16-byte record in the ring of its stream. A stream with ring base R (aligned to its size S) and write index W writes its next record at R + 16 * (W mod S/16) and then increments W. Records are gathered in 64-byte lines. When a line is closed (it is full, the slice changes stream or the release path goes idle) the block writes the line's new records as ring beats and then adds the number of those records to the stream's counter at address R + S, the first byte past the ring. The counter add is presented only after every ring beat that it counts has been accepted. The host must keep the order in which it accepts beats and adds across the three ports.
+Every put gives one 16-byte record in the ring of its stream. A stream with ring base R (aligned to its size S) and write index W writes its next record at R + 16 * (W mod S/16) and then increments W. Records are gathered in groups within a 64-byte line. A group is closed when its line is full, when the next record that the slice releases belongs to another stream, or when no record follows in the next cycle. The block writes the group's records as ring beats and then adds their number to the stream's counter at address R + S, the first byte past the ring. Only adjacent records of one 32-byte half-line share a beat, so a beat may carry a single strobed record. The counter add is presented only after every earlier ring beat has been accepted. The host must keep the order in which it accepts beats and adds across the three ports.
 
 A record is written only after the last deposit beat of its put has been accepted. Records of one ordered stream are written in sequence order (see Ordering).
 
@@ -262,11 +262,13 @@ Each stream is ordered or arrival-ordered (its mode bit). An arrival-ordered str
 
 A flushed stream writes its waiting records in sequence order, stepping over one missing sequence number per cycle, until N passes the furthest record that was waiting when the flush began. An overflow during the flush moves that end further, and records deposited beyond the end wait as usual. The first record written after one or more missing numbers carries the gap flag. A record far ahead therefore costs its slice one release cycle for each number stepped over. A skip command flushes the stream up to the number before its target, and if no record waits when that flush ends, N moves to the target when it lies ahead. A stream write sets the waiting limit at once, flushes every waiting record of the stream, and then loads the new context, so no record is left behind the new N. The slice's 96 counts every waiting record without the overflow flag.
 
-Senders must keep every put of an ordered stream within 96 sequence numbers of the first one not yet delivered (the reorder span). Traffic never overflows when the waiting limits of each slice's streams add up to 96 or less and no stream has more puts sent and not yet notified than its limit and the span allow. A waiting limit of 0 makes every record that arrives ahead of its turn overflow, and a limit above 96 acts as 96.
+The tracker searches on the low 8 bits of the sequence. A record 256 or more ahead of N can therefore be found early at an alias of its number, and it is then written with the overflow and gap flags and N continues from the alias. Records held behind a stalled ring port count as waiting, so under long back-pressure in-order records can take the overflow flag, although their order is kept.
+
+Senders must keep every put of an ordered stream within 96 sequence numbers of the first one not yet delivered (the reorder span). Such senders never meet the alias above. Traffic never overflows when the waiting limits of each slice's streams add up to 96 or less and no stream has more puts sent and not yet notified than its limit and the span allow. A waiting limit of 0 makes every record that arrives ahead of its turn overflow, and a limit above 96 acts as 96.
 
 A slice holds at most 128 records between match and release. When all 128 slots are taken, headers wait in the slice's input FIFO and the receive port is stalled through credits. Because records that wait for a predecessor take at most 96 of the slots, a missing predecessor always finds one.
 
-Stream numbers in match entries and descriptors must be below ``STREAMS``. The block does not check them, and a larger number gives an undefined stream.
+Stream numbers in match entries and descriptors should be below ``STREAMS``. A record whose stream number is ``STREAMS`` or more is written in arrival order to stream 0's ring, with its own number in the stream field, and stream commands to such a number complete at once and return zeros.
 
 AXI4-Lite control port
 ----------------------
@@ -293,7 +295,7 @@ AXI4-Lite control port
      - out, in, out, out
      - Read data, always OKAY (0)
 
-Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. Unmapped addresses read as zero and ignore writes. A write updates only the bytes whose strobe is set. The slave accepts a write address and write data together and answers one transfer at a time.
+Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. Unmapped addresses read as zero and ignore writes. A write updates only the bytes whose strobe is set. The slave takes a write address and its write data together and answers one transfer at a time. A write goes first, unless the previous transfer was a write and a read is waiting. The readies stay low until the core has opened after a core reset (every slice ready) and while ``ctl_rst_n`` is asserted.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -309,7 +311,7 @@ Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. Unmapped
    * - 0x0008
      - ``STATUS``
      - RO
-     - 0 ready (clearing sweep done and no BIST mode), 1 BIST mode, 2 BIST done, 3 BIST fail, 4 command busy
+     - 0 ready (clearing sweep done and no BIST mode), 1 BIST mode, 2 BIST done, 3 BIST fail, 4 command busy (the command request or its acknowledge is set)
    * - 0x0010 to 0x001C
      - ``ARG0`` to ``ARG3``
      - RW
@@ -335,7 +337,7 @@ Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. Unmapped
      - RO
      - Copy of the TAP's BIST status register
 
-A write to ``COMMAND`` while a command is busy is held (``axil_awready`` low) until it finishes. ``STATUS`` bit 4 falls when the target slice has applied the command and, for a read, ``RESULT`` holds the data. Registers reset to zero.
+A write to ``ARG0`` to ``ARG3`` or ``COMMAND`` while a command is busy is held until the command finishes, and reads are answered meanwhile. ``STATUS`` bit 4 falls when the command has completed and, for a read, ``RESULT`` holds the data. ``RESULT0`` to ``RESULT3`` are on the core clock, reset by ``rst_n`` and loaded only by the read opcodes. The other registers reset to zero with ``ctl_rst_n``.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -347,7 +349,7 @@ A write to ``COMMAND`` while a command is busy is held (``axil_awready`` low) un
    * - 1
      - ``MATCH_WRITE``
      - set, way
-     - match entry in bits 32:0 of ``ARG``
+     - match entry in bits 32:0 of ``ARG``, with bit 7 forced to zero
    * - 2
      - ``MATCH_READ``
      - set, way
@@ -373,7 +375,7 @@ A write to ``COMMAND`` while a command is busy is held (``axil_awready`` low) un
      - stream
      - target sequence in bits 15:0 of ``ARG``
 
-Other opcodes, and indices past the table, do nothing and complete at once. The slice applies a command in one cycle taken from its header pipeline. A header that reaches the match read in an earlier cycle sees the old entry, and one that reaches it later sees the new one, so a put that arrives as software changes its entry may take either. A stream write or skip to a stream being released takes effect between two records.
+Opcodes 0 and 8 to 15 do nothing and complete at once without reaching a slice. Stream commands to a stream past the table complete at once as well. Every other command is sent to its slice and answered with four words. A match or descriptor command waits while the clearing sweep runs or BIST mode is on, and the slice applies it in one cycle taken from its header pipeline. The slice replies to a match or descriptor read 4 cycles after the last command word. A ``SKIP`` completes when the drain reaches its target, and a ``STREAM_WRITE`` three cycles after the flush of the stream's waiting records ends. A header that reaches the match read in an earlier cycle sees the old entry, and one that reaches it later sees the new one, so a put that arrives as software changes its entry may take either. A stream write or skip to a stream being released takes effect between two records.
 
 .. list-table:: Match entry (34 bits)
    :header-rows: 1
@@ -383,7 +385,7 @@ Other opcodes, and indices past the table, do nothing and complete at once. The 
    * - 6:0
      - stream
    * - 7
-     - zero
+     - zero, forced by ``MATCH_WRITE``
    * - 23:8
      - tag
    * - 31:24
@@ -491,6 +493,6 @@ The instruction register is four bits wide and captures 0001. Unused codes selec
    * - 31:25
      - zero
 
-Setting enable puts the block in BIST mode. It lowers ``net_hdr_ready`` at once, keeps accepting flits until every accepted header has all its flits, then lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified. Records that still wait for a missing predecessor are discarded. Updating the register with enable and start both set then starts a run, which applies March C- to all 56 memories at once: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data backgrounds are all zeros and all ones. The reorder buffers take addresses 0 to 127 and skip the rest. A run takes about 2,600 cycles. Done and fail are sticky and readable through the TAP and ``BIST_RESULT``. Clearing enable, or ``trst_n``, ends BIST mode, aborting a run in progress. The block then clears the match and descriptor tables and the reorder tags in a 256-cycle sweep, and raises the receive readies. Stream contexts are kept, with their waiting counts and flush state cleared.
+Setting enable puts the block in BIST mode. It lowers ``net_hdr_ready`` at once, keeps accepting flits until every accepted header has all its flits, then lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified and the block has been quiet for 16 cycles. Records that still wait for a missing predecessor are discarded. Each update of the register with enable and start both set then starts a run, which applies March C- to all 56 memories at once: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data backgrounds are all zeros and all ones. The reorder buffers take addresses 0 to 127 and skip the rest. A run takes about 2,640 cycles, from the clearing of the fail bits to done. Done and fail are sticky and readable through the TAP and ``BIST_RESULT``. Clearing enable, ``trst_n`` or Test-Logic-Reset ends BIST mode, aborting a run in progress. The block then clears the match and descriptor tables and the reorder tags in a 256-cycle sweep, and raises the receive readies. Stream contexts are kept, with their waiting counts and flush state cleared.
 
 A start issued during traffic takes effect when the block has drained as above. Match and descriptor contents do not survive BIST, so software rewrites them afterwards.

@@ -1,7 +1,7 @@
 Test
 ====
 
-The matcher is tested through full scan of every flop outside the TAP and the reset synchronizers, through an at-speed memory BIST of all 56 SRAMs that is run from the TAP, and through an at-speed capture mode for launch-and-capture tests of the logic. The modes and their pin values are given in the Specification (Clocks, resets and modes). The scan chains and lockup latches described here are inserted by the flow, which has not yet built them, so the chain figures below are estimates.
+The matcher is tested through full scan of every flop outside the TAP and the synchronizers, through an at-speed memory BIST of all 56 SRAMs that is run from the TAP, and through an at-speed capture mode for launch-and-capture tests of the logic. The modes and their pin values are given in the Specification (Clocks, resets and modes). The flow stitches the scan chains and lockup latches after global placement. The chain figures below come from stitching the trial placements of the slice and the top.
 
 Scan
 ----
@@ -25,20 +25,54 @@ Scan
      - 941.1 ps
      - 0
 
-There are 16 chains at the top, from ``scan_in[i]`` to ``scan_out[i]``. Chain i runs through segment i of the top's own flops and then through chain i of every slice, in the order in which the slices are placed: slices 0, 1, 2 and 3 of the north row from west to east, then slices 7, 6, 5 and 4 of the south row from east to west. Each slice has 16 chains of equal length between its own ``scan_in`` and ``scan_out`` pins on its outer edge.
+There are 16 chains at the top, from ``scan_in[i]`` to ``scan_out[i]``. Chain i runs through segment i of the top's own flops and then through chain i of every slice, in the order in which the slices are placed: slices 0, 1, 2 and 3 of the north row from west to east, then slices 7, 6, 5 and 4 of the south row from east to west. Each slice has 16 chains between its own ``scan_in`` and ``scan_out`` pins on its outer edge. At each level the flops are cut by placement into 16 sectors of equal flop count, and each chain runs out along one half of its sector and back along the other.
 
-A lockup latch sits at every slice's scan input and scan output, inside the slice, because each slice has its own clock tree. A lockup latch also sits at every point where a top segment passes between flops of ``clk`` and flops of the control clock, which in test is ``clk`` through the bypass multiplexer on a branch of its own. The chain check lists each chain with its length and every such crossing with its latch.
+The scan flop, ``SDFHx1``, has only a QN output, so every stage inverts. The chain description records for each chain whether it inverts overall.
 
-Chains are ordered by placement within each level and balanced to within 5% in length at each level. With the Specification's flop estimates (about 15,400 a slice and 19,600 at the top) a slice chain is about 960 flops and a full chain about 1,230 + 8 x 960 = 8,900, or about 89 us to load at 100 MHz.
+Each lockup latch is a ``DLLx1`` of the neighbouring flop's threshold voltage, clocked from the launching flop's clock net. A latch sits at every slice's scan input and scan output, inside the slice, because each slice has its own clock tree. At the top the control-clock flops come first in each segment, and a latch sits wherever a chain changes from them to ``clk``. In test the control clock is ``clk`` through the bypass multiplexer, on a branch of its own.
 
-Every clock gate takes ``scan_en`` on its test enable, so all gated clocks run in shift. The TAP registers are not scanned, because the TAP is the test access, and neither are the reset synchronizers, because they need an asynchronous reset that the scan flops do not have. ``trst_n`` is held low in both scan modes, which keeps the TAP in Test-Logic-Reset and the BIST enable at 0, and ``rst_n`` and ``ctl_rst_n`` are held high, so the synchronizers settle in the first shift cycles. The SRAMs are not in the chains.
+.. list-table:: Chains on the trial placements
+   :header-rows: 1
 
-A scan shift simulation on the netlist, through every chain, is planned together with the chain insertion.
+   * - Level
+     - Chains
+     - Flops a chain
+   * - slice
+     - 16
+     - 1,054 to 1,055
+   * - top segments
+     - 16
+     - 1,542 to 1,550
+   * - top, through all slices
+     - 16
+     - 9,982 to 9,983
+
+A full chain takes about 100 us to load at 100 MHz. The scan shift simulation on the stitched netlists passed on every chain of both levels.
+
+Every clock gate takes ``scan_en`` on its test enable, so all gated clocks run in shift. The TAP registers are not scanned, because the TAP is the test access, and neither are the synchronizers (``npm_sync``) and the reset synchronizers (``npm_reset_sync``), because they cross clock domains or need an asynchronous reset that the scan flops do not have. ``trst_n`` is held low in both scan modes, which keeps the TAP in Test-Logic-Reset and the BIST enable at 0, and ``rst_n`` and ``ctl_rst_n`` are held high, so the synchronizers settle in the first shift cycles. The SRAMs are not in the chains.
+
+The stitch writes a chain description, one record a line:
+
+.. list-table:: Chain description
+   :header-rows: 1
+
+   * - Record
+     - Meaning
+   * - ``design NAME``, ``level top|partition``, ``scan_enable NET``, ``chains N``
+     - header lines
+   * - ``chain I length L segment S inverting P scan_in[I] scan_out[I]``
+     - chain I with its length, its own segment, and P = 1 when it inverts overall
+   * - ``cell I POS NAME flop|latch|partition CLOCK``
+     - the element at position POS of chain I and its clock
+   * - ``crossing I POS FROM TO LATCH``
+     - a clock change at position POS of chain I, with its lockup latch
+   * - ``excluded NAME MODULE``
+     - a register left out of the chains
 
 Memory BIST
 -----------
 
-One BIST controller at the top runs March C- on all 56 memories at once, at the core clock. It broadcasts one operation a cycle to the eight slices over a pipelined bus of equal latency. In each slice a collar applies the operation to the slice's seven memories, compares the read data, keeps a sticky fail bit for each memory and captures the memory and address of the slice's first failure. The two reorder-buffer memories have 128 words and skip addresses 128 to 255.
+One BIST controller at the top runs March C- on all 56 memories at once, at the core clock. The scheme follows "Two Design-for-Testability Methods for Embedded Memories" (published in Chinese), section 2.2, Implementation: one controller shared by many memories, a March algorithm, sticky done and fail indicators, and failure diagnosis. The controller broadcasts one operation a cycle to the eight slices over a pipelined bus of equal latency. In each slice a collar applies the operation to the slice's seven memories, compares the read data, keeps a sticky fail bit for each memory and captures the memory and address of the slice's first failure, the lowest-numbered memory when several fail in the same cycle. An operation presented to the memory wrappers in cycle k gives its error in cycle k+3. The clear at the start of a run wins over an error in the same cycle. The two reorder-buffer memories have 128 words and skip addresses 128 to 255.
 
 .. list-table:: March C-
    :header-rows: 1
@@ -65,7 +99,7 @@ One BIST controller at the top runs March C- on all 56 memories at once, at the 
      - up
      - r0
 
-Background 0 is all zeros and background 1 all ones. A run is 10 operations on each of 256 addresses, 2,560 cycles, plus the synchronization of the start and the broadcast and compare pipeline, about 2,600 cycles in all.
+Background 0 is all zeros and background 1 all ones. Before a run the controller waits until the block has been quiet for 16 cycles. A run clears the fail bits and waits 32 cycles, applies 10 operations to each of 256 addresses in 2,560 cycles, and sets done 32 cycles after the last operation, about 2,640 cycles in all. Done and fail stay set until the next run starts, and after a run the block stays in BIST mode until enable is cleared.
 
 TAP
 ~~~
@@ -113,7 +147,7 @@ The instruction register is four bits wide and captures 0001. Unused codes selec
    * - 31:25
      - zero
 
-When several slices fail first in the same cycle, the lowest-numbered slice is reported in bits 5:3, and bits 24:17 show all of them. The same status can be read over AXI4-Lite in ``BIST_RESULT``.
+When several slices fail first in the same cycle, the lowest-numbered slice is reported in bits 5:3, and bits 24:17 show all of them. Bits 24:0 cross to ``tck`` through a two-flop synchronizer from a register on ``clk``. Its done bit rises one cycle after the other fields have settled and falls before they change, so a capture that sees done also sees the final result. The same status can be read over AXI4-Lite in ``BIST_RESULT``. ``BIST_CTRL`` is cleared by ``trst_n`` and in Test-Logic-Reset reached through ``tms``.
 
 Running a test
 ~~~~~~~~~~~~~~
@@ -138,11 +172,11 @@ The sequence starts from Test-Logic-Reset, with ``clk`` running at speed and ``t
    * - 3
      - shift DR 11 (enable and start)
      - 7
-     - The block lowers ``net_hdr_ready``, takes the flits still owed, lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified. The run then starts by itself.
+     - The block lowers ``net_hdr_ready``, takes the flits still owed, lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified. The run then starts by itself. Every later update with enable and start set starts another run.
    * - 4
      - wait in Run-Test/Idle
      - about 125
-     - The run takes about 2,600 ``clk`` cycles, at 21.25 ``clk`` cycles per TCK.
+     - The run takes about 2,640 ``clk`` cycles, at 21.25 ``clk`` cycles per TCK.
    * - 5
      - shift IR 1001 (``BIST_STATUS``)
      - 10
@@ -156,13 +190,13 @@ The sequence starts from Test-Logic-Reset, with ``clk`` running at speed and ``t
      - 17
      - BIST mode ends. A 256-cycle sweep clears the match and descriptor tables and the reorder tags, and the receive readies rise.
 
-The whole sequence takes about 210 TCK, about 4,400 ``clk`` cycles, of which the run is about 2,600. The limit is 50,000 ``clk`` cycles. The drain in step 3 takes as long as the traffic in flight needs, and none on a tester. Records that wait for a missing predecessor are discarded, and match and descriptor contents do not survive BIST, so software writes them again afterwards. Stream contexts are kept.
+The whole sequence takes about 210 TCK, about 4,400 ``clk`` cycles at 20 ns TCK, of which the run is about 2,640. The limit is 50,000 ``clk`` cycles. The testbench's bist run at commit 47c9f57 measures 3,291 ``clk`` cycles from the first TAP access to done seen through the TAP. The drain in step 3 takes as long as the traffic in flight needs, and none on a tester. Records that wait for a missing predecessor are discarded, and match and descriptor contents do not survive BIST, so software writes them again afterwards. Stream contexts are kept.
 
 Clearing enable or asserting ``trst_n`` during a run aborts it, and the sweep of step 7 follows in either case. The bist run of the top-level testbench applies this sequence, and on the final netlist it gives the cycle count that is held to the limit.
 
 At-speed capture
 ----------------
 
-In capture mode ``test_mode`` is 1 and ``scan_en`` 0, and ``clk`` runs at 941.1 ps, so after a scan load two ``clk`` pulses at the core period launch and capture a transition (launch on capture). Since ``scan_en`` is static within each mode, it must settle between the last shift pulse and the launch pulse, and the tester leaves at least one shift period between them. The control registers run on ``clk`` through the bypass multiplexer and are timed at 941.1 ps as well. The capture mode is closed at the slow and fast corners with the same uncertainty as the functional mode (28 ps setup, 8 ps hold).
+In capture mode ``test_mode`` is 1 and ``scan_en`` 0, and ``clk`` runs at 941.1 ps, so after a scan load two ``clk`` pulses at the core period launch and capture a transition (launch on capture). Since ``scan_en`` is static within each mode, it must settle between the last shift pulse and the launch pulse, and the tester leaves at least one shift period between them. The control registers run on ``clk`` through the bypass multiplexer and are timed at 941.1 ps as well, and the AXI4-Lite port is timed on ``clk`` with 470 ps. The capture mode is closed at the slow and fast corners with the same uncertainty as the functional mode (28 ps setup, 8 ps hold).
 
 The SRAMs are outside the chains, and their outputs are not controlled in capture. Paths into and out of the macros are covered by the at-speed BIST instead. The block ships no test patterns. They are generated by the test engineers' ATPG from the scan netlist and ``npm_capture.sdc`` (see Integration, Hand-off views).

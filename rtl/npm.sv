@@ -448,8 +448,8 @@ module npm (
 
   // ingress
   // At one put per cycle a put number returns about 17 cycles after it is
-  // taken and a payload credit about 9 cycles after its flit, so 20 numbers
-  // and 12 flits keep the full rate with a few to spare.
+  // taken and a payload credit about 9 cycles after its flit. 24 numbers and
+  // 16 flits keep the full rate with room for merge waiting.
   localparam int PUTS  = 24;
   localparam int FLITS = 16;
 

@@ -23,7 +23,7 @@ export ASAP7_USE_VT            = LVT RVT SLVT
 export ADDER_MAP_FILE          =
 export CORNER                  = WC
 export ABC_CLOCK_PERIOD_IN_PS  = 941
-# the payload buffer (32 flits of 256 bits) and the command table are flops
+# the payload buffer (16 flits of 256 bits) and the command table are flops
 export SYNTH_MEMORY_MAX_BITS   = 16384
 
 export SDC_FILE        = $(NPM_ROOT)/sdc/npm.sdc

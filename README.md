@@ -6,11 +6,11 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Payload throughput, aligned minimum-size puts | 34.0 GB/s | 34.0 | testbench workload, commit 0a75fc5 |
-| Header rate | 1062.5 M/s | 1062.6 | testbench workload, commit 0a75fc5 |
-| Header to first deposit beat | 14 cycles | 13 | testbench latency, commit 0a75fc5 |
-| March C- on all 56 memories through the TAP | under 50,000 cycles | 3,291 | testbench bist, commit 0a75fc5 |
-| Unaligned rate, 1, 2 and 4 flits | N/(N+1), listed | 0.500, 0.667, 0.800 | testbench unaligned, commit 0a75fc5 |
+| Payload throughput, aligned minimum-size puts | 34.0 GB/s | 34.0 | testbench workload, commit 47c9f57 |
+| Header rate | 1062.5 M/s | 1062.6 | testbench workload, commit 47c9f57 |
+| Header to first deposit beat | 14 cycles | 13 | testbench latency, commit 47c9f57 |
+| March C- on all 56 memories through the TAP | under 50,000 cycles | 3,291 | testbench bist, commit 47c9f57 |
+| Unaligned rate, 1, 2 and 4 flits | N/(N+1), listed | 0.500, 0.667, 0.800 | testbench unaligned, commit 47c9f57 |
 | Slice placed setup slack at SS, func and bist | no worse than -47 ps at placement | +2.1 ps | slice-p5 |
 | Top placed setup slack at SS, func and bist | no worse than -47 ps at placement | -73.8 ps (missed) | top-p3, trial slice abstract |
 | Slice utilization | 52% | 51.9% | slice-p5 |
