@@ -137,3 +137,8 @@ Before design work started, the architecture of the block was checked by working
      - high
      - The die is derived from the slice's abstract as a 2:1 rectangle, and the cell counts stay open (runs, first synthesis).
      - slice and top placement runs
+   * - R26
+     - Read through Yosys, the ring assembly's indexed part-select with a one-bit base (``open_data[110*half +: 110]``) left the upper record of every two-record ring beat at zero, while Verilator on the RTL wrote it. The synthesized netlist would have lost every second record of a line (found by the mutant run's check with no mutant on).
+     - high
+     - The two halves are written in separate branches, so every reader of the RTL builds the same logic.
+     - mutant runs of the top; the testbench on the RTL as Yosys reads it passes ordering, config, done_alternate and errors

@@ -72,6 +72,28 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not run
      - not run
      - 9,462
+   * - slice-p6
+     - ``npm_slice``
+     - commit 47c9f57, chains stitched after global placement
+     - placed, setup repair
+     - -85.4
+     - -2,374
+     - -85.4
+     - -17.1
+     - not run
+     - not run
+     - not measured
+   * - slice-p7
+     - ``npm_slice``
+     - commit 47c9f57, 58,042 cells
+     - placed, setup repair
+     - +0.4
+     - 0
+     - +0.4
+     - -16.8
+     - not run
+     - not run
+     - 11,849 with memories
    * - top-p1
      - ``npm``
      - 76,037 cells, trial slice abstract

@@ -30,4 +30,24 @@ Runs slice-p3 to slice-p5 re-derived the core from each new synthesis, because t
 
 These paths leave nothing for the clock tree and routing, so the drain loop is being restructured with per-slot compare vectors held in registers. Hold at FF misses by 16.8 ps at ideal clocks, at the memory inputs (u_descriptor/macro, u_tracker/u_buffer_low/macro), as the design review predicted. The clock tree with the early memory tap has not been built, so that fix is not yet shown.
 
+Run slice-p6 took the RTL of commit 47c9f57 through placement with the scan chains stitched after global placement. Setup missed by 85.4 ps, at ``scan_out[0]``: the chain's last stage is the lockup latch, which opens on the falling edge, and the port's 470 ps budget at the core period leaves it less than half a cycle. The report also showed 936 ps slews on the scan enable pins of the stream contexts, so the enable tree was not buffered after the chains were connected. Both belong to the scan work: the output budget of ``scan_out`` outside scan shift, and the order of stitching and design repair. The stitching hook was taken out of the slice's placement again, and run slice-p7 placed the same RTL without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Chains
+     - WNS func (ps)
+     - Worst endpoint
+   * - slice-p6
+     - stitched after global placement
+     - -85.4
+     - ``scan_out[0]``
+   * - slice-p7
+     - not stitched
+     - +0.4
+     - ``u_tracker/free[28]``
+
+Run slice-p7 is the placement of record: 51.0% utilization, 12.6% SLVT of 57,498 cells, every register a scan flop (13,331), and setup met at SS in func and bist with 0.4 ps to spare. Its worst paths start at ``u_tracker/r1_valid`` and end on the free-slot bits, in the release's slot bookkeeping rather than in the drain loop.
+
 Not run: clock tree, routing, chain stitching in the flow, hold repair.

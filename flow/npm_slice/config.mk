@@ -59,10 +59,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(npm_hooks)/post_place.tcl
 
-# scan chains are stitched in placement order once global placement has put the flops down
-export POST_GLOBAL_PLACE_TCL = $(npm_root)/flow/scan/stitch.tcl
-export SCAN_CHAIN_FILE ?= $(npm_root)/build/scan/npm_slice.chains
-
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(npm_hooks)/post_cts.tcl

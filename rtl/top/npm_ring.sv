@@ -68,9 +68,12 @@ module npm_ring (
 
   always_ff @(posedge clk) begin
     if (go && rec_valid) begin
-      if (mergeable) begin
-        open_halves[half] <= 1'b1;
-        open_data[110*half +: 110] <= record;
+      if (mergeable && half) begin
+        open_halves[1]      <= 1'b1;
+        open_data[219:110] <= record;
+      end else if (mergeable) begin
+        open_halves[0]    <= 1'b1;
+        open_data[109:0] <= record;
       end else begin
         open_line   <= line;
         open_code   <= size_code;

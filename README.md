@@ -11,10 +11,10 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | Header to first deposit beat | 14 cycles | 13 | testbench latency, commit 47c9f57 |
 | March C- on all 56 memories through the TAP | under 50,000 cycles | 3,291 | testbench bist, commit 47c9f57 |
 | Unaligned rate, 1, 2 and 4 flits | N/(N+1), listed | 0.500, 0.667, 0.800 | testbench unaligned, commit 47c9f57 |
-| Slice placed setup slack at SS, func and bist | no worse than -47 ps at placement | +2.1 ps | slice-p5 |
+| Slice placed setup slack at SS, func and bist | no worse than -47 ps at placement | +0.4 ps | slice-p7 |
 | Top placed setup slack at SS, func and bist | no worse than -47 ps at placement | -73.8 ps (missed) | top-p3, trial slice abstract |
-| Slice utilization | 52% | 51.9% | slice-p5 |
-| SLVT share | at most 32% | 12.7% slice, 25.0% top | slice-p5, top-p3 |
+| Slice utilization | 52% | 51.0% | slice-p7 |
+| SLVT share | at most 32% | 12.6% slice, 25.0% top | slice-p7, top-p3 |
 | Cells, eight slices and the top | about 222,000 | about 567,000 (missed) | first synthesis, runs/first_synthesis.rst |
 | Top's own cells | 28,000 planned, 42,000 at sign-off | 54,000 to 76,000 (missed) | first synthesis |
 | Insertion delay, skew, IR drop, hold, DRC, LVS | see the specification | not measured yet | |
