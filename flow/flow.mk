@@ -29,7 +29,7 @@ slice_synth_config = $(shell sed '/^# floorplan/,$$d' $(slice_config))
 slice_orfs = $(MAKE) --no-print-directory -C $(ORFS_HOME) DESIGN_CONFIG=$(slice_config) \
   WORK_HOME=$(slice_work) NUM_CORES=4 DONT_USE_CELLS='$(orfs_dont_use)'
 
-.PHONY: slice_synth slice_floorplan slice_place slice_abstract slice_check slice_report
+.PHONY: slice_synth slice_floorplan slice_place slice_cts slice_abstract slice_check slice_report
 
 # Synthesis hashes only the part of the configuration ahead of the floorplan settings.
 slice_synth:
@@ -52,13 +52,20 @@ slice_place: slice_floorplan
 	  cp $(slice_results)/3_place.odb $(slice_work)/placed.odb && \
 	  cp $(slice_results)/3_place.sdc $(slice_work)/placed.sdc)
 
-# Each corner's view is written in a session of its own, because with both corners loaded the fast
-# view gets the slow clock-to-output.
-slice_abstract: slice_place
-	$(call hashed_stage,$(slice_work)/abstract.hash,$(slice_work)/npm_slice.lef,\
+slice_cts: slice_place
+	$(call hashed_stage,$(slice_work)/cts.hash,$(slice_work)/cts.odb,\
 	  $(slice_work)/place.hash,$(slice_settings),\
-	  $(slice_orfs) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow && \
-	  $(slice_orfs) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast && \
+	  $(slice_orfs) do-cts && \
+	  cp $(slice_results)/4_cts.odb $(slice_work)/cts.odb)
+
+# The views come from the built tree: a placed slice's clock net is one unbuffered net, whose
+# delay the timing model counts into every arc. Each corner's view is written in a session of its
+# own, because with both corners loaded the fast view gets the slow clock-to-output.
+slice_abstract: slice_cts
+	$(call hashed_stage,$(slice_work)/abstract.hash,$(slice_work)/npm_slice.lef,\
+	  $(slice_work)/cts.hash,$(slice_settings),\
+	  $(slice_orfs) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow && \
+	  $(slice_orfs) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast && \
 	  cp $(slice_results)/npm_slice.lef $(slice_results)/npm_slice_slow.lib \
 	     $(slice_results)/npm_slice_fast.lib $(slice_work)/)
 
