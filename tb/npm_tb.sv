@@ -1241,6 +1241,95 @@ module npm_tb;
     wait_sent();
     wait_quiet();
     expect_stream(6, 4, "after distance 95");
+
+    slot_cases();
+  endtask
+
+  // slots are taken lowest first, so records that wait in slice 0 fill its
+  // slots upwards in header order and park a known record in each
+  task automatic slot_cases();
+    int held;
+    int chain;
+    int flushed;
+    int count;
+    bit [15:0] order[$];
+    setup_anonymous(0);
+    setup_window(0, 70);
+    add_target(held, 0, 70, 16'h7003, 3, 0);
+    add_target(chain, 0, 70, 16'h7004, 4, 0);
+    add_target(flushed, 0, 70, 16'h7005, 5, 0);
+
+    // 88 waiting records in slots 0 to 87, sequence 1 in slot 52, leaving
+    // room under the slice's 96 for records that wait briefly behind their
+    // predecessor's release
+    for (int q = 2; q <= 88; q++) order.push_back(16'(q));
+    order.shuffle();
+    order.insert(52, 16'd1);
+    foreach (order[i]) send_sequence(held, order[i], aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+    expect_stream(0, 3, "88 records waiting in slots 0 to 87");
+
+    // another stream through the slots above, past the waiting ones
+    for (int i = 0; i < 8; i++) send_next(chain, aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+
+    // the long chain drains while the other stream waits at the ready-queue head
+    send_sequence(held, 0, aligned_offset(65536, 32), 32);
+    for (int i = 0; i < 24; i++) send_next(chain, aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+    expect_stream(0, 3, "after the chain of 89");
+    expect_stream(0, 4, "after the chain of 89");
+
+    // a record that arrives during an overflow flush, beyond its end, waits
+    // in slot 85 and must not extend the flush
+    for (int q = 90; q <= 172; q++) send_sequence(held, 16'(q), aligned_offset(65536, 32), 32);
+    send_sequence(flushed, 90, aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+    keep_span = 0;
+    count = headers_accepted;
+    send_sequence(flushed, 96, aligned_offset(65536, 32), 32);
+    while (headers_accepted == count) @(negedge clk);
+    cycles(40);
+    send_sequence(flushed, 99, aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+    keep_span = 1;
+    expect_stream(0, 5, "a record beyond the end of a flush");
+    send_sequence(flushed, 97, aligned_offset(65536, 32), 32);
+    send_sequence(flushed, 98, aligned_offset(65536, 32), 32);
+    send_sequence(held, 89, aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+    expect_stream(0, 3, "after the second chain");
+    expect_stream(0, 5, "after the flush");
+
+    // a stream waits at the ready-queue head through a long flush of another
+    // and takes its third record, in slot 91, while it is there; slots 0 to 86
+    // hold waiting records, 87 and 88 the flushed stream's
+    for (int q = 174; q <= 260; q++) send_sequence(held, 16'(q), aligned_offset(65536, 32), 32);
+    send_sequence(flushed, 195, aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+    keep_span = 0;
+    count = headers_accepted;
+    send_sequence(flushed, 196, aligned_offset(65536, 32), 32);
+    for (int i = 0; i < 2; i++) send_next(chain, aligned_offset(65536, 32), 32);
+    while (headers_accepted < count + 3) @(negedge clk);
+    keep_span = 1;
+    cycles(30);
+    for (int i = 0; i < 2; i++) send_next(chain, aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+    send_sequence(held, 173, aligned_offset(65536, 32), 32);
+    wait_sent();
+    wait_quiet();
+    expect_stream(0, 3, "after the third chain");
+    expect_stream(0, 4, "after waiting through a flush");
+    expect_stream(0, 5, "after the second flush");
   endtask
 
   // full rate into the farthest slice
@@ -1638,9 +1727,15 @@ module npm_tb;
     int first_id;
     int ticket;
     bit [63:0] kept = desc_word(52'h0_1234_5678_9, 4'd3, 1, 7'd9);
+    bit [127:0] last_result;
 
-    // core reset in the middle of a put
+    // core reset in the middle of a put, with entries at the sweep's first addresses
     setup_basic(60);
+    for (int i = 0; i < 4; i++) begin
+      desc_write(0, i, desc_word(52'h0_00AB_CDEF_0 + 52'(i), 4'(i), 1, 7'(i)));
+      match_write(0, i, i, match_entry(1, 8'(i), 16'h5A00 + 16'(i), 7'(i)));
+    end
+    for (int s = 1; s < 8; s++) desc_write(s, 255, desc_word(52'h0_00AB_CDEF_0 + 52'(s), 4'd1, 1, 7'(s)));
     begin
       npm_put p = make_put(targets[basic[2][1]].window, targets[basic[2][1]].tag, targets[basic[2][1]].seq_number++,
                            0, 64);
@@ -1674,12 +1769,26 @@ module npm_tb;
     expect_register(REG_HEADERS, 1, "HEADERS after core reset");
     expect_register(REG_FRAMING_ERRORS, 0, "FRAMING_ERRORS after core reset");
     forget_arguments();
+    for (int i = 0; i < 4; i++) begin
+      command(OP_DESC_READ, 0, i, 0, '0, 0, result);
+      check(result[63:0] == 0, $sformatf("descriptor 0.%0d reads %h after core reset", i, result[63:0]));
+      command(OP_MATCH_READ, 0, i, i, '0, 0, result);
+      check(result[33:0] == 0, $sformatf("match 0.%0d.%0d reads %h after core reset", i, i, result[33:0]));
+    end
+    for (int s = 1; s < 8; s++) begin
+      command(OP_DESC_READ, s, 255, 0, '0, 0, result);
+      check(result[63:0] == 0, $sformatf("descriptor %0d.255 reads %h after core reset", s, result[63:0]));
+    end
     setup_basic(60);
     send_basic(200, 64);
     wait_sent();
     wait_quiet();
 
-    // control reset during an access, with traffic running
+    // control reset during an access, with traffic running; RESULT is on the
+    // core clock and keeps the last read across it
+    command(OP_DESC_READ, 1, 60, 0, '0, 0, result);
+    last_result = result;
+    check(result[63:0] == model.desc_read(1, 60), "descriptor 1.60 before the control reset");
     header_gap_percent = 50;
     send_basic(600, 32);
     axil_write(REG_ARG0, kept[31:0]);
@@ -1707,7 +1816,7 @@ module npm_tb;
     forget_arguments();
     for (int i = 0; i < 4; i++) begin
       expect_register(REG_ARG0 + 16'(4 * i), 0, "ARG after control reset");
-      expect_register(REG_RESULT0 + 16'(4 * i), 0, "RESULT after control reset");
+      expect_register(REG_RESULT0 + 16'(4 * i), last_result[32*i +: 32], "RESULT after control reset");
     end
     expect_register(REG_ID, ID_VALUE, "ID after control reset");
     command(OP_DESC_READ, 0, 200, 0, '0, 0, result);
@@ -1912,6 +2021,45 @@ module npm_tb;
     send_basic(300, 32);
     wait_sent();
     wait_quiet(10000);
+    ring_ready_percent = 100;
+    cnt_ready_percent = 100;
+
+    for (int s = 0; s < 3; s++) every_stream(s);
+  endtask
+
+  // every stream of a slice is woken while the ring port is held, so the
+  // ready queue takes all 31 ordered streams; three records a stream keep the
+  // waiting ones under the slice's 96, and unmatched puts then fill the
+  // immediate queue until headers back up through the input FIFO, with even
+  // sequence numbers so that no FIFO entry sees only odd ones
+  task automatic every_stream(int slice);
+    int handles[31];
+    int order[$];
+    context_t c;
+    setup_window(slice, 90);
+    for (int s = 0; s < 31; s++) begin
+      add_target(handles[s], slice, 90, 16'h9000 + 16'(s), s, 0);
+      c.next = 0;
+      c.write_index = 16'hFFFE - 16'(s);
+      c.ring_base = ring_address(slice, s) >> 12;
+      c.ring_size = 4'(s % 9);
+      c.arrival = 0;
+      c.limit = 7'(96);
+      stream_write(slice, s, c);
+      order.push_back(s);
+    end
+    ring_hold = 1;
+    for (int round = 0; round < 3; round++) begin
+      order.shuffle();
+      foreach (order[i]) send_next(handles[order[i]], aligned_offset(65536, 32), 32);
+    end
+    for (int i = 0; i < 80; i++) send_miss(handles[0], 16'(2 * i), aligned_offset(65536, 32), 32);
+    cycles(600);
+    check(!net_hdr_ready, $sformatf("headers to slice %0d still accepted with its ring writes held", slice));
+    ring_hold = 0;
+    wait_sent();
+    wait_quiet(10000);
+    for (int s = 0; s < 32; s++) expect_stream(slice, s, "after every stream was woken");
   endtask
 
   initial begin
