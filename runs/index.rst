@@ -94,6 +94,17 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not run
      - not run
      - 11,849 with memories
+   * - slice-c1
+     - ``npm_slice``
+     - as slice-p7
+     - clock tree, setup and hold repair
+     - not reported
+     - not reported
+     - not reported
+     - 4,212 hold buffers inserted
+     - not run
+     - not run
+     - not measured
    * - top-p1
      - ``npm``
      - 76,037 cells, trial slice abstract
@@ -127,8 +138,19 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 0
      - not run
      - 12,719
+   * - top-p4
+     - ``npm``
+     - commit 00782b0, 55,051 cells, slice views from slice-c1
+     - placed, setup repair
+     - -37.8
+     - -133.1
+     - -37.8
+     - -75.7
+     - not run
+     - not run
+     - 9,954
 
-The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures are against a trial abstract with a placeholder hold window and mean nothing yet.
+The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet.
 
 Records
 -------

@@ -62,4 +62,36 @@ Channel tracks counted on run top-p2 (free after power, and the nets that cross 
 
 Along the central channel 683 horizontal tracks are free on M2, M4 and M6, 408 of them on M4 and M6, against at most 458 crossing nets.
 
-Not run: clock tree, routing, hold repair, placement against the real slice views.
+Run top-p4 placed the top of commit 00782b0 against the slice's own views. A first attempt used views written from the placed slice, whose clock is one unbuffered net of 13,000 sinks, and the timing model put 3,452 ps of insertion delay inside every slice:
+
+::
+
+   u_merge/g_port[4].u_cmd_port/slice_ready -> u_slice4/cmd_ready
+       macro clock tree delay -3452.3, library setup time -214.6, slack -2830.7
+
+The views now come from the slice after its clock tree (run slice-c1, 402 ps of insertion at SS), and that attempt was stopped. With them the die is 719.28 by 359.64 um (twice the slice's height plus 48 um, at 2:1), the placed top has 59,273 cells at 23.3% SLVT, and the worst setup slack is -37.8 ps in func and bist (TNS -133.1 ps), on four endpoints of the ingress header skid buffer:
+
+::
+
+   u_ingress/u_header_skid/u_main_gate/gate/ENA   required 854.55  actual 892.38  slack -37.83
+   u_ingress/u_header_skid/out_valid/D            required 903.80  actual 938.77  slack -34.97
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slice views
+     - WNS func (ps)
+     - TNS func (ps)
+   * - top-p3
+     - trial abstract
+     - -73.8
+     - -2,649
+   * - top-p4
+     - slice-c1
+     - -37.8
+     - -133.1
+
+Hold (-75.7 ps at ideal clocks) is left for the clock tree.
+
+Not run: clock tree, routing, hold repair.

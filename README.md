@@ -2,7 +2,7 @@
 
 The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off: the design is at trial placement.
 
-![Top level placed against a trial slice abstract (run top-p3)](doc/images/npm_placed.png)
+![Top level placed against the slice's views (run top-p4)](doc/images/npm_placed.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -12,9 +12,9 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | March C- on all 56 memories through the TAP | under 50,000 cycles | 3,291 | testbench bist, commit 47c9f57 |
 | Unaligned rate, 1, 2 and 4 flits | N/(N+1), listed | 0.500, 0.667, 0.800 | testbench unaligned, commit 47c9f57 |
 | Slice placed setup slack at SS, func and bist | no worse than -47 ps at placement | +0.4 ps | slice-p7 |
-| Top placed setup slack at SS, func and bist | no worse than -47 ps at placement | -73.8 ps (missed) | top-p3, trial slice abstract |
+| Top placed setup slack at SS, func and bist | no worse than -47 ps at placement | -37.8 ps | top-p4 |
 | Slice utilization | 52% | 51.0% | slice-p7 |
-| SLVT share | at most 32% | 12.6% slice, 25.0% top | slice-p7, top-p3 |
+| SLVT share | at most 32% | 12.6% slice, 23.3% top | slice-p7, top-p4 |
 | Cells, eight slices and the top | about 222,000 | about 567,000 (missed) | first synthesis, runs/first_synthesis.rst |
 | Top's own cells | 28,000 planned, 42,000 at sign-off | 54,000 to 76,000 (missed) | first synthesis |
 | Insertion delay, skew, IR drop, hold, DRC, LVS | see the specification | not measured yet | |
