@@ -155,8 +155,6 @@ The slices' hold figures are at ideal clocks and miss at the memory inputs, whic
 Records
 -------
 
-.. toctree::
-
-   first_synthesis
-   slice_placement
-   top_placement
+* First synthesis and the choice of STREAMS
+* Slice placement, runs slice-p1 to slice-p7
+* Top placement, runs top-p1 to top-p4

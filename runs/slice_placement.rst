@@ -1,4 +1,4 @@
-Slice placement, runs slice-p1 to slice-p5
+Slice placement, runs slice-p1 to slice-p7
 ==========================================
 
 The slice was taken through synthesis, floorplan and placement with the real RTL, scan flops swapped in after the floorplan, the 5% derates and 10% on the memories, and 28 ps of setup uncertainty. The clock was ideal in every run.

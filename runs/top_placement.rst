@@ -1,4 +1,4 @@
-Top placement, runs top-p1 to top-p3
+Top placement, runs top-p1 to top-p4
 ====================================
 
 The top was synthesized with the slices as black boxes and placed against a trial abstract of the slice (122.472 by 124.2 um, with the slice's pin plan), because the slice's own views did not exist yet. The die follows from the slice's height as a 2:1 rectangle (592.92 by 296.46 um for that abstract).
