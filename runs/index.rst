@@ -158,3 +158,4 @@ Records
 * First synthesis and the choice of STREAMS
 * Slice placement, runs slice-p1 to slice-p7
 * Top placement, runs top-p1 to top-p4
+* Mutant runs

@@ -1,6 +1,6 @@
 # Buea-NPM: notified-put matcher
 
-The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off: the design is at trial placement.
+The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off: both levels are placed, and nothing is routed yet.
 
 ![Top level placed against the slice's views (run top-p4)](doc/images/npm_placed.png)
 
@@ -21,9 +21,9 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 
 ## Status
 
-Closed: the interface and specification, the Murphi models of the ordering protocol (`make model`), the full RTL of both levels, the testbench with its reference model, the constraints of all four modes at both levels, placement of the slice on its macro plan and of the top on its floorplan, scan stitching with lockup latches and its chain check and shift simulation on trial placements.
+Closed: the interface and specification, all twelve testbench runs on both levels, the slice's mutant bars, the Murphi models of the ordering protocol (`make model`), the full RTL of both levels, the testbench with its reference model, the constraints of all four modes at both levels, placement of the slice on its macro plan and of the top on its floorplan, scan stitching with lockup latches and its chain check and shift simulation on trial placements.
 
-Open: two testbench runs fail (ordering, with a missing record, and ring_stall), while the reorder tracker's drain loop is being restructured for timing; the top's placed slack; the cell counts; the clock trees, routing, GDS and every sign-off check after placement. Each miss is listed in `signoff/pending`.
+Open: the top's mutant count (below the sign-off bars; runs, Mutant runs), the cell counts (the top's own logic and the block total), scan stitching inside the placement flow, the early memory clock tap, and every stage after placement: clock trees of record, routing, GDS and the sign-off checks that need them. Each miss stands in `signoff/pending` with its figure.
 
 ## Layout
 
