@@ -105,6 +105,17 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not run
      - not run
      - not measured
+   * - slice-g1
+     - ``npm_slice``
+     - as slice-p7, after slice-c1
+     - global route, setup and hold repair
+     - +0.1
+     - 0
+     - not reported
+     - +10.0 (with a 10 ps margin)
+     - 0
+     - not run
+     - not measured
    * - top-p1
      - ``npm``
      - 76,037 cells, trial slice abstract
@@ -150,7 +161,7 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not run
      - 9,954
 
-The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet.
+The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet.
 
 Records
 -------
