@@ -24,6 +24,10 @@ The first runs (commit 3ede2ab, in CI) caught 15 of 30 at the slice and 21 of 30
      - 61c3998
      - 26 of 30
      - 17 of 20
+   * - ``npm``
+     - 61c3998
+     - 23 of 30
+     - 14 of 20
 
 The slice's remaining survivors, and why no port shows them:
 
