@@ -10,13 +10,14 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | Header rate | 1062.5 M/s | 1062.6 | testbench workload, commit 47c9f57 |
 | Header to first deposit beat | 14 cycles | 13 | testbench latency, commit 47c9f57 |
 | March C- on all 56 memories through the TAP | under 50,000 cycles | 3,291 | testbench bist, commit 47c9f57 |
+| Mutants caught, slice and top | 85% of 30, 70% of 20 in control logic | slice 26 and 17, top 23 (missed) and 14 | CI run of commit 61c3998 |
 | Unaligned rate, 1, 2 and 4 flits | N/(N+1), listed | 0.500, 0.667, 0.800 | testbench unaligned, commit 47c9f57 |
 | Slice placed setup slack at SS, func and bist | no worse than -47 ps at placement | +0.4 ps | slice-p7 |
 | Top placed setup slack at SS, func and bist | no worse than -47 ps at placement | -37.8 ps | top-p4 |
 | Slice utilization | 52% | 51.0% | slice-p7 |
 | SLVT share | at most 32% | 12.6% slice, 23.3% top | slice-p7, top-p4 |
-| Cells, eight slices and the top | about 222,000 | about 567,000 (missed) | first synthesis, runs/first_synthesis.rst |
-| Top's own cells | 28,000 planned, 42,000 at sign-off | 54,000 to 76,000 (missed) | first synthesis |
+| Cells, eight slices and the top | about 222,000 | about 516,000 (missed) | slice-p7 and top-p4 syntheses |
+| Top's own cells | 28,000 planned, 42,000 at sign-off | 55,043 mapped, about 48,700 without buffers and ties (missed) | top-p4 synthesis |
 | Insertion delay, skew, IR drop, hold, DRC, LVS | see the specification | not measured yet | |
 
 ## Status
