@@ -533,16 +533,16 @@ The first estimates were 26,000 cells for a slice and 14,000 for the top's own l
    * - slice, ``STREAMS`` = 64
      - about 67,000
      - 16,566
-   * - slice, ``STREAMS`` = 32
-     - about 61,000
-     - about 13,300
-   * - top, after the size cuts to 24 put numbers and 16 flits
-     - about 52,500 (48,700 without buffers and ties)
-     - about 19,500
+   * - slice, ``STREAMS`` = 32 (run slice-p7)
+     - 58,042
+     - 13,331
+   * - top's own logic, 24 put numbers and 16 flits (run top-p4)
+     - 55,043
+     - not counted
 
 Each stream costs about 420 cells, and ``STREAMS`` was set to 32, the accepted value nearest the target. The flops exceed the plan in the tag array with its compare vectors, the queues of the tracker and the stream contexts in the slice, and in the payload buffer, the command table and the merge's slice ports at the top. The block comes out far above 222,000 cells, and this is recorded as open.
 
 Vt mix
 ~~~~~~
 
-Synthesis maps to LVT cells, except the clock gates, which are RVT, and timing repair may use SLVT where a path needs it, mainly the S2 compare and way select and the drain loop. SLVT must stay at or below 32% of cells at each level. Run slice-p5 placed the slice at 12.7% SLVT. The top's share has not been measured yet.
+Synthesis maps to LVT cells, except the clock gates, which are RVT, and timing repair may use SLVT where a path needs it, mainly the S2 compare and way select and the drain loop. SLVT must stay at or below 32% of cells at each level. Run slice-p7 placed the slice at 12.6% SLVT, and run top-p4 the top at 23.3%.
