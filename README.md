@@ -16,7 +16,7 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | Top placed setup slack at SS, func and bist | no worse than -47 ps at placement | -37.8 ps | top-p4 |
 | Slice utilization | 52% | 51.0% | slice-p7 |
 | SLVT share | at most 32% | 12.6% slice, 23.3% top | slice-p7, top-p4 |
-| Cells, eight slices and the top | about 222,000 | about 516,000 (missed) | slice-p7 and top-p4 syntheses |
+| Cells, eight slices and the top | about 222,000 | about 519,000 (missed) | slice-p7 and top-p4 syntheses |
 | Top's own cells | 28,000 planned, 42,000 at sign-off | 55,043 mapped, buffers included (missed) | top-p4 synthesis |
 | Insertion delay, skew, IR drop, hold, DRC, LVS | see the specification | not measured yet | |
 
