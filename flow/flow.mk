@@ -5,6 +5,7 @@ ORFS_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 # twin, and SDF and ICG cells are placed by the project's own scripts only.
 orfs_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# The flow's own steps must run one after another, so its make gets -j1 whatever the caller's -j.
 # A stage runs again when the hash of its inputs changes, whatever their dates. Arguments: hash
 # file, result file, input files, extra text to hash, commands.
 define hashed_stage
@@ -26,7 +27,7 @@ slice_rtl = $(sort $(wildcard $(flow_root)/rtl/common/*.sv)) $(sort $(wildcard $
 slice_hooks = $(sort $(wildcard $(flow_root)/flow/npm_slice/*.tcl))
 slice_settings := NUM_CORES=4 DONT_USE_CELLS=$(orfs_dont_use)
 slice_synth_config = $(shell sed '/^# floorplan/,$$d' $(slice_config))
-slice_orfs = $(MAKE) --no-print-directory -C $(ORFS_HOME) DESIGN_CONFIG=$(slice_config) \
+slice_orfs = $(MAKE) -j1 --no-print-directory -C $(ORFS_HOME) DESIGN_CONFIG=$(slice_config) \
   WORK_HOME=$(slice_work) NUM_CORES=4 DONT_USE_CELLS='$(orfs_dont_use)'
 
 .PHONY: slice_synth slice_floorplan slice_place slice_cts slice_abstract slice_check slice_report

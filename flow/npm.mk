@@ -13,7 +13,7 @@ top_rtl = $(sort $(wildcard $(flow_root)/rtl/common/*.sv)) $(flow_root)/rtl/npm.
 top_hooks = $(sort $(wildcard $(flow_root)/flow/npm/*.tcl))
 top_slice_views = $(slice_work)/npm_slice.lef $(slice_work)/npm_slice_slow.lib $(slice_work)/npm_slice_fast.lib
 top_settings := NUM_CORES=4 DONT_USE_CELLS=$(orfs_dont_use) SLICE_VIEWS=$(slice_work)
-top_orfs = $(MAKE) --no-print-directory -C $(ORFS_HOME) DESIGN_CONFIG=$(top_config) \
+top_orfs = $(MAKE) -j1 --no-print-directory -C $(ORFS_HOME) DESIGN_CONFIG=$(top_config) \
   WORK_HOME=$(top_work) NUM_CORES=4 DONT_USE_CELLS='$(orfs_dont_use)' SLICE_VIEWS=$(slice_work)
 
 .PHONY: top_synth top_floorplan top_place top_report top_early
