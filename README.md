@@ -49,4 +49,4 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
     make ci
 
-This runs, for both levels, `signoff run --only lock,design,bench,mutants`, the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, and `signoff run --early` on the top's synthesized netlist. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It takes about 40 minutes, most of it the top's mutants. `make model` runs the Murphi models outside CI.
+This runs, for both levels, `signoff run --only lock,design,bench,mutants`, the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, the slice's clock tree and abstract views, and `signoff run --early` on the top's netlist synthesized against them. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It takes about 40 minutes, most of it the top's mutants. `make model` runs the Murphi models outside CI.
