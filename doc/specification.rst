@@ -440,7 +440,7 @@ The match and descriptor SRAMs thus sit nearer the outer edge, where headers ent
    * - supply
      - ``VDD`` and ``VSS`` on the M6 straps
 
-Every signal pin is on M5, on every sixth track, so that the top reaches each one from above on M7. Every slice has its merge pins at the same place on its inner edge, so each select point sits directly below its column's two slices.
+Every signal pin is on M5, on every sixth track, one M5 width wide and 0.4 um deep. The slice keeps a band of that depth along its north and south edges free of its own wires on every layer but for the pins, and the top reaches the pins inside the band on M4 to M6 or on M5 from outside the slice; elsewhere the top keeps M1 to M6 out of the slices. So the band holds the same metal in every view of the slice, and the top can be routed against the views of the slice's clock tree while the slice itself is still being routed. Every slice has its merge pins at the same place on its inner edge, so each select point sits directly below its column's two slices.
 
 Clock and power
 ---------------
@@ -457,7 +457,7 @@ The SRAM clock pins hang on the slice's register tree at a tap about 40 ps ahead
 Power grid
 ~~~~~~~~~~
 
-A slice has M1 and M2 rails along its rows and M5 and M6 straps, with its supply pins on the M6 straps. The top has an M8 and M9 mesh fed from bumps on a 50 um grid at (24.2 + 50i, 24.2 + 50j) um, with ``VDD`` where i + j is even and ``VSS`` elsewhere, 15 by 8 sites on the die derived above, and M7 straps that come down onto the slices' M6 pins and the rails of the top's own rows.
+A slice has M1 and M2 rails along its rows and M5 and M6 straps 5.4 um apart, with its supply pins on the M6 straps. Over the two reorder buffer memories, which draw the most power per area, the M5 straps are 1.35 um apart. The top has an M8 and M9 mesh fed from bumps on a 50 um grid at (24.2 + 50i, 24.2 + 50j) um, with ``VDD`` where i + j is even and ``VSS`` elsewhere, 15 by 8 sites on the die derived above, and M7 straps that come down onto the slices' M6 pins and the rails of the top's own rows.
 
 The limit is 3% static drop per rail at 1.25 times the greater of the workload power and the BIST power. Static drop scales with current, so this is 3 / 1.25 = 2.4% at the measured power. The drops of the two levels add, and the share is 1.6% for the top, whose mesh carries the whole block's current from the bumps to the slice pins, and 0.8% for a slice, which carries only its own. The macros draw 4 mW for each 256x34 and 256x64 macro and 5 mW for each 128x64 macro, 30 mW a slice and 240 mW for the block. The logic power comes from the activity of the testbench's workload run, and the drop is analyzed at the greater of that and the BIST run. Neither has been measured yet.
 

@@ -69,7 +69,7 @@ slice_cts: slice_place
 # global and detailed routing, with fill cells
 slice_route: slice_cts
 	$(call hashed_stage,$(slice_work)/route.hash,$(slice_work)/routed.odb,\
-	  $(slice_work)/cts.hash <($(call slice_section,routing,end)),$(slice_settings),\
+	  $(slice_work)/cts.hash $(flow_root)/flow/npm_slice/edge_band.tcl <($(call slice_section,routing,end)),$(slice_settings),\
 	  $(slice_orfs) do-route && \
 	  cp $(slice_results)/5_route.odb $(slice_work)/routed.odb)
 
@@ -89,12 +89,17 @@ slice_final: slice_route
 slice_views = NPM_VIEW_CORNER=$(1) NPM_VIEW_SOURCE=$(2) NPM_VIEW_DIR=$(3) $(slice_orfs) run \
   RUN_SCRIPT=$(flow_root)/flow/npm_slice/views.tcl RUN_LOG_NAME_STEM=views_$(2)_$(1)
 
+# The routed slice's abstract may hold nothing but pins in the edge band where the top routes.
+edge_band_check = BAND_LEF=$(1) BAND_UM=$$(sed -n 's/^export NPM_EDGE_BAND_UM = //p' $(slice_config)) \
+  openroad -no_init -exit $(flow_root)/scripts/edge_band_check.tcl
+
 slice_abstract: slice_final
 	$(call hashed_stage,$(slice_work)/views/final.hash,$(slice_work)/views/final/npm_slice.lef,\
 	  $(slice_work)/final.hash $(flow_root)/flow/npm_slice/views.tcl $(flow_root)/sdc/npm_slice.sdc,$(slice_settings),\
 	  $(call slice_views,slow,6_final,$(slice_work)/views/final) && \
 	  $(call slice_views,fast,6_final,$(slice_work)/views/final) && \
-	  $(call slice_views,typical,6_final,$(slice_work)/views/final))
+	  $(call slice_views,typical,6_final,$(slice_work)/views/final) && \
+	  $(call edge_band_check,$(slice_work)/views/final/npm_slice.lef))
 
 slice_place_abstract: slice_place
 	$(call hashed_stage,$(slice_work)/views/place.hash,$(slice_work)/views/place/npm_slice.lef,\

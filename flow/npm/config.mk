@@ -97,6 +97,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(NPM_FLOW)/slice_blockages.tcl
+# the depth of the slices' edge band, as in the slice's configuration
+export NPM_EDGE_BAND_UM      = 0.4
 export PRE_FINAL_REPORT_TCL  = $(NPM_FLOW)/layer_rc.tcl
 
 # GDS: the slices' layout, with the memories' empty stubs inside it

@@ -1,8 +1,9 @@
-# The slices route on M1 to M6, so the top keeps those layers out of them, all but a 1 um band
-# along each edge where it reaches their pins.
+# The slices route on M1 to M6, so the top keeps those layers out of them, all but the edge band
+# along their north and south edges, which holds their pins alone (the slice's edge_band.tcl) and
+# where the top reaches them. So the top routes against any view of the slice, placed or routed.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set band [expr {[$block getDbUnitsPerMicron] * 1}]
+set band [expr {round($::env(NPM_EDGE_BAND_UM) * [$block getDbUnitsPerMicron])}]
 set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "npm_slice"} {
@@ -11,9 +12,11 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach name {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [$tech findLayer $name] \
-      [expr {[$box xMin] + $band}] [expr {[$box yMin] + $band}] \
-      [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]
+      [$box xMin] [expr {[$box yMin] + $band}] [$box xMax] [expr {[$box yMax] - $band}]
     incr count
   }
+}
+if {$count == 0} {
+  error "slice blockages: no slice instance"
 }
 puts "slice blockages: $count routing obstructions"

@@ -55,7 +55,10 @@ export IO_PLACER_V = M5
 export LAYER_PARASITICS_FILE = $(npm_hooks)/rc.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# At a target density of 0.62 global placement packed the logic into the middle of the core at 51%
+# and left corners nearly empty, where the detailed router then struggled for 64 passes (run
+# slice-r1): 0.56 spreads it over the core.
+export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(npm_hooks)/post_place.tcl
@@ -76,4 +79,8 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # routing
+# The edge band along the north and south edges holds the pins alone, and the top routes in it
+# (edge_band.tcl). The top's configuration gives the same depth.
+export NPM_EDGE_BAND_UM = 0.4
+export PRE_GLOBAL_ROUTE_TCL = $(npm_hooks)/edge_band.tcl
 export OR_SEED = 7

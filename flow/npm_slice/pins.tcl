@@ -5,7 +5,8 @@ set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set die_top [expr {[$die yMax] / double($dbu)}]
 set die_bottom [expr {[$die yMin] / double($dbu)}]
 
-# Pins sit on every sixth M5 track, so that the top can reach each one from above on M7.
+# Pins sit on every sixth M5 track, so that the top can reach each one from above on M7. Each is one
+# M5 width wide (two widths break M5.W.3) and reaches across the edge band (edge_band.tcl), 0.4 um.
 set track_offset 0.012
 set track_pitch 0.048
 set pin_pitch [expr {6 * $track_pitch}]
@@ -33,7 +34,7 @@ proc place_row {names start_x y} {
   upvar pin_pitch pitch track_offset offset track_pitch track
   set x [expr {$offset + round(($start_x - $offset) / $track) * $track}]
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.048 0.192} -force_to_die_boundary
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.4} -force_to_die_boundary
     set x [expr {$x + $pitch}]
   }
   return $x

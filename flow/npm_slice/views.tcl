@@ -46,6 +46,20 @@ set out $::env(NPM_VIEW_DIR)
 file mkdir $out
 write_timing_model -library_name npm_slice_$corner $out/npm_slice_$corner.lib
 if {$corner eq "slow"} {
+  # The edge band's obstructions (edge_band.tcl) are a routing rule of the slice alone, not metal:
+  # the top routes in the band to reach the pins.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set depth [expr {round($::env(NPM_EDGE_BAND_UM) * [$block getDbUnitsPerMicron])}]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box yMin] >= [$die yMax] - $depth || [$box yMax] <= [$die yMin] + $depth} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  puts "views: $removed edge band obstructions left out of the abstract"
   write_abstract_lef $out/npm_slice.lef
 }
 # mean clock arrival at the registers and memories, which the top balances its own tree to
