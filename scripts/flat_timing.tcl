@@ -47,9 +47,9 @@ if {[llength $slices] != 8} {
   puts "FLAT TIMING FAIL: [llength $slices] slice instances, 8 expected"
   exit 1
 }
-read_spef [need_file $top_out/parasitics/$corner.spef]
+read_spef [need_file $top_out/parasitics/$tag.spef]
 foreach slice $slices {
-  read_spef -path [get_full_name $slice] [need_file $slice_out/parasitics/$corner.spef]
+  read_spef -path [get_full_name $slice] [need_file $slice_out/parasitics/$tag.spef]
 }
 
 # constraints of the top in this mode, with the built tree
