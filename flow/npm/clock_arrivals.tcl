@@ -98,10 +98,26 @@ proc npm_balance_trees {slice_insertion cell trunk} {
   puts "tree balance: not within 10 ps after five rounds"
 }
 
-# Delays the control clock's divider flop until the control registers are clocked as late as the
-# top's clk registers on average, since the two domains exchange data on timed paths.
-proc npm_balance_divider {cell divider} {
-  set pin [$divider findITerm CLK]
+# Delays the control clock behind the bypass multiplexer until the control registers are clocked as
+# late as the top's clk registers on average at SS, since the two domains exchange data on timed
+# paths. The divider flop stays on the clock port's own net: the control clock is generated at the
+# multiplexer, and with both corners in one session its latency up to the divider takes the slow
+# corner's value at the fast one too. Delay put ahead of the divider (run top-r7) made the flow
+# see the control registers some 130 ps later at FF than one corner alone does, so hold repair
+# left the control-to-core paths that miss at FF. Behind the multiplexer the delay is the control
+# clock's own network latency, timed at each corner, and it also serves the bypass in test mode.
+proc npm_balance_divider {cell mux} {
+  set block [ord::get_db_block]
+  set root [[$block findInst $mux] findITerm Y]
+  set loads {}
+  foreach iterm [[$root getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    error "divider balance: $mux drives no clock pin"
+  }
   set step 25.0
   set previous ""
   set count 0
@@ -116,7 +132,7 @@ proc npm_balance_divider {cell divider} {
       return
     }
     set count [expr {max(1, int(round($gap / $step)))}]
-    npm_delay_in_front [list $pin] $count $cell npm_divider_delay_$round
+    npm_delay_in_front $loads $count $cell npm_divider_delay_$round
     estimate_parasitics -placement
     set previous $gap
   }

@@ -70,6 +70,24 @@ dict for {index inst} $slices {
   $inst setPlacementStatus FIRM
 }
 
+# No cells in the column channels beside the slices. The top has no horizontal layer over a slice,
+# and cells there tie east-west nets across it: run top-r7 placed 5,938 cells in these channels,
+# repair put buffers for the ingress's header nets in them at mid-height, and global routing left
+# 17,926 gcells of overflow, 92% of it over the slices. With the channels kept for wires, every
+# cell sits in a strip, the central channel or an end, which horizontal layers join.
+set dbu [$block getDbUnitsPerMicron]
+set blockages 0
+foreach row_y [list $south_row_y $north_row_y] {
+  for {set column 0} {$column < 3} {incr column} {
+    set x0 [expr {$west_end + $column * $column_pitch + $slice_width}]
+    set x1 [expr {$west_end + ($column + 1) * $column_pitch}]
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($row_y * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round(($row_y + $slice_height) * $dbu)}]
+    incr blockages
+  }
+}
+utl::info FLW 7 "$blockages placement blockages in the column channels beside the slices"
+
 # clock trunk: from the north edge down the middle column channel to the central channel
 set trunk_x [expr {$west_end + 2 * $slice_width + 1.5 * $column_channel}]
 set channel_centre [expr {$south_strip + $slice_height + $central_channel / 2.0}]

@@ -19,7 +19,7 @@ foreach iterm [$divider getITerms] {
 estimate_parasitics -placement
 npm_clock_arrivals
 npm_balance_trees $::env(NPM_SLICE_INSERTION_PS) $::env(NPM_TREE_DELAY_CELL) $trunk
-npm_balance_divider $::env(NPM_TREE_DELAY_CELL) $divider
+npm_balance_divider $::env(NPM_TREE_DELAY_CELL) u_clock/bypass_mux
 
 # The phase flop samples the divider flop, which is clocked some 400 ps ahead of it. Its clock net
 # is part of the control clock, so hold repair leaves it: delay cells take up the offset.

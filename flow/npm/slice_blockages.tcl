@@ -20,3 +20,10 @@ if {$count == 0} {
   error "slice blockages: no slice instance"
 }
 puts "slice blockages: $count routing obstructions"
+
+# Global routing capacity: with the platform's uniform 0.25 adjustment the central channel offered
+# 20 to 26 horizontal tracks a gcell against 21 to 27 wanted by the merge lane and the slices'
+# inner edge pins, and the overflow spilled over the slices (run top-r7). The channel's own layers
+# keep a smaller reserve; M2, where the cells' pins are, keeps the platform's.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.10
