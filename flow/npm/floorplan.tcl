@@ -70,23 +70,27 @@ dict for {index inst} $slices {
   $inst setPlacementStatus FIRM
 }
 
-# No cells in the column channels beside the slices. The top has no horizontal layer over a slice,
+# No logic in the column channels beside the slices. The top has no horizontal layer over a slice,
 # and cells there tie east-west nets across it: run top-r7 placed 5,938 cells in these channels,
 # repair put buffers for the ingress's header nets in them at mid-height, and global routing left
-# 17,926 gcells of overflow, 92% of it over the slices. With the channels kept for wires, every
-# cell sits in a strip, the central channel or an end, which horizontal layers join.
+# 17,926 gcells of overflow, 92% of it over the slices. With the channels kept for wires, the
+# logic sits in a strip, the central channel or an end, which horizontal layers join. The
+# blockages are soft: global placement keeps out of them, and the buffers that repair puts on the
+# nets running along a channel may stay there. Hard blockages left global placement unmoved (6,978
+# cells in the channels, run top-r9) and stopped detailed placement on 22 such buffers.
 set dbu [$block getDbUnitsPerMicron]
 set blockages 0
 foreach row_y [list $south_row_y $north_row_y] {
   for {set column 0} {$column < 3} {incr column} {
     set x0 [expr {$west_end + $column * $column_pitch + $slice_width}]
     set x1 [expr {$west_end + ($column + 1) * $column_pitch}]
-    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($row_y * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round(($row_y + $slice_height) * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($row_y * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round(($row_y + $slice_height) * $dbu)}]]
+    $blockage setSoft
     incr blockages
   }
 }
-utl::info FLW 7 "$blockages placement blockages in the column channels beside the slices"
+utl::info FLW 7 "$blockages soft placement blockages in the column channels beside the slices"
 
 # clock trunk: from the north edge down the middle column channel to the central channel
 set trunk_x [expr {$west_end + 2 * $slice_width + 1.5 * $column_channel}]
