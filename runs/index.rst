@@ -325,6 +325,149 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - stopped: no access point for ``bist_addr[0]`` of slices 0 and 4
      - not run
      - 14,396
+   * - slice-r2
+     - ``npm_slice``
+     - RTL of 38936c2, flow of f87eaae, edge band, placement density 0.56
+     - placed, setup repair
+     - 0.0
+     - 0
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
+   * - slice-r2
+     - ``npm_slice``
+     - as above
+     - clock tree, memory tap, setup and hold repair (1,273 hold buffers)
+     - 0.0
+     - 0
+     - not reported
+     - -72.4 in the FF clock tree view
+     - not run
+     - not run
+     - not measured
+   * - slice-r2
+     - ``npm_slice``
+     - as above
+     - global route, setup and hold repair
+     - 0.0
+     - 0
+     - not reported
+     - not reported
+     - 0 after 14 extra passes
+     - not run
+     - not measured
+   * - slice-r2
+     - ``npm_slice``
+     - as above
+     - detailed route, cut off in its second pass when the machine was replaced
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 26,879 router markers after the first pass
+     - not measured
+   * - top-r7
+     - ``npm``
+     - RTL of 38936c2, flow of f87eaae, slice views from the clock tree of slice-r2
+     - placed, setup repair
+     - -116.3 (slice scan inputs)
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
+   * - top-r7
+     - ``npm``
+     - as above
+     - clock tree, setup and hold repair (21,812 hold buffers)
+     - -204.7 (slice scan inputs)
+     - not reported
+     - not reported
+     - -176.7 read one corner at a time
+     - not run
+     - not run
+     - not measured
+   * - top-r7
+     - ``npm``
+     - as above
+     - global route, stopped after 18 extra passes
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - 10,869 after 15 extra passes
+     - not run
+     - not measured
+   * - top-r8
+     - ``npm``
+     - as top-r7, hard blockages in the column channels
+     - cut off in placement when the machine was replaced
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
+   * - slice-r3
+     - ``npm_slice``
+     - as slice-r2, on the new machine
+     - clock tree, memory tap, setup and hold repair
+     - 0.0
+     - 0
+     - not reported
+     - -66.0 in the TT clock tree view, as slice-r2
+     - not run
+     - not run
+     - not measured
+   * - top-r9
+     - ``npm``
+     - flow of 95104a9, slice views from the clock tree of slice-r3
+     - placement, stopped in detailed placement (22 cells not legalized)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
+   * - top-r10
+     - ``npm``
+     - flow of 398e1aa, slice views from the clock tree of slice-r3, soft blockages in the column channels
+     - placed, setup repair
+     - -126.2 (slice scan inputs)
+     - -3,640
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
+   * - top-r10
+     - ``npm``
+     - as above
+     - clock tree, setup and hold repair (14,466 hold buffers)
+     - -229.6 read at SS alone (-204.5 in the flow)
+     - -158,321 read at SS alone
+     - not reported
+     - -158.4 read at FF alone
+     - not run
+     - not run
+     - not measured
+   * - top-r10
+     - ``npm``
+     - as above
+     - global route
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - 54,164 in 20,000 gcells after 5 extra passes
+     - not run
+     - not measured
 
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
@@ -336,3 +479,5 @@ Records
 * Top placement, runs top-p1 to top-p4
 * Mutant runs
 * First pass to GDS, runs slice-r1 and top-r1
+* Second pass, runs top-r2 to top-r6
+* Third pass, runs slice-r2 and slice-r3, top-r7 to top-r10

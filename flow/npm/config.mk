@@ -48,7 +48,7 @@ export DIE_AREA  = 0 0 $(die_width) $(die_height)
 export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN { printf "%.3f %.3f", $(die_width) - 1.08, $(die_height) - 1.08 }')
 export FOOTPRINT_TCL   = $(NPM_FLOW)/floorplan.tcl
 # The place stage forgets FOOTPRINT_TCL and runs the pin placer, so the pin plan is applied again
-# ahead of global placement (pre_global_place.tcl).
+# ahead of global placement.
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO  = 1.08 1.08
@@ -57,8 +57,8 @@ export PDN_TCL         = $(NPM_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL    = $(NPM_ROOT)/flow/scan/scan_flops.tcl
 export NPM_FREE_TEST_PINS    = 1
 
-# placement: the pin plan again, and the column channels' rows out of global placement
-export PRE_GLOBAL_PLACE_TCL = $(NPM_FLOW)/pre_global_place.tcl
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(NPM_FLOW)/pins.tcl
 export PLACE_DENSITY       = 0.55
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -69,7 +69,7 @@ export POST_DETAIL_PLACE_TCL = $(NPM_FLOW)/repair_setup.tcl
 
 
 # scan: 16 chains stitched by placement after global placement, through the slices' own chains
-export POST_GLOBAL_PLACE_TCL = $(NPM_FLOW)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(NPM_ROOT)/flow/scan/stitch_hook.tcl
 export SCAN_CHAINS           = 16
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/npm.chains
 export SCAN_PARTITION_CHAINS ?= $(NPM_ROOT)/build/npm_slice/npm_slice.chains

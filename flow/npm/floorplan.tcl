@@ -71,13 +71,13 @@ dict for {index inst} $slices {
 }
 
 # No logic in the column channels beside the slices. The top has no horizontal layer over a slice,
-# and cells there tie east-west nets across it: run top-r7 placed 5,938 cells in these channels,
-# repair put buffers for the ingress's header nets in them at mid-height, and global routing left
+# and cells there tie east-west nets across it: in run top-r7, without blockages, repair put
+# buffers for the ingress's header nets in these channels at mid-height, and global routing left
 # 17,926 gcells of overflow, 92% of it over the slices. With the channels kept for wires, the
-# logic sits in a strip, the central channel or an end, which horizontal layers join. The
-# blockages are soft: global placement keeps out of them, and the buffers that repair puts on the
-# nets running along a channel may stay there. Hard blockages left global placement unmoved (6,978
-# cells in the channels, run top-r9) and stopped detailed placement on 22 such buffers.
+# logic sits in a strip, the central channel or an end, which horizontal layers join. Global
+# placement keeps out of hard and soft blockages alike; the blockages are soft, so that the
+# buffers that repair puts on nets running along a channel can be legalized there. Hard ones
+# stopped detailed placement on 22 such buffers (DPL-0036, run top-r9).
 set dbu [$block getDbUnitsPerMicron]
 set blockages 0
 foreach row_y [list $south_row_y $north_row_y] {

@@ -22,13 +22,13 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | SLVT share | at most 32% | 9.8% slice, 16.8% top | slice-r1 routed, top-r6 clock tree |
 | Cells, eight slices and the top | about 222,000 | 519,458 synthesized, 701,100 placed (missed) | slice-r1 routed, top-r6 clock tree |
 | Top's own cells | 28,000 planned, 42,000 at sign-off | 55,066 mapped, buffers included (missed) | top-r6 synthesis |
-| Top routing, flat timing, top sign-off | see the specification | not reached: pin access stops the top's global routing (DRT-0073 at the slices' edge pins) | top-r6 |
+| Top routing, flat timing, top sign-off | see the specification | not reached: the top's global routing overflows over the slices (record and command buses) | top-r10 |
 
 ## Status
 
 Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (97.9% of lines and 95.2% of branches at the top), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation (passing on the routed slice), the four-state simulation, the slice's memory clock tap, routing and GDS, and the slice's full sign-off run.
 
-Open: the slice's sign-off misses (setup and hold slack, port skew, clock and scan enable slews, two router markers, pin shape DRC and IR drop), the slice's M6 over its edge pins, which stops the top's pin access, and so the top's routing, GDS and sign-off, the clock insertion of both levels (about 100 ps over the limit), the top's setup after its tree (-190.5 ps on 399 endpoints, the worst at clock-gate enables) and hold (TNS -98.2 ns after 21,008 hold buffers), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Second pass, gives causes and the next steps.
+Open: the top's routing, GDS and sign-off. Its pin access at the slices' edge band passes since the slice keeps the band for its pins, but global routing overflows, 95% of it over the slices, on the record and command buses between the slices and the merge, which the 12 um central channel cannot carry; after its tree the top misses setup by 229.6 ps at SS (skew across gated branches of its tree) and hold by 168.6 ps at SS and 158.4 ps at FF at scan inputs (run top-r10). Also open: the slice's sign-off misses of run slice-r1 until the routed slice of run slice-r3 is signed off, the slice timing view's check of the scan input latches, which allows no borrowing, the clock insertion of both levels (about 100 ps over the limit), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Third pass, gives causes and the next steps.
 
 ## Layout
 
@@ -40,7 +40,7 @@ Open: the slice's sign-off misses (setup and hold slack, port skew, clock and sc
 | `model/` | Murphi models of the message protocol and the reorder tracker |
 | `sdc/` | constraints, one file for each level, with the mode from `SIGNOFF_MODE` |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks for each level, scan stitching |
-| `scripts/` | floorplan, scan and four-state checks |
+| `scripts/` | floorplan, scan and four-state checks, flat timing, and a probe of how the timer applies the slice view's clock tree arcs |
 | `signoff/` | sign-off configuration and limits of each level |
 | `doc/` | specification, interface, design review, integration and test notes |
 | `runs/` | table of flow runs and their records; `signoff.csv` holds the figures of the last recorded sign-off run of each level, written by `signoff run --record` |
