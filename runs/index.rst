@@ -465,7 +465,7 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not reported
      - not reported
      - not reported
-     - 54,164 in 20,000 gcells after 5 extra passes
+     - 54,164, 27,831 and 26,652 in the 20,000 gcells listed after 5, 10 and 15 extra passes; stopped
      - not run
      - not measured
 

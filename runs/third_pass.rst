@@ -81,7 +81,7 @@ Run top-r10 (flow of 398e1aa, slice views from the clock tree of run slice-r3) p
 * Placement, ideal clocks: setup -126.2 ps at ``u_slice0/scan_in[3]``, TNS -3,640 ps; detailed placement legalized every cell.
 * Clock tree, read in the flow's two-corner session at SS: mean arrival 389.0 ps at the slices' clock pins, 741.7 ps at the ``clk`` registers (the least, 18.0 ps, is the divider flop on the port's net; the greatest 884.8 ps), 756.8 ps at the control registers after two rounds of delay cells behind the multiplexer (315.2 ps early before them). The phase flop took 28 delay cells. Setup repair ended at -204.5 ps at ``u_slice0/scan_in[3]``; hold repair inserted 14,466 buffers in 47 minutes and ended at -168.6 ps at a scan input (``u_egress/u_deposit/u_port/count[0]``).
 * The clock tree database read one corner at a time in functional mode, as sign-off reads it (placement parasitics): at SS the slices' pins at 389.8 ps, the ``clk`` registers at 741.9 ps and the control registers at 766.5 ps; at FF 267.2, 495.8 and 416.7 ps. The control registers are now 79 ps early at FF (about 130 ps in run top-r7), and the worst control-clock hold at FF is +5.3 ps. Setup at SS is -229.6 ps (TNS -158.3 ns), worst on ``u_merge/u_rec_register_end``, where the launching register is clocked at 799.2 ps and the capturing one, behind a clock gate, at 613.4 ps: the tree's skew across gated branches, 186 ps on this path, is most of the miss. Hold is -168.6 ps at SS and -158.4 ps at FF, at the scan inputs of the egress's deposit port registers.
-* Global routing: pin access at the slices' edge band passed again. The congestion report after 5 extra passes lists 20,000 gcells with 54,164 tracks of overflow, 19,108 of them over the slices and 882 in the central channel; by source net, 9,847 of the markers name ``rec_data``, 7,855 the merge's record select nets, 4,960 ``cmd_data`` and 4,255 the merge's command select nets. Each slice has 195 record and 87 command pins on its inner edge, so some 2,250 nets run east and west to the merge; the central channel, 12 um high, has some 250 M4 and 190 M6 tracks and the M2 that its cells leave, and over a slice the top has only vertical M7. The buses do not fit there, with or without cells in the column channels.
+* Global routing: pin access at the slices' edge band passed again. The congestion report after 5 extra passes lists 20,000 gcells with 54,164 tracks of overflow, 19,108 of them over the slices and 882 in the central channel; by source net, 9,847 of the markers name ``rec_data``, 7,855 the merge's record select nets, 4,960 ``cmd_data`` and 4,255 the merge's command select nets. Each slice has 195 record and 87 command pins on its inner edge, so some 2,250 nets run east and west to the merge; the central channel, 12 um high, has some 250 M4 and 190 M6 tracks and the M2 that its cells leave, and over a slice the top has only vertical M7. The buses do not fit there, with or without cells in the column channels. The next two reports, after 10 and 15 extra passes, again listed 20,000 gcells each, with 27,831 and 26,652 tracks of overflow, 19,137 and 19,324 of them over the slices; the run was stopped there.
 
 Next steps
 ----------
