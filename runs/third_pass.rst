@@ -88,5 +88,5 @@ Next steps
 
 * The record and command buses need horizontal room: pins on the slices' outer edges, where the 30 um strips have about two and a half times the central channel's tracks, with the merge split between the strips; or a merge that passes from slice to slice, so that each cut of the channel carries one bus. This changes the slice's pin plan and the top's floorplan, and so both levels' runs.
 * The top's tree: its gated branches are clocked up to 186 ps apart from free ones. Balance gated branches against the tree's mean arrival, as the slice's tree does for its memories, before timing repair.
-* The scan hops into the slices: the view checks the input latch at its opening edge. Either end each top segment next to its slice's scan input and keep the hops between slices short, or give the view's check a written reason in the modes where ``scan_en`` is held low.
+* The scan hops into the slices: the view checks the input latch at its opening edge. Read one corner at a time at SS in functional mode on the clock tree database of run top-r10 (chains 0, 3, 8 and 15), the hops between neighbouring slices in a row have +31 to +104 ps on chains 0 and 15 and -32 to -87 ps on chains 3 and 8; the hop from slice 3 to slice 7, across the central channel, -110 to -180 ps; the hops from the top's segments into slice 0 -15 to -205 ps, the worst from ``u_merge/u_rec_register_mid``. Either place each chain's scan input and output pins so that every hop is one column pitch or less (the south row is mirrored in y only, so its hops run the other way along the same pins; turning it by 180 degrees would keep them alike) and end each top segment next to its slice's scan input, or give the view's check a written reason in the modes where ``scan_en`` is held low.
 * The slice: its routed database of run slice-r3, its views, and its full sign-off run, which replace the figures of run slice-r1 in the pending list.
