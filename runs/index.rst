@@ -424,6 +424,17 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not run
      - not run
      - not measured
+   * - slice-r3
+     - ``npm_slice``
+     - as above
+     - detailed route, still running when recorded
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 5,386 router markers after the second pass
+     - not measured
    * - top-r9
      - ``npm``
      - flow of 95104a9, slice views from the clock tree of slice-r3

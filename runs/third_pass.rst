@@ -68,7 +68,7 @@ Run top-r8 drew hard placement blockages over the column channels beside the sli
 Runs slice-r3 and top-r9
 ------------------------
 
-On the new machine every stage ran again from the RTL. Run slice-r3 has the inputs of run slice-r2 and repeated it to the clock tree stage: the same placement and tree figures, mean register clock arrival 266.3 ps in the TT view, worst hold -66.0 ps there.
+On the new machine every stage ran again from the RTL. Run slice-r3 has the inputs of run slice-r2 and repeated it to the clock tree stage: the same placement and tree figures, mean register clock arrival 266.3 ps in the TT view, worst hold -66.0 ps there. Its global route came out the same too (582,144 um, no overflow), after 47 minutes of repair at global route. Its detailed routing, at 8 threads, left 26,879 router markers after the first pass (1 h 40 min) and 5,386 after the second (1 h 30 min), and was still running when this record was written, so the slice's GDS, its routed views and its sign-off run of this pass are not here.
 
 Run top-r9 (flow of 95104a9) had the blockages of run top-r8 and the control clock's delay moved behind its bypass multiplexer (``flow/npm/clock_arrivals.tcl``; see the specification, Clock tree). Global placement kept its cells out of the channels, which then held only their 6,924 tap cells (two to a row) and a few others; detailed placement stopped on 22 repair buffers that repair had put in the channels on nets running along them and that it could not move out within its reach of 500 sites and 100 rows (DPL-0036); the five looked at were BUFx3 to BUFx16f. Run top-r10 makes the blockages soft, which global placement honours alike, so that such buffers are legalized in the channels. It also takes the channels' rows out of global placement and draws them again after it (``flow/npm/channel_rows.tcl``): a first count of the cells in the channels had taken the tap cells for logic, and this step, written on that count, changes nothing; it was removed after run top-r10. The count of 5,938 cells in the channels for run top-r7 came from an earlier script that was not kept, and may include tap cells as well.
 
