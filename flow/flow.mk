@@ -67,10 +67,13 @@ slice_cts: slice_place
 	  cp $(slice_results)/4_cts.odb $(slice_work)/cts.odb)
 
 # global and detailed routing, with fill cells
+# Detailed routing is most of the slice's run, so it gets more threads than the other stages. A
+# run repeats exactly only at one thread count, which is therefore fixed here.
+slice_route_cores := NUM_CORES=10
 slice_route: slice_cts
 	$(call hashed_stage,$(slice_work)/route.hash,$(slice_work)/routed.odb,\
-	  $(slice_work)/cts.hash $(flow_root)/flow/npm_slice/edge_band.tcl <($(call slice_section,routing,end)),$(slice_settings),\
-	  $(slice_orfs) do-route && \
+	  $(slice_work)/cts.hash $(addprefix $(flow_root)/flow/npm_slice/,edge_band.tcl pre_route.tcl) <($(call slice_section,routing,end)),$(slice_settings) $(slice_route_cores),\
+	  $(slice_orfs) do-route $(slice_route_cores) && \
 	  cp $(slice_results)/5_route.odb $(slice_work)/routed.odb)
 
 # metal fill, the final report with parasitics, and the GDS

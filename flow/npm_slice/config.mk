@@ -82,5 +82,5 @@ export SKIP_REPORT_METRICS = 1
 # The edge band along the north and south edges holds the pins alone, and the top routes in it
 # (edge_band.tcl). The top's configuration gives the same depth.
 export NPM_EDGE_BAND_UM = 0.4
-export PRE_GLOBAL_ROUTE_TCL = $(npm_hooks)/edge_band.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(npm_hooks)/pre_route.tcl
 export OR_SEED = 7
