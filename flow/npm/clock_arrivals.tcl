@@ -137,3 +137,112 @@ proc npm_balance_divider {cell mux} {
     set previous $gap
   }
 }
+
+# Clock pins of the registers under one clock gate: through the tree's buffers and inverters below
+# its gated output, down to the first pin that drives nothing on.
+proc npm_gate_sinks {gate} {
+  set sinks {}
+  set nets {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master getType] ne "CORE"} {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } else {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Delays each clock gate of the top's clk registers until the registers under it are clocked, on
+# average at SS, as late as the top's clk registers as a whole, within half a delay cell. The tree
+# builder balances gated branches against free ones only coarsely: in run top-r10 a gated branch
+# was clocked 186 ps ahead of the register that fed it, and some 10,000 of the 14,466 hold buffers
+# went onto scan paths between gated and free registers. The delay cells go in front of the gate's
+# clock pin, so the gate's enable latch moves with its registers.
+proc npm_balance_gates {cell {rounds 3}} {
+  set block [ord::get_db_block]
+  set registers [npm_register_clock_pins]
+  set target [npm_mean_arrival $registers]
+  set in_domain {}
+  foreach pin $registers {
+    dict set in_domain [get_full_name $pin] 1
+  }
+  # Registers behind the bypass multiplexer are timed on clk too, but are balanced as the control
+  # clock's (npm_balance_divider): a gate over any of them is left alone. Without this, run top-r13
+  # delayed control registers by up to 320 ps and spread the control clock's arrivals over 335 ps.
+  foreach pin [npm_register_clock_pins ctl_clk] {
+    dict unset in_domain [get_full_name $pin]
+  }
+  # the gates whose registers are all clk registers of the top and none the control clock's
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [npm_gate_sinks $inst]
+    if {![llength $sinks]} {
+      continue
+    }
+    set outside 0
+    foreach pin $sinks {
+      if {![dict exists $in_domain [get_full_name $pin]]} {
+        incr outside
+      }
+    }
+    if {$outside == 0} {
+      dict set gates [$inst getName] [list $inst $sinks 25.0 0 ""]
+    }
+  }
+  puts [format "gate balance: %d clock gates of clk registers, target %.1f ps" [dict size $gates] $target]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    set worst 0.0
+    dict for {name entry} $gates {
+      lassign $entry inst sinks step count previous
+      set gap [expr {$target - [npm_mean_arrival $sinks]}]
+      if {$previous ne "" && $count > 0 && abs($previous - $gap) > 1.0} {
+        set step [expr {abs($previous - $gap) / $count}]
+      }
+      set worst [expr {max($worst, $gap)}]
+      set count 0
+      if {$gap > $step / 2.0} {
+        set count [expr {max(1, int(round($gap / $step)))}]
+        set clock_pin ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clock_pin $iterm
+          }
+        }
+        if {$clock_pin eq ""} {
+          error "gate balance: $name has no clock pin"
+        }
+        npm_delay_in_front [list $clock_pin] $count $cell npm_gate_delay_${round}_[incr ::npm_gate_delays]
+        incr added $count
+      }
+      dict set gates $name [list $inst $sinks $step $count $gap]
+    }
+    puts [format "gate balance: round %d, greatest gap %.1f ps, %d delay cells" $round $worst $added]
+    if {$added == 0} {
+      return
+    }
+    estimate_parasitics -placement
+  }
+}

@@ -18,6 +18,9 @@ foreach iterm [$divider getITerms] {
 }
 estimate_parasitics -placement
 npm_clock_arrivals
+# gated branches first, so that the balance against the slices counts the top's final mean
+npm_balance_gates $::env(NPM_TREE_DELAY_CELL)
+npm_clock_arrivals
 npm_balance_trees $::env(NPM_SLICE_INSERTION_PS) $::env(NPM_TREE_DELAY_CELL) $trunk
 npm_balance_divider $::env(NPM_TREE_DELAY_CELL) u_clock/bypass_mux
 
