@@ -68,12 +68,8 @@ export TNS_END_PERCENT     = 100
 export POST_DETAIL_PLACE_TCL = $(NPM_FLOW)/repair_setup.tcl
 
 
-# After global placement, the slices' port registers are set beside their pins (port_placement.tcl),
-# filled to 50% where they stand, which leaves room for the logic pulled after them: at 60%,
-# detailed placement failed on 3 cells beside slice 7 after design repair (run top-r11).
-export NPM_PORT_FILL         = 0.5
 # scan: 16 chains stitched by placement after global placement, through the slices' own chains
-export POST_GLOBAL_PLACE_TCL = $(NPM_FLOW)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(NPM_ROOT)/flow/scan/stitch_hook.tcl
 export SCAN_CHAINS           = 16
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/npm.chains
 export SCAN_PARTITION_CHAINS ?= $(NPM_ROOT)/build/npm_slice/npm_slice.chains
