@@ -9,10 +9,14 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set depth [expr {round($::env(NPM_EDGE_BAND_UM) * $dbu)}]
 set m5 [$tech findLayer M5]
-# Between a pin and the obstruction beside it: two spacings, so that global routing counts the
-# pin's own track as free (at one spacing it counted one pin track in two as blocked, and overflowed
-# along the edges), while the tracks beside the pin stay blocked.
-set gap [expr {2 * [$m5 getSpacing]}]
+# Between a pin and the obstruction beside it: the spacing that M5's table asks of wide metal, since
+# the obstructions between pins are wider than the layer's minimum. At twice the minimum spacing
+# (run slice-r4), the detailed router marked each pin's wire against both obstructions beside it,
+# 1,137 markers that no pass could clear; in a trial on 40 edge pins alone it left 80 markers at
+# that gap and none at this one. At one minimum spacing global routing counted one pin track in two
+# as blocked and overflowed along the edges (run slice-r2). The tracks beside each pin stay
+# blocked: the obstruction is wide, so a wire there would be too close to it.
+set gap [$m5 getSpacing [expr {10 * [$m5 getWidth]}] 0]
 set count 0
 foreach edge {south north} {
   if {$edge eq "south"} {
