@@ -69,7 +69,7 @@ slice_cts: slice_place
 # global and detailed routing, with fill cells
 # Detailed routing is most of the slice's run, so it gets more threads than the other stages. A
 # run repeats exactly only at one thread count, which is therefore fixed here.
-slice_route_cores := NUM_CORES=10
+slice_route_cores := NUM_CORES=13
 slice_route: slice_cts
 	$(call hashed_stage,$(slice_work)/route.hash,$(slice_work)/routed.odb,\
 	  $(slice_work)/cts.hash $(addprefix $(flow_root)/flow/npm_slice/,edge_band.tcl pre_route.tcl) <($(call slice_section,routing,end)),$(slice_settings) $(slice_route_cores),\
