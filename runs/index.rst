@@ -479,6 +479,94 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 54,164, 27,831 and 26,652 in the 20,000 gcells listed after 5, 10 and 15 extra passes; stopped
      - not run
      - not measured
+   * - slice-r4
+     - ``npm_slice``
+     - inputs of slice-r3 to its clock tree; flow of 675f616 (route layer adjustments, routing at 10 threads)
+     - global route, setup and hold repair (797 hold buffers)
+     - 0.0
+     - 0
+     - not reported
+     - met with the 10 ps margin
+     - 0 (580,431 um)
+     - not run
+     - not measured
+   * - slice-r4
+     - ``npm_slice``
+     - as above
+     - detailed route, stopped in its third pass: 1,137 M5 spacing markers against its own edge band, which no pass could clear
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 22,131 and 4,259 router markers after the first two passes
+     - not measured
+   * - slice-r5
+     - ``npm_slice``
+     - inputs of slice-r3 to its clock tree; flow of e2c72e5 (edge band gap 72 nm, routing at 13 threads)
+     - global route, setup and hold repair (838 hold buffers)
+     - 0.0
+     - 0
+     - not reported
+     - met with the 10 ps margin
+     - 0 (580,937 um)
+     - running
+     - not measured
+   * - top-r11
+     - ``npm``
+     - flow of 23d4845 at 60% port fill, slice views from the clock tree of slice-r3
+     - placement: detailed placement failed (DPL-0036, 3 cells beside slice 7)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
+   * - top-r12
+     - ``npm``
+     - flow of 23d4845, port registers beside their pins at 50% fill
+     - placed, setup repair
+     - -262.2 (command lane)
+     - -10,759
+     - not reported
+     - not reported
+     - 226,615 after 5 extra passes (scratch global route; 159,246 for top-r10's placement)
+     - not run
+     - not measured
+   * - top-r13
+     - ``npm``
+     - scratch copy of the flow of c63aa0e before gates over control registers were excluded; placement as top-r10
+     - clock tree, setup repair; stopped in hold repair
+     - -197.5 (slice scan inputs)
+     - -17,624
+     - not reported
+     - 18,972 misses at SS before repair, worst -313.7 (control unit)
+     - not run
+     - not run
+     - not measured
+   * - top-r14
+     - ``npm``
+     - flow of e2c72e5 (clock gate balance), slice views from the clock tree of slice-r3; placement as top-r10
+     - placed, setup repair
+     - -126.2 (slice scan inputs)
+     - -3,640
+     - not reported
+     - not reported
+     - 159,246 after 5 extra passes (scratch global route of the placed database)
+     - not run
+     - not measured
+   * - top-r14
+     - ``npm``
+     - as above
+     - clock tree, gate balance (74 delay cells), setup and hold repair (13,901 hold buffers)
+     - -199.3 read at SS alone
+     - -130,227 read at SS alone
+     - not reported
+     - -149.5 read at FF alone (-158.0 at SS)
+     - not run
+     - not run
+     - not measured
 
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
@@ -492,3 +580,4 @@ Records
 * First pass to GDS, runs slice-r1 and top-r1
 * Second pass, runs top-r2 to top-r6
 * Third pass, runs slice-r2 and slice-r3, top-r7 to top-r10
+* Fourth pass, run slice-r4, top-r11 to top-r14
