@@ -96,6 +96,6 @@ Next steps
 ----------
 
 * The slice: run slice-r5 routes with the edge band's new gap and 13 threads; then its GDS, its views, one corner to a session, and its full sign-off run, whose figures replace run slice-r1's in the pending list.
-* The central channel: the channel cannot hold eight three-entry ports as well as the lane. Either each slice's port (``npm_slice_port``) moves into the slice behind its record and command pins, which leaves the channel the select points and lane registers that the architecture planned at about 15%, or the port's depth comes down; both change the RTL of both levels and the handshake across the slice edge, whose budgets then need a new look, and so need the report of runs top-r10 and top-r12 as their reason.
+* The central channel: the channel cannot hold eight three-entry ports as well as the lane. In run top-r14's placement each slice's two ports are about 370 um2 of cells (244 for the record port, 125 for the command port), 2,958 um2 for the eight, and the select points 373 um2, against about 6,400 um2 of rows in the channel between the ends; a port is 1.5% of the slice's outline. Either each slice's port (``npm_slice_port``) moves into the slice behind its record and command pins, which leaves the channel the select points and lane registers that the architecture planned at about 15%, or the port's depth comes down; both change the RTL of both levels and the handshake across the slice edge, whose budgets then need a new look, and so need the report of runs top-r10 and top-r12 as their reason.
 * The top's tree: 210 ps between the 1st percentile and the latest register at SS. The tree builder's own tree is not balanced to the skew limit over a die of this size; an own trunk to the strips, the ends and the channel, with the builder's tree below each tap, is the next thing to try, before hold repair.
 * The scan hops into the slices, as in the third pass.
