@@ -85,7 +85,7 @@ Run top-r14 is the flow with the step, from the RTL and floorplan of run top-r10
 
 The step gained 30 ps of setup and 565 hold buffers, not more. At SS the top's 20,630 ``clk`` register clock pins are reached at 676.0 ps or later but for the divider flop (1st percentile), 739.0 ps at the median, 795.6 ps at the 95th percentile and 885.0 ps at the latest: 210 ps between the 1st percentile and the latest within the tree builder's own tree, against the 100 ps skew limit. Scan paths between neighbouring registers on different leaves carry that spread, and the gated branches were only a small part of it.
 
-The same global-routing script on the databases after the tree (five extra passes, 2 threads) gave 208,942 tracks of overflow and 1,923,611 um of wire for run top-r10; its run on run top-r14's database had not ended when this record was written.
+The same global-routing script on the databases after the tree (five extra passes, 2 threads, about 1.5 hours each) gave 208,942 tracks of overflow and 1,923,611 um of wire for run top-r10, and 207,065 tracks and 1,921,088 um for run top-r14: the gate balance leaves the channel's overflow as it was.
 
 Slice run slice-r5
 ------------------

@@ -564,7 +564,7 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - -130,227 read at SS alone
      - not reported
      - -149.5 read at FF alone (-158.0 at SS)
-     - not run
+     - 207,065 after 5 extra passes (scratch global route; 208,942 for top-r10's tree database)
      - not run
      - not measured
 
