@@ -510,7 +510,7 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not reported
      - met with the 10 ps margin
      - 0 (580,937 um)
-     - running
+     - 21,277, 3,037, 1,948, 39, 5 and 5 router markers after the first six detailed passes; still running
      - not measured
    * - top-r11
      - ``npm``
