@@ -90,12 +90,12 @@ The same global-routing script on the databases after the tree (five extra passe
 Slice run slice-r5
 ------------------
 
-Run slice-r5 routes with the edge band's new gap, at 13 threads, from the same clock tree database. Its global route: 580,937 um without overflow; repair at global routing left setup at 0.0 ps and met hold with its 10 ps margin after 838 hold buffers (45 min 45 s for the stage). Its detailed routing at 13 threads, with the top's trial runs and CI beside it for the first two passes: 21,277 markers after the first pass (39 min 20 s; 200 of them M5 spacing, against 1,320 in run slice-r4), 3,037 after the second (1 h 2 min), 1,948 after the third, then 39, 5 and 5 after passes four to six (a few minutes each; the five are M2 to M4 shorts and spacing). It was still running when this record was written, so the slice's GDS, views and sign-off run of this pass are not here.
+Run slice-r5 routes with the edge band's new gap, at 13 threads, from the same clock tree database. Its global route: 580,937 um without overflow; repair at global routing left setup at 0.0 ps and met hold with its 10 ps margin after 838 hold buffers (45 min 45 s for the stage). Its detailed routing at 13 threads, with the top's trial runs and CI beside it for the first two passes: 21,277 markers after the first pass (39 min 20 s; 200 of them M5 spacing, against 1,320 in run slice-r4), 3,037 after the second (1 h 2 min), 1,948 after the third, then 39, 5 and 5 after passes four to six (a few minutes each), and 2 from the eighth pass to the last, the 60th; detailed routing took 3 h 23 min in all, with 454,869 um of wire. The two markers are M4 spacing at the read-data pins of match memories 1 and 3 (``way_rdata[102]`` and ``[34]``), the same two that run slice-r1 left. The slice's GDS, views and sign-off run of this pass were still to come when this record was written.
 
 Next steps
 ----------
 
-* The slice: run slice-r5's routed database, then its GDS, its views, one corner to a session, and its full sign-off run, whose figures replace run slice-r1's in the pending list. Global routing and detailed routing are one hashed stage of the slice's flow, so a stopped detailed route repeats the 46 minutes of global routing and its repair: they should be two stages.
+* The slice: from run slice-r5's routed database, its GDS, its views, one corner to a session, and its full sign-off run, whose figures replace run slice-r1's in the pending list. Global routing and detailed routing are one hashed stage of the slice's flow, so a stopped detailed route repeats the 46 minutes of global routing and its repair: they should be two stages.
 * The central channel: the channel cannot hold eight three-entry ports as well as the lane. In run top-r14's placement each slice's two ports are about 370 um2 of cells (244 for the record port, 125 for the command port), 2,958 um2 for the eight, and the select points 373 um2, against about 6,400 um2 of rows in the channel between the ends; a port is 1.5% of the slice's outline. Either each slice's port (``npm_slice_port``) moves into the slice behind its record and command pins, which leaves the channel the select points and lane registers that the architecture planned at about 15%, or the port's depth comes down; both change the RTL of both levels and the handshake across the slice edge, whose budgets then need a new look, and so need the report of runs top-r10 and top-r12 as their reason.
 * The top's tree: 210 ps between the 1st percentile and the latest register at SS. The tree builder's own tree is not balanced to the skew limit over a die of this size; an own trunk to the strips, the ends and the channel, with the builder's tree below each tap, is the next thing to try, before hold repair.
 * The scan hops into the slices, as in the third pass.

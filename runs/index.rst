@@ -504,13 +504,13 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
    * - slice-r5
      - ``npm_slice``
      - inputs of slice-r3 to its clock tree; flow of e2c72e5 (edge band gap 72 nm, routing at 13 threads)
-     - global route, setup and hold repair (838 hold buffers)
+     - global and detailed route, setup and hold repair (838 hold buffers)
      - 0.0
      - 0
      - not reported
      - met with the 10 ps margin
      - 0 (580,937 um)
-     - 21,277, 3,037, 1,948, 39, 5 and 5 router markers after the first six detailed passes; still running
+     - routed: 2 router markers after 60 passes (M4 spacing at two match memory pins), 3 h 23 min
      - not measured
    * - top-r11
      - ``npm``

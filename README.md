@@ -28,7 +28,7 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 
 Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (97.9% of lines and 95.2% of branches at the top), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation (passing on the routed slice), the four-state simulation, the slice's memory clock tap, routing and GDS, and the slice's full sign-off run.
 
-Open: the top's routing, GDS and sign-off. Its pin access at the slices' edge band passes since the slice keeps the band for its pins, but global routing overflows, 95% of it over the slices, on the record and command buses between the slices and the merge, which the 12 um central channel cannot carry; after its tree the top misses setup by 199.3 ps at SS and hold by 158.0 ps at SS and 149.5 ps at FF at scan inputs, with its registers' clock arrivals 210 ps apart (run top-r14, with its clock gates balanced). Setting the port registers beside their pins made the overflow and setup worse and was taken out again (run top-r12). Also open: the slice's sign-off misses of run slice-r1 until a newer routed slice is signed off (run slice-r4's detailed routing could not converge against its own edge band; with that fixed, run slice-r5 was down to 5 router markers after six passes and still routing when this was written), the slice timing view's check of the scan input latches, which allows no borrowing, the clock insertion of both levels (about 100 ps over the limit), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Third pass and Fourth pass, give causes and the next steps.
+Open: the top's routing, GDS and sign-off. Its pin access at the slices' edge band passes since the slice keeps the band for its pins, but global routing overflows, 95% of it over the slices, on the record and command buses between the slices and the merge, which the 12 um central channel cannot carry; after its tree the top misses setup by 199.3 ps at SS and hold by 158.0 ps at SS and 149.5 ps at FF at scan inputs, with its registers' clock arrivals 210 ps apart (run top-r14, with its clock gates balanced). Setting the port registers beside their pins made the overflow and setup worse and was taken out again (run top-r12). Also open: the slice's sign-off misses of run slice-r1 until a newer routed slice is signed off (run slice-r4's detailed routing could not converge against its own edge band; with that fixed, run slice-r5 routed in 3 h 23 min and left the 2 router markers at memory pins that run slice-r1 left; its GDS, views and sign-off run are next), the slice timing view's check of the scan input latches, which allows no borrowing, the clock insertion of both levels (about 100 ps over the limit), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Third pass and Fourth pass, give causes and the next steps.
 
 ## Layout
 
