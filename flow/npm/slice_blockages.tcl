@@ -59,11 +59,17 @@ set cx0 [npm_um [$core xMin]]
 set cy0 [npm_um [$core yMin]]
 set cx1 [npm_um [$core xMax]]
 set cy1 [npm_um [$core yMax]]
+# The router gives a region's first and last gcell row and column a capacity from a formula that
+# goes below zero on an edge that has none (one that a slice's blockage covers), and hands that to
+# a 16-bit field. Read from its source, that would explain run top-r17's M2 and M4 resources of
+# about 37 million with the regions against 2.7 and 2.9 million without: some 500 edges at about
+# 65,000 tracks. So each region stops a few gcells short of the slices and of the core's far sides.
+set gap 3.0
 set logic_regions [list \
-  [list $cx0 $cy0 $cx1 $sy0] \
-  [list $cx0 $sy1 $cx1 $cy1] \
-  [list $cx0 $sy0 $sx0 $sy1] \
-  [list $sx1 $sy0 $cx1 $sy1]]
+  [list $cx0 $cy0 [expr {$cx1 - $gap}] [expr {$sy0 - $gap}]] \
+  [list $cx0 [expr {$sy1 + $gap}] [expr {$cx1 - $gap}] [expr {$cy1 - $gap}]] \
+  [list $cx0 $sy0 [expr {$sx0 - $gap}] $sy1] \
+  [list [expr {$sx1 + $gap}] $sy0 [expr {$cx1 - $gap}] $sy1]]
 foreach region $logic_regions {
   foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.20} {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment

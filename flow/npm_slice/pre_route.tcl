@@ -10,3 +10,7 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M6 0.15
+
+# Run slice-r5's sign-off found 36 scan enable pins at up to 326.4 ps of slew against 320 ps,
+# which the repair after global routing had taken as met. Its repair aims 10% under the limits.
+set ::env(SLEW_MARGIN) 10
