@@ -9,13 +9,18 @@ module npm_clock_divider (
   logic divided;
   logic functional;
 
+  // ctl_phase is the inverse of divided from reset on, so it toggles by
+  // itself. The divider flop is clocked from the port ahead of the tree and
+  // the phase flop at the core registers' insertion delay; sampling divided
+  // across that offset missed hold by 235.7 ps after 33 delay cells (run
+  // top-r17, clock tree stage).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       divided   <= 1'b0;
       ctl_phase <= 1'b1;
     end else begin
       divided   <= !divided;
-      ctl_phase <= divided;
+      ctl_phase <= !ctl_phase;
     end
   end
 
