@@ -79,17 +79,22 @@ proc npm_balance_trees {slice_insertion cell trunk} {
     set count [expr {$step > 0 ? max(1, int(round(abs($gap) / $step))) : 1}]
     set net [$block findNet clk]
     if {$gap > 0} {
-      set pins {}
+      # Each load of the top's tree gets its own delay cells, placed at the load. One chain for
+      # all of them stood at the first load, next to the port, and drove the wire to the tree's
+      # root: one cell delayed the registers by 102 ps in run top-r19, and the balance ended
+      # with both sides some 65 ps later than needed. The divider flop and the bypass
+      # multiplexer stay on the port's net; the control clock is balanced on its own.
+      set index 0
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne $branch} {
-          lappend pins $iterm
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $branch &&
+            ![string match u_clock/* [[$iterm getInst] getName]]} {
+          npm_delay_in_front [list $iterm] $count $cell npm_tree_delay_${round}_top$index
+          incr index
         }
       }
     } else {
       set pins [lmap iterm [$branch getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    }
-    npm_delay_in_front $pins $count $cell npm_tree_delay_$round
-    if {$gap < 0} {
+      npm_delay_in_front $pins $count $cell npm_tree_delay_$round
       set branch [$block findInst npm_tree_delay_${round}_0]
     }
     estimate_parasitics -placement

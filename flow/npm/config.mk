@@ -84,7 +84,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # own buffer spacing put a buffer every 30 to 46 um along the trunk (17 buffers to the latest
 # register in run top-r15); at 100 um the median register was clocked 656 ps after the pin
 # instead of 741 and the latest 800 instead of 851 (scratch trees on run top-r15's placement).
-export CTS_ARGS        = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -distance_between_buffers 100
+# Two changes from the paths of run top-r18's tree. With the slices as obstructions the builder
+# moved branch points off them and back, up to 386 um of detour to a leaf next to the clock pin;
+# without, its buffers land on the slices and the tree stage's placement moves them into the
+# channels (at most 58.8 um). And it grouped the 58 clock gates in fours over up to 313 um; they
+# now group over 60 um at most. On run top-r18's placement the two together moved the registers'
+# arrivals at SS after balancing from a mean of 760.5 ps (latest 864.1, 10% to 90% 729.9 to
+# 798.6) to 723.1 ps (latest 794.9, 701.9 to 747.0).
+export CTS_ARGS        = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -distance_between_buffers 100 \
+  -no_obstruction_aware -macro_clustering_max_diameter 60 -macro_clustering_size 4
 export PRE_CTS_TCL     = $(NPM_FLOW)/pre_cts.tcl
 export POST_CTS_TCL    = $(NPM_FLOW)/post_cts.tcl
 export NPM_SLICE_CLOCK_CELL = BUFx24_ASAP7_75t_L

@@ -25,14 +25,6 @@ npm_clock_arrivals
 npm_balance_trees $::env(NPM_SLICE_INSERTION_PS) $::env(NPM_TREE_DELAY_CELL) $trunk
 npm_balance_divider $::env(NPM_TREE_DELAY_CELL) u_clock/bypass_mux
 
-# The phase flop samples the divider flop, which is clocked some 400 ps ahead of it. Its clock net
-# is part of the control clock, so hold repair leaves it: delay cells take up the offset.
-set phase [lindex [lmap inst [$block getInsts] {expr {[string match u_clock/ctl_phase* [$inst getName]] ? $inst : [continue]}}] 0]
-set offset [expr {[get_property [get_pins [$phase getName]/CLK] arrival_max_rise] -
-                  [get_property [get_pins [$divider getName]/CLK] arrival_max_rise]}]
-set phase_delays [expr {max(0, int(round($offset / 25.0)))}]
-npm_delay_in_front [list [$phase findITerm D]] $phase_delays $::env(NPM_TREE_DELAY_CELL) npm_phase_delay
-puts [format "phase flop: %.1f ps after the divider flop, %d delay cells" $offset $phase_delays]
 npm_clock_arrivals
 detailed_placement
 read_sdc $::env(NPM_SDC)
@@ -43,6 +35,12 @@ estimate_parasitics -placement
 # buffer allowance of 20% of the instances.
 if {$::env(NPM_TOP_REPAIR)} {
   repair_timing_helper -max_buffer_percent 40
+  # The first call's hold repair stopped with hold at -235.3 ps and -103.8 ns in all on run
+  # top-r18's tree. A second call on that database, hold only, took it to -38.3 ps and -178 ps in
+  # all with 243 more buffers, and left setup where it was.
+  estimate_parasitics -placement
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent 40 -verbose
 }
 detailed_placement
 check_placement -verbose
