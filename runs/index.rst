@@ -721,6 +721,39 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 0 (1,399,607 um, the flow's stage)
      - not run
      - not measured
+   * - slice-r12
+     - ``npm_slice``
+     - as slice-r11, repair after global routing with a 10% slew margin (commit 0ff2320), on a replaced machine
+     - global route with repair, detailed routing
+     - 0.0 (repair at global route)
+     - 0
+     - not reported
+     - -10.7 left at ``u_command/cmd_data[26]`` (flow, with its 10 ps margin)
+     - 0 (572,325 um)
+     - 21,478 markers after the first pass (45 min 23 s at 13 threads), 3,275 after the second (1 h 0 min); SLICEDRT
+     - not measured
+   * - top-r18
+     - ``npm``
+     - as top-r17, region reserves 3 um short of the slices (commit 0ff2320)
+     - clock tree as top-r17; global route
+     - -94.4 (flow), -109.7 at SS read in a scratch session (``u_config/slice_cfg_data[116]``)
+     - -7,087
+     - not reported
+     - -235.3, -104.7 ns in all (scratch session at FF); -38.3 and -178 ps after a second hold repair in a scratch session
+     - 0 (1,381,396 um; M2 and M4 resources 1,693,069 and 2,479,835)
+     - not run
+     - not measured
+   * - top-r19
+     - ``npm``
+     - phase flop toggling on its own (2c04d70); tree options, delay cells at the tree's loads, second hold repair (38e08c6); 42,809 cells
+     - clock tree, setup and two hold repairs (15,063 hold buffers)
+     - -75.6 (``u_ingress/slice_hdr_data[106]``, scratch session at SS)
+     - -1,032
+     - not reported
+     - met (scratch session at FF; one endpoint 50.6 ps short in the flow's two-corner repair with its 10 ps margin)
+     - TOPGRT
+     - not run
+     - not measured (72,153 cells)
 
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
@@ -737,3 +770,4 @@ Records
 * Fourth pass, run slice-r4, top-r11 to top-r14
 * Fifth pass, runs slice-r6 to slice-r10, top-r15 and top-r16
 * Sixth pass, runs slice-r11 and top-r17
+* Seventh pass, runs slice-r12, top-r18 and top-r19
