@@ -751,7 +751,7 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - -1,032
      - not reported
      - met (scratch session at FF; one endpoint 50.6 ps short in the flow's two-corner repair with its 10 ps margin)
-     - TOPGRT
+     - 0 (1,397,414 um, the flow's stage, 21 min 50 s)
      - not run
      - not measured (72,153 cells)
 

@@ -83,7 +83,7 @@ Run top-r19 has two changes that the paths above call for.
 * The phase flop (``u_clock/ctl_phase``) sampled the divider flop, which is clocked from the port ahead of the tree, some 820 ps before the phase flop; 33 delay cells left it 235.7 ps short of hold. From reset on the phase is the inverse of the divided clock, so the flop now toggles by itself (commit 2c04d70) and the delay cells are gone. The top's testbench passes all 16 runs, coverage meets its bar and the mutant bars are met with the same three survivors as before (``signoff run --only lock,design,bench,coverage,mutants`` in a scratch folder).
 * The tree options of the last row above, a second hold repair, and delay cells for the tree balance placed at each of the top tree's loads. The balance had put one chain for all loads of the port's net next to the port, where it drove the wire to the tree's root: in run top-r19's first tree stage one cell delayed the registers by 102 ps, and the balance ended with the slices' pins at 439.0 ps and the registers at 777.8 ps on average (latest 866.0). That stage was stopped during its repair.
 
-With the fix the tree stage of run top-r19 balanced in one round: slices' pins at 368.9 ps, registers at 717.6 ps on average (latest 805.8 ps), control registers at 733.0 ps, all at SS with placement parasitics. Its repair then met hold: setup repair left -44.6 ps (31 endpoints), the first hold repair found 10,564 endpoints and left -107.0 ps and -47.3 ns in all after 8,168 buffers, and the second found 3,725 and left one endpoint, -50.6 ps at a scan input of ``u_control/argument[1][1]``, after 6,895 more, 15,063 hold buffers in all and 72,153 cells. Read in scratch sessions on the stage's database with placement parasitics in the functional mode, hold is met at FF (no endpoint below zero, 39 within the 10 ps margin), and setup misses by 75.6 ps at SS on 81 endpoints (-1.03 ns), the worst at the ingress's slice header registers (``u_ingress/slice_hdr_data[106]``, launched 759.0 ps and captured 581.8 ps after the pin). The top's registers are clocked from 646.2 ps to about 800 ps at SS, against 652.8 to 864.1 ps in run top-r18.
+With the fix the tree stage of run top-r19 balanced in one round: slices' pins at 368.9 ps, registers at 717.6 ps on average (latest 805.8 ps), control registers at 733.0 ps, all at SS with placement parasitics. Its repair then met hold: setup repair left -44.6 ps (31 endpoints), the first hold repair found 10,564 endpoints and left -107.0 ps and -47.3 ns in all after 8,168 buffers, and the second found 3,725 and left one endpoint, -50.6 ps at a scan input of ``u_control/argument[1][1]``, after 6,895 more, 15,063 hold buffers in all and 72,153 cells. Read in scratch sessions on the stage's database with placement parasitics in the functional mode, hold is met at FF (no endpoint below zero, 39 within the 10 ps margin), and setup misses by 75.6 ps at SS on 81 endpoints (-1.03 ns), the worst at the ingress's slice header registers (``u_ingress/slice_hdr_data[106]``, launched 759.0 ps and captured 581.8 ps after the pin). The top's registers are clocked from 646.2 ps to about 800 ps at SS, against 652.8 to 864.1 ps in run top-r18. Its global route had no overflow and 1,397,414 um of wire (21 min 50 s for the stage); its detailed routing was not started, since its first pass alone takes longer than was left of the pass.
 
 Slice tree: scratch reading
 ---------------------------
