@@ -730,7 +730,7 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not reported
      - -10.7 left at ``u_command/cmd_data[26]`` (flow, with its 10 ps margin)
      - 0 (572,325 um)
-     - 21,478 markers after the first pass (45 min 23 s at 13 threads), 3,275 after the second (1 h 0 min); SLICEDRT
+     - 21,478 markers after the first pass (45 min 23 s at 13 threads), 3,275 after the second (1 h 0 min), 2 from the sixth pass to the twentieth (2 h 57 min in all)
      - not measured
    * - top-r18
      - ``npm``
