@@ -2,7 +2,7 @@
 
 The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. The slice is routed to GDS, and its full sign-off run passes 18 checks and misses the ones listed in `signoff/pending` (run slice-r5, whose RTL came before the merge change). The slices now hold their merge items in their own registers and the central channel keeps only the merge's select points and lane registers, so the top routes globally without overflow against the slices' clock tree views (runs top-r15 and top-r16); its first detailed-routing pass left 37,804 markers, and that run was stopped. The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe) and the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17).
 
-![Slice routed (run slice-r5)](doc/images/npm_slice_routed.png)
+![Slice routed (run slice-r12, `make slice_picture`)](doc/images/npm_slice_routed.png)
 
 ![Top after its clock tree (run top-r19, `make top_picture`)](doc/images/npm_top_tree.png)
 
