@@ -8,7 +8,7 @@ Slice run slice-r12
 
 Run slice-r12 has run slice-r11's RTL and flow (commit 0ff2320), with one change: the repair after global routing aims 10% under the slew limits (``SLEW_MARGIN`` in ``flow/npm_slice/pre_route.tcl``), since run slice-r5's sign-off found 36 scan enable pins at up to 326.4 ps against 320 ps that the repair had taken as met. Synthesis to the end of the tree stage took 51 minutes, and every figure up to there repeats run slice-r11: 552 hold buffers after the tree, and mean register clock arrivals in the tree views of 338.3 ps at SS, 263.1 ps at TT and 220.3 ps at FF.
 
-Global routing had no overflow and 572,325 um of wire, as in run slice-r11. Its repair found 11 slew violations with the margin and buffered them, then met setup (0.000 ps, 695 endpoints before repair) and ended one endpoint short of the hold margin (``u_command/cmd_data[26]``, -10.7 ps in the repair's table); the stage took 54 minutes. The first detailed-routing pass took 45 min 23 s at 13 threads with the top's runs beside it and left 21,478 markers. Later passes left 3,275 (1 h 0 min), 2,303 (47 min), 113 (16 min), 4 and 2 markers, and the last 14 passes kept the same 2; detailed routing took 2 h 57 min 32 s in all, as the flow's limit of 20 passes ends it. The two markers are the M4 spacing markers at the read-data pins of match memories 1 and 3 (``way_rdata[102]`` and ``[34]``) that runs slice-r1 and slice-r5 left too, with 454,095 um of routed wire. Metal fill, extraction, the GDS and the routed views followed; in the routed views the slice clocks its registers 327.4 ps after its clock pin at SS on average, 254.4 ps at TT and 213.3 ps at FF, and the edge band of both abstracts holds only pins. The full sign-off run on the routed slice (``make signoff_slice THREADS=8``) had passed lock, placement, size, structure, design, equiv, lvs, crossings, parasitics, corners, macros, coverage, bench, power and drc, and failed none, when the pass ended 32 minutes into it; gatesim, mutants, rtl, grid, routing, ir and the timing checks had not reported, so no ``SIGNOFF`` verdict exists for this RTL and the figures in ``signoff/pending`` remain run slice-r5's.
+Global routing had no overflow and 572,325 um of wire, as in run slice-r11. Its repair found 11 slew violations with the margin and buffered them, then met setup (0.000 ps, 695 endpoints before repair) and ended one endpoint short of the hold margin (``u_command/cmd_data[26]``, -10.7 ps in the repair's table); the stage took 54 minutes. The first detailed-routing pass took 45 min 23 s at 13 threads with the top's runs beside it and left 21,478 markers. Later passes left 3,275 (1 h 0 min), 2,303 (47 min), 113 (16 min), 4 and 2 markers, and the last 14 passes kept the same 2; detailed routing took 2 h 57 min 32 s in all, as the flow's limit of 20 passes ends it. The two markers are the M4 spacing markers at the read-data pins of match memories 1 and 3 (``way_rdata[102]`` and ``[34]``) that runs slice-r1 and slice-r5 left too, with 454,095 um of routed wire. Metal fill, extraction, the GDS and the routed views followed; in the routed views the slice clocks its registers 327.4 ps after its clock pin at SS on average, 254.4 ps at TT and 213.3 ps at FF, and the edge band of both abstracts holds only pins. The full sign-off run on the routed slice (``make signoff_slice THREADS=8``) had passed lock, placement, size, structure, design, equiv, lvs, crossings, parasitics, corners, macros, coverage, bench, power, drc and gatesim, and failed none, when the pass ended 33 minutes into it; mutants, rtl, grid, routing, ir and the timing checks had not reported, so no ``SIGNOFF`` verdict exists for this RTL and the figures in ``signoff/pending`` remain run slice-r5's.
 
 Top run top-r18: region reserves
 --------------------------------

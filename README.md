@@ -30,7 +30,7 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 
 Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (99.1% of lines and 96.5% of branches at the top, commit 3e32efe), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap, routing and GDS, and the slice's full sign-off run.
 
-Open: the top's detailed routing, GDS and sign-off. The top's flow routes it globally without overflow against the slices' clock tree views (1,381,396 um in run top-r18, whose strip reserves now leave M2 and M4 their true capacities), and run top-r16's first detailed-routing pass left 37,804 markers, most on M2 to M4. Read from the paths of run top-r18's tree, the clock tree builder now ignores the slices as obstructions, groups the clock gates over 60 um at most, and the tree balance puts its delay cells at the tree's loads; with a second hold repair, run top-r19 meets hold at FF after its tree and misses setup by 75.6 ps on 81 endpoints at SS, with placement parasitics. The slice of the current RTL (run slice-r12) is routed to GDS with the two known router markers at memory pins, and its full sign-off run had passed 15 checks and failed none when the pass ended before its timing checks reported; the sign-off figures in `signoff/pending` are those of run slice-r5, whose RTL came before the merge change: setup -5.0 ps on one endpoint, port register skew, scan enable slews, unbuffered scan outputs, the two router markers at memory pins, the grid and the random RTL comparison. Also open: the clock insertion of both levels (the top's registers at 717.6 ps on average and the slices' at about 707 ps, their pins at 368.9 ps and 338.3 ps inside, against 595 ps), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Seventh pass, give causes and the next steps.
+Open: the top's detailed routing, GDS and sign-off. The top's flow routes it globally without overflow against the slices' clock tree views (1,381,396 um in run top-r18, whose strip reserves now leave M2 and M4 their true capacities), and run top-r16's first detailed-routing pass left 37,804 markers, most on M2 to M4. Read from the paths of run top-r18's tree, the clock tree builder now ignores the slices as obstructions, groups the clock gates over 60 um at most, and the tree balance puts its delay cells at the tree's loads; with a second hold repair, run top-r19 meets hold at FF after its tree and misses setup by 75.6 ps on 81 endpoints at SS, with placement parasitics. The slice of the current RTL (run slice-r12) is routed to GDS with the two known router markers at memory pins, and its full sign-off run had passed 16 checks, the netlist simulations among them, and failed none when the pass ended before its timing checks reported; the sign-off figures in `signoff/pending` are those of run slice-r5, whose RTL came before the merge change: setup -5.0 ps on one endpoint, port register skew, scan enable slews, unbuffered scan outputs, the two router markers at memory pins, the grid and the random RTL comparison. Also open: the clock insertion of both levels (the top's registers at 717.6 ps on average and the slices' at about 707 ps, their pins at 368.9 ps and 338.3 ps inside, against 595 ps), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Seventh pass, give causes and the next steps.
 
 ## Layout
 
