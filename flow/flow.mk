@@ -62,7 +62,7 @@ slice_place: slice_floorplan
 
 slice_cts: slice_place
 	$(call hashed_stage,$(slice_work)/cts.hash,$(slice_work)/cts.odb,\
-	  $(slice_work)/place.hash $(addprefix $(flow_root)/flow/npm_slice/,pre_cts.tcl sram_tap.tcl post_cts.tcl port_clock_tap.tcl) \
+	  $(slice_work)/place.hash $(addprefix $(flow_root)/flow/npm_slice/,pre_cts.tcl sram_tap.tcl post_cts.tcl port_clock_tap.tcl) $(flow_root)/flow/mean_arrival.tcl \
 	  <($(call slice_section,clock tree,routing)),$(slice_settings),\
 	  $(slice_orfs) do-cts && \
 	  cp $(slice_results)/4_cts.odb $(slice_work)/cts.odb)
@@ -116,7 +116,7 @@ edge_band_check = BAND_LEF=$(1) BAND_UM=$$(sed -n 's/^export NPM_EDGE_BAND_UM = 
 
 slice_abstract: slice_final
 	$(call hashed_stage,$(slice_work)/views/final.hash,$(slice_work)/views/final/npm_slice.lef,\
-	  $(slice_work)/final.hash $(addprefix $(flow_root)/flow/npm_slice/,views.tcl port_clock_tap.tcl) $(flow_root)/sdc/npm_slice.sdc,$(slice_settings),\
+	  $(slice_work)/final.hash $(addprefix $(flow_root)/flow/npm_slice/,views.tcl port_clock_tap.tcl) $(flow_root)/flow/mean_arrival.tcl $(flow_root)/sdc/npm_slice.sdc,$(slice_settings),\
 	  $(call slice_views,slow,6_final,$(slice_work)/views/final) && \
 	  $(call slice_views,fast,6_final,$(slice_work)/views/final) && \
 	  $(call slice_views,typical,6_final,$(slice_work)/views/final) && \
@@ -125,14 +125,14 @@ slice_abstract: slice_final
 
 slice_place_abstract: slice_place
 	$(call hashed_stage,$(slice_work)/views/place.hash,$(slice_work)/views/place/npm_slice.lef,\
-	  $(slice_work)/place.hash $(addprefix $(flow_root)/flow/npm_slice/,views.tcl port_clock_tap.tcl) $(flow_root)/sdc/npm_slice.sdc,$(slice_settings),\
+	  $(slice_work)/place.hash $(addprefix $(flow_root)/flow/npm_slice/,views.tcl port_clock_tap.tcl) $(flow_root)/flow/mean_arrival.tcl $(flow_root)/sdc/npm_slice.sdc,$(slice_settings),\
 	  $(call slice_views,slow,3_place,$(slice_work)/views/place) && \
 	  $(call slice_views,fast,3_place,$(slice_work)/views/place) && \
 	  $(call slice_views,typical,3_place,$(slice_work)/views/place))
 
 slice_cts_abstract: slice_cts
 	$(call hashed_stage,$(slice_work)/views/cts.hash,$(slice_work)/views/cts/npm_slice.lef,\
-	  $(slice_work)/cts.hash $(addprefix $(flow_root)/flow/npm_slice/,views.tcl port_clock_tap.tcl) $(flow_root)/sdc/npm_slice.sdc,$(slice_settings),\
+	  $(slice_work)/cts.hash $(addprefix $(flow_root)/flow/npm_slice/,views.tcl port_clock_tap.tcl) $(flow_root)/flow/mean_arrival.tcl $(flow_root)/sdc/npm_slice.sdc,$(slice_settings),\
 	  $(call slice_views,slow,4_cts,$(slice_work)/views/cts) && \
 	  $(call slice_views,fast,4_cts,$(slice_work)/views/cts) && \
 	  $(call slice_views,typical,4_cts,$(slice_work)/views/cts))

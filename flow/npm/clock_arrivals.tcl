@@ -1,19 +1,4 @@
-# mean slow-corner arrival over a list of clock pins, in ps
-proc npm_mean_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "clock arrivals: no timed clock pin"
-  }
-  return [expr {$sum / $count}]
-}
+source [file join [file dirname [info script]] .. mean_arrival.tcl]
 
 proc npm_slice_clock_pins {} {
   set pins {}

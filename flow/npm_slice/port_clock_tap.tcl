@@ -3,6 +3,8 @@
 # 47.1 ps from it, up to 81.7 ps late (hdr_q[5], run slice-r12 sign-off). A late register's clock
 # pin moves up the tree to the input net of its driver, as long as that brings it nearer the mean;
 # an early one gets delay buffers in front of its clock pin.
+source [file join [file dirname [info script]] .. mean_arrival.tcl]
+
 proc npm_is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -42,25 +44,9 @@ proc npm_port_register_cells {clock_pins} {
   return [dict keys $found]
 }
 
-proc npm_mean_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "no timed register clock pin"
-  }
-  return [expr {$sum / $count}]
-}
-
 proc npm_port_clock_tap {limit delay_cell} {
   set block [ord::get_db_block]
-  set mean [npm_mean_arrival]
+  set mean [npm_mean_arrival [all_registers -clock_pins]]
   set clock_pins [dict create]
   foreach pin [all_registers -clock_pins] {
     dict set clock_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin

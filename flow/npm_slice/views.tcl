@@ -102,7 +102,7 @@ if {$corner eq "slow"} {
 }
 # mean clock arrival at the registers and memories, which the top balances its own tree to
 source [file join [file dirname [info script]] port_clock_tap.tcl]
-set mean [npm_mean_arrival]
+set mean [npm_mean_arrival [all_registers -clock_pins]]
 set stream [open $out/npm_slice_insertion_$corner.txt w]
 puts $stream [format "%.1f" $mean]
 close $stream
