@@ -53,3 +53,7 @@ if {[$::npm_bypass_pin getNet] ne $clock_net} {
 }
 $::npm_bypass_pin disconnect
 puts "pre_cts: u_clock/bypass_mux/A1 taken off clk"
+
+# wide skid and payload registers: one gate copy per 48 registers, as in the slice
+source [file join [file dirname [info script]] .. clock_gate_split.tcl]
+npm_split_clock_gates 48
