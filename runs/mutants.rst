@@ -88,6 +88,7 @@ The slice's remaining survivors, and why no port shows them:
 * The BIST collar's first-failure constant with bit 0 inverted shows only when the memory whose constant it is fails first in the reported slice, and neither case makes the drawn memory the first.
 * ``order_empty`` stuck at 0: a done pulse always follows its slot's entry into the put-order queue, so the queue is never empty when a pulse arrives.
 * The stream read-back clear and a read strobe under BIST change data that is loaded again before anything uses it.
+* Mutant 6 inverts the clock at the gate of slot 113's tag register (``u_tracker.g_tag[113]``), which came with the clock gate wrapper's new cell. The gate's enable and the tag's data come from registers of the command stage, so the tag is written in the same cycles with the same value, half a cycle early. Only the search compares and the flush marking read the tag in the insert cycle. For the inserted slot the search vectors take the insert's own compare, and the flush marking can change the slot's member bit, which is read only together with the slot's valid bit. That bit stays clear from the insert until the record's hand-over, which clears the member bits in both designs. A scratch build with all 128 tag gates inverted ran the twelve runs with every slice output equal in every cycle to the clean RTL's (17,321 inserts, four of them with a member bit that differed), and a probe on the outputs caught an inverted bit of slot 1's sequence tag in three runs. The proof cannot settle it, since it compares the gate's pins and the inverted pin always differs.
 
 The top's remaining survivors:
 
@@ -96,3 +97,8 @@ The top's remaining survivors:
 * In control logic, mutant 101, the waiting-flag update of slot 7 in slice 6's reorder tracker (``dh_go && dh_slot == 7'(i)`` stuck at 0), survived this run and the one before it. It was not taken up, since the control-logic bar is met.
 
 The descriptor memory's BIST read check in slice 3, the collar's first-failure flag in slice 1 and a failure address bit of slice 3's low reorder buffer survived here as well until the memories could fail, and are now caught.
+
+In CI's run of commit b950aa4 the slice caught 28 of 30 and 17 of 20: mutant 102, the match memory wrapper's BIST read strobe ``bist_valid`` stuck at 1 in ``bist_valid & ~bist_we`` in the high reorder buffer's read enable, survived beside 94 and 99, although RTL and testbench are those of commit 7280b0e, whose run caught 18 of 20. Whether the draw or the outcome differed between the two runs was not examined. The mutant is of the kind listed above, a read strobe under BIST whose data is loaded again before use. The top caught 28 of 30 and 19 of 20 (survivors 9, 13 and 100).
+
+A weakness found while examining mutant 6: inverting a bit of slot 113's stored sequence tag also leaves every output equal in all twelve runs, because no run looks up a record held in slot 113 by its tag. A stuck-at mutant on that tag would survive for this reason, and a case that looks a record up in slot 113 is still to be written.
+
