@@ -121,6 +121,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(NPM_FLOW)/slice_blockages.tcl
 # the depth of the slices' edge band, as in the slice's configuration
 export NPM_EDGE_BAND_UM      = 0.4
 export PRE_FINAL_REPORT_TCL  = $(NPM_FLOW)/layer_rc.tcl
+# Detailed routing stops after 30 passes: the slice's last markers stood from its eighth pass to
+# its 60th (run slice-r5), and the top's passes take longer.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # GDS: the slices' layout, with the memories' empty stubs inside it
 export SLICE_GDS      ?= $(NPM_ROOT)/build/npm_slice/final.gds
