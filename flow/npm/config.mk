@@ -91,8 +91,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # now group over 60 um at most. On run top-r18's placement the two together moved the registers'
 # arrivals at SS after balancing from a mean of 760.5 ps (latest 864.1, 10% to 90% 729.9 to
 # 798.6) to 723.1 ps (latest 794.9, 701.9 to 747.0).
-# SLVT clock buffers, in the slices' branch too, and SLVT clock gates. On run top-r19's
-# placement, with the slices' tree in SLVT as well (and their insertion taken as 265 ps), the
+# SLVT clock buffers, in the slices' branch too, and SLVT clock gates. With the slices' tree in
+# SLVT as well, on run top-r19's placement (and their insertion taken as 265 ps), the
 # slices' pins were clocked at 329.8 ps instead of 368.9 and the top's registers at 608.8 ps on
 # average before balancing.
 # The builder took the clock gates for macros with their subtrees' insertion delay, built them a
