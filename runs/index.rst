@@ -787,6 +787,39 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 0 (1,408,542 um, 20 min 53 s)
      - not run
      - not measured
+   * - slice-r14
+     - ``npm_slice``
+     - slice-r13 with clock gates split at 48 registers (commit a03ec40)
+     - GDS, views, full sign-off (``SIGNOFF OPEN``, 23 passed)
+     - -9.0 (sign-off, output ``rec_data[93]``)
+     - -109 (outputs) and -4.4
+     - -9.0
+     - -2.0 (sign-off, 12 scan inputs)
+     - 0 (572,086 um)
+     - 2 router markers at memory pins; DRC and LVS pass in sign-off
+     - 11,182.7
+   * - top-r21
+     - ``npm``
+     - one tree for gates and registers, clock pin driven by a BUFx24 SLVT against the specification (commit 2235328, taken out again), on slice-r14's tree views
+     - clock tree, two hold repairs (9,996 buffers), global route; detailed routing in its third pass at the end of the pass (4,348 markers after the second)
+     - -39.5 (flow, after the tree, ``u_ingress/owed_flits[4][8]``)
+     - not reported
+     - not reported
+     - +10.0 (flow)
+     - 0 (1,433,547 um)
+     - not run
+     - not measured
+   * - slice-r15
+     - ``npm_slice``
+     - slice-r14 with ``-no_insertion_delay``, gate clusters within 40 um and the clock pin driven by a BUFx24 SLVT against the specification (second work area)
+     - clock tree (9,138 hold buffers), global route with repair
+     - -48.1 (flow, ``u_command/out[110]``)
+     - -10,290
+     - not reported
+     - +10.0 (flow)
+     - 0
+     - not run
+     - not measured
 
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
@@ -805,3 +838,4 @@ Records
 * Sixth pass, runs slice-r11 and top-r17
 * Seventh pass, runs slice-r12, top-r18 and top-r19
 * Eighth pass, runs slice-r12e, slice-r13 and top-r20, and run top-r19's detailed routing
+* Ninth pass, runs slice-r14, top-r21 and slice-r15

@@ -72,3 +72,102 @@ The full sign-off run (``signoff run signoff/npm_slice.toml --record``, 8 thread
      - 2
 
 The scan enable split closed the scan enable slews. The new clock slew misses are the port register moves of the tree stage: a register moved onto an upper tree net hangs on a long wire from a buffer placed for other sinks (``cfg_data_q[23]`` on ``clknet_5_21_0_clk_regs``, 102.8 ps at SS with placement parasitics). The worst port register, ``u_config/cfg_rsp_data[18]``, is clocked 68 ps after the mean.
+
+Run top-r21
+-----------
+
+Run top-r21 was built on run slice-r14's tree views (``make top_route TOP_SLICE_VIEWS=cts``, 6 threads) with two changes, both decided on scratch trees of its own placement without timing repair:
+
+* The tree builder took the clock gates for macros with their subtrees' insertion delay. It built them a tree of their own (226 sinks) beside the registers' tree (4,078 sinks) and delayed the registers' root by five buffers, some 125 ps, to meet the gates' tree. With ``-no_insertion_delay`` the gates and registers share one tree.
+* The clock pin was driven by the neighbouring blocks' BUFx4 RVT in the constraints. It took 54.4 ps to the first buffers and left 140.3 ps of slew there, so the constraints of commit 2235328 gave it one of the tree's BUFx24 SLVT. The sign-off command's sdc check then failed at both levels in CI's run of commit 39ea64f (``driver/func: clk: driven by BUFx24_ASAP7_75t_SL, and the specification has BUFx4_ASAP7_75t_R``), so the change was taken out again at both levels. Run top-r21's tree, repair and routing, and the slice scratch figures with that driver below, rest on a clock driver that the specification does not allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch tree, mean arrival at SS (ps)
+     - Slices' pins
+     - Top registers before balancing
+     - Latest register
+     - Top registers after balancing
+   * - As built in the eighth pass, gates split
+     - 328.6
+     - 628.3
+     - 748.0
+     - 634.7
+   * - ``-balance_levels``
+     - 328.6
+     - 628.3
+     - 748.0
+     - 634.7
+   * - gates clustered by ten over 100 um
+     - 333.8
+     - 696.5
+     - 766.3
+     - not balanced
+   * - ``-no_insertion_delay``
+     - 355.4
+     - 557.0
+     - 709.3
+     - 610.2
+   * - ``-no_insertion_delay`` and the clock pin's driver (run top-r21)
+     - 296.6
+     - 502.4
+     - 654.8
+     - 553.7
+   * - as top-r21, gate clusters at most 40 um across
+     - 296.6
+     - 501.6
+     - 616.5
+     - 552.8
+
+The slices' branch then took 296 ps to the slices' pins. In the scratch tree with the old driver, the trunk's 186 um wire took 52.5 ps and left 160.7 ps of slew at the centre buffer, and every later stage took 45 to 60 ps. The top's latest registers were the flit skid buffer's in the west end: split by count alone, one gate copy drove registers spread over 110 um, which the 40 um bound mends. Single stages of the tree that cross a slice row from the central channel to a strip take about 100 ps each.
+
+The tree stage balanced the top's registers to the slices' at 553.7 ps on average (latest 700.4 ps), the control registers to 554.3 ps, and left the slices' pins at 296.0 ps. Setup repair left -39.5 ps at ``u_ingress/owed_flits[4][8]``; the two hold repairs inserted 7,223 and 2,773 buffers and met hold with the 10 ps margin (run top-r20: 11,913 buffers and -107.8 ps left). Global routing had no overflow and 1,433,547 um of wire. A comment line of the top's configuration that began with the placement heading had put the tree and routing settings into the placement stage's hash, so the stage was built twice with the same result (fixed in commit 1617357).
+
+Detailed routing left 30,545 markers after its first pass (43 min at 6 threads) and 4,348 after its second (55 min), against 28,408 and 24,645 (a fifth into the second pass) in run top-r19. It was in its third pass when this record was written, and the run ends with the session, so the top has no GDS or sign-off run in this pass either.
+
+Scratch work for the next pass
+------------------------------
+
+On run slice-r14's placement, scratch trees measured the slice's share of the same changes. Measured with the flow's placement parasitics at SS after the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice tree
+     - Mean
+     - Latest
+     - Port registers over 47.1 ps
+     - Hold buffers
+   * - slice-r14 (split by count)
+     - 300.5
+     - 383.2
+     - 15, worst 58.0
+     - 10,719
+   * - ``-no_insertion_delay``
+     - 295.5
+     - 361.6
+     - 0, worst 39.9
+     - 9,366
+   * - also clusters within 40 um, clock pin driven by a BUFx24 SLVT
+     - 262.3
+     - 333.5
+     - 0, worst 37.5
+     - 9,138
+   * - the same, clock pin driven by a BUFx4 RVT
+     - 295.0
+     - 366.2
+     - 0, worst 37.5
+     - 9,138
+
+The last configuration was built through global routing in a second work area (run slice-r15). Its global route had no overflow, but the repair left setup at -48.1 ps (``u_command/out[110]``, 470 endpoints, -10.3 ns in all), against met in run slice-r14. The shared tree brings the registers behind clock gates later than the free registers, as the builder no longer allows for a gate's subtree, so ``-no_insertion_delay`` is not taken into the slice's flow. The 40 um bound on gate clusters and a slew guard on the port register moves (a move stands only while every sink of the tree net stays under 45 ps at SS with placement parasitics) are committed for the next pass; the combination without ``-no_insertion_delay`` has not been built.
+
+A timing ECO on run slice-r14's routed database was tried in a scratch session. ``repair_timing -sequence vt_swap`` crashed in the global router's callback (``grt::GRouteDbCbk::instItermsDirty``) even without the router started. Threshold voltage swaps made directly on the database (``swapMaster`` to the faster twin of every cell on the 135 setup paths under 10 ps, 169 cells) needed no wire change. The same session's incremental timing then read -392.2 ps, but a fresh session on the written database with the same extraction read setup met in the functional and shift modes, against -7.7 ps before (sign-off: -9.0 ps), with hold unchanged at -2.0 ps. The swaps are not yet in the ECO stage, and no sign-off run has seen them.
+
+Next steps
+----------
+
+1. The top's detailed routing, GDS, sign-off and flat timing, on the slice of the next pass.
+2. The slice's ECO stage with the threshold voltage swaps for setup, and a repair for the 12 scan-input hold misses of 2 ps.
+3. Clock insertion, with the clock pin driven by a BUFx4 RVT as the specification has it: run top-r21's tree (with a BUFx24 SLVT driver) put the top's registers at 553.7 ps on average and up to 700.4 ps, the slices' pins at 296 ps and the slice's latest register at 333.5 ps with its pin driven by a BUFx24 SLVT, against 595 ps over both. The single stages that cross a slice row, and the trunk's wire, are the largest items.
+4. The slice's remaining sign-off items: output budgets at ``rec_data``, port register skew (the clusters and slew guard above), the 18 data slews at FF and the two memory pin markers.

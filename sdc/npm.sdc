@@ -73,10 +73,6 @@ if {$bist_enable ne {}} {
 set port_driver BUFx4_ASAP7_75t_R
 set port_load 4.0
 set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
-# The clock pin is driven by the chip's clock network, modelled as one of the top's own tree
-# buffers. As a neighbouring block's BUFx4 it took 54 ps and left 140 ps of slew at the first
-# buffers of both trees (run top-r21 scratch tree).
-set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports clk]
 set_load $port_load [all_outputs]
 
 # The slices' views carry no slew or load limit on their outputs, so without a design limit the

@@ -66,10 +66,6 @@ foreach register [registers_behind bist_en] {
 # count into every arc; the top's own cells drive the slice's pins.
 if {![info exists ::env(NPM_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-  # The clock pin is driven by a leaf of the top's slice branch, a BUFx24 SLVT. A BUFx4 RVT there
-  # put the mean register clock arrival at SS 32.7 ps later (295.0 against 262.3 ps on a scratch
-  # tree of run slice-r14's placement).
-  set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports clk]
 }
 set_load 3.0 [all_outputs]
 

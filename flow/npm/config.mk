@@ -97,9 +97,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # average before balancing.
 # The builder took the clock gates for macros with their subtrees' insertion delay, built them a
 # tree of their own and delayed the register tree's root by five buffers (125 ps) to meet it. With
-# -no_insertion_delay the gates and registers share one tree, and with the clock pin's driver the
-# registers were clocked at 502.4 ps on average before balancing instead of 628.3 (run top-r21
-# scratch trees).
+# -no_insertion_delay the gates and registers share one tree, and the registers were clocked at
+# 557.0 ps on average before balancing instead of 628.3 (run top-r21 scratch trees).
 export CTS_ARGS        = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -distance_between_buffers 100 \
   -no_obstruction_aware -macro_clustering_max_diameter 60 -macro_clustering_size 4 -no_insertion_delay \
   -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
