@@ -1,6 +1,6 @@
 # Buea-NPM: notified-put matcher
 
-The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. The slice is routed to GDS. Its full sign-off run (run slice-r12e) passed 20 checks; grid, ir and rtl met all their own items and failed only on their rows in `signoff/pending`, which are now removed; routing, slack, clocks and electrical stay open on their rows. The top routes globally without overflow against the slices' clock tree views, and the first detailed-routing pass of run top-r19 left 28,408 markers; that run was stopped in its second pass, so the top has no GDS or sign-off run yet. The clock trees of both levels now use SLVT buffers and SLVT clock gates (runs slice-r13 and top-r20, routed globally). The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe), the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17), and the clock gate wrapper's ICGx4 SLVT cell in place of ICGx1 RVT (7cb985f, the slice's mean clock arrival at SS after its tree from 338.3 to 269.6 ps in runs slice-r12 and slice-r13, with SLVT tree buffers).
+The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. The slice is routed to GDS. Its latest full sign-off run (run slice-r14, with clock gates split by placement) passed 23 checks and left routing, slack, clocks and electrical open on their rows in `signoff/pending`. The top routes globally without overflow against the slice's clock tree views, and the detailed routing of run top-r21 was down to 4,348 markers after its second pass when the ninth pass ended, so the top has no GDS or sign-off run yet. The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe), the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17), and the clock gate wrapper's ICGx4 SLVT cell in place of ICGx1 RVT (7cb985f, the slice's mean clock arrival at SS after its tree from 338.3 to 269.6 ps in runs slice-r12 and slice-r13, with SLVT tree buffers).
 
 ![Slice routed (run slice-r12, `make slice_picture`)](doc/images/npm_slice_routed.png)
 
@@ -12,25 +12,25 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | Header rate | 1062.5 M/s | 1062.6 | testbench workload, commit b1a3828 |
 | Header to first deposit beat | 14 cycles | 12 | testbench latency, commit b1a3828 |
 | March C- on all 56 memories through the TAP | under 50,000 cycles | 3,291 | testbench bist, commit b1a3828 |
-| Mutants caught, slice and top | 85% of 30, 70% of 20 in control logic | slice 28 and 18, top 28 and 19 | testbench of commit 7280b0e (CI dry run) |
+| Mutants caught, slice and top | 85% of 30, 70% of 20 in control logic | slice 28 and 17, top 28 and 19 | slice-r14 sign-off, CI dry run of commit b950aa4 |
 | Unaligned rate, 1, 2 and 4 flits | N/(N+1), listed | 0.500, 0.667, 0.800 | testbench unaligned, commit b1a3828 |
-| Slice setup and hold slack, every mode and corner | 0 | setup -14.8 ps at SS (18 endpoints), hold -14.6 ps at FF (1 endpoint) (missed) | slice-r12e sign-off |
-| Slice clock insertion at SS, pin to registers | 595 ps overall, 300 ps planned inside a slice | 327.4 ps mean routed (missed); 269.6 ps after the SLVT tree, placement parasitics | slice-r12e views, slice-r13 tree views |
-| Clock insertion and skew at SS | 595 ps (714 ps through the divider), 100 ps | top `clk` registers at 613.1 ps on average, up to 818.4 ps; slice pins at 330.0 ps and 268.9 ps inside (missed) | top-r20 clock tree on slice-r13's first tree views, placement parasitics |
+| Slice setup and hold slack, every mode and corner | 0 | setup -9.0 ps at SS at outputs (32 endpoints) and -4.4 ps inside (1), hold -2.0 ps at FF (12 endpoints) (missed) | slice-r14 sign-off |
+| Slice clock insertion at SS, pin to registers | 595 ps overall, 300 ps planned inside a slice | 253.9 ps mean in the tree views (ideal pin), 300.5 ps with the pin driven by a BUFx4 RVT, latest 383.2 ps, placement parasitics | slice-r14 tree views and scratch measurement |
+| Clock insertion and skew at SS | 595 ps (714 ps through the divider), 100 ps | top `clk` registers at 610.2 ps on average, up to 756.9 ps, slice pins at 353.1 ps, with the specification's BUFx4 RVT clock driver (missed); 553.7 and 700.4 ps with a BUFx24 SLVT driver, which the specification does not allow | scratch tree and run top-r21 on slice-r14's tree views, placement parasitics |
 | Slice static IR drop | 0.8% share of 3% | 0.53% on VDD and VSS | slice-r12e sign-off |
-| Slice DRC and LVS | clean, no class beyond a stock block's | DRC and LVS pass; 2 router markers at memory pins (missed) | slice-r12e sign-off |
-| Slice netlist simulation | every run passes | 24 of 24 | slice-r12e sign-off |
+| Slice DRC and LVS | clean, no class beyond a stock block's | DRC and LVS pass; 2 router markers at memory pins (missed) | slice-r14 sign-off |
+| Slice netlist simulation | every run passes | 24 of 24 | slice-r14 sign-off |
 | Slice utilization | 52% | 51.0% placed | slice-p7 |
 | SLVT share | at most 32% | 9.8% slice, 16.8% top | slice-r1 routed, top-r6 clock tree |
 | Cells, eight slices and the top | about 222,000 | 513,017 synthesized: 58,776 a slice and 42,809 at the top (missed) | slice-r9 and top-r16 synthesis |
 | Top's own cells | 28,000 planned, 42,000 at sign-off | 42,809 mapped, buffers included (missed) | top-r16 synthesis |
-| Top routing, flat timing, top sign-off | see the specification | global route without overflow (1,408,542 um, top-r20); 28,408 markers after the first detailed-routing pass (top-r19, stopped in its second); GDS and sign-off not reached | top-r19, top-r20 |
+| Top routing, flat timing, top sign-off | see the specification | global route without overflow (1,433,547 um); 30,545 and 4,348 markers after the first two detailed-routing passes, the run ended with the session; GDS and sign-off not reached | top-r21 |
 
 ## Status
 
 Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (99.1% of lines and 96.5% of branches at the top, commit 3e32efe), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap, routing and GDS, the slice's supply grid and static IR drop (0.53%, run slice-r12e), and the slice's full sign-off run.
 
-Open: the top's detailed routing, GDS and sign-off. Run top-r19's first detailed-routing pass left 28,408 markers in 1 h 36 min, most on M2 to M4, and the run was stopped in its second pass to free memory for the slice; the top of the next pass (run top-r20, SLVT tree, global route without overflow) waits for the slice of the same changes (run slice-r13, globally routed). The slice's sign-off (run slice-r12e, the routed slice of the current RTL with its ECO stage) misses setup by 14.8 ps at an input register whose path carries 11 hold buffers, hold by 14.6 ps at one input register, the port register skew (81.7 ps against 47.1 ps), the scan enable slews (464.9 ps against 320 ps) and the two known router markers at memory pins; the next pass moves port registers up the slice's tree and splits the scan enable at placement. Also open: the clock insertion of both levels (after the SLVT trees, the top's registers at 613.1 ps on average and up to 818.4 ps, the slices' pins at 330.0 ps and 268.9 ps inside, against 595 ps), one new mutant survivor in the slice (mutant 6, the clock inverted at one clock gate's clock pin), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Eighth pass, give causes and the next steps.
+Open: the top's detailed routing, GDS and sign-off. Run top-r21's detailed routing was down to 4,348 markers after its second pass (30,545 after the first) when the ninth pass ended. The slice's sign-off (run slice-r14) misses setup by 9.0 ps at outputs and 4.4 ps inside, hold by 2.0 ps at 12 scan inputs, the port register skew (67.9 ps against 47.1 ps), the clock slew at 69 clock pins that the tree stage's port register moves put on upper tree nets (130.1 ps at TT against 60 ps), 18 data slews of up to 328.5 ps at FF against 320 ps, and the two known router markers at memory pins. Threshold voltage swaps on the routed slice cleared setup in a scratch session and are not yet in the ECO stage. Also open: the clock insertion of both levels (with the specification's clock driver, the top's registers at 610.2 ps on average and up to 756.9 ps against 595 ps), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Ninth pass, give causes and the next steps.
 
 ## Layout
 
@@ -55,6 +55,6 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
     make ci
 
-This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`, the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, the placed slice's abstract views (ideal clock), and `signoff run --early` on the top's netlist synthesized against them. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It took 37.5 minutes in a clean clone of commit 7280b0e with an empty HOME, with the slice's sign-off run and global route running beside it, most of it the top's mutants. `make model` runs the Murphi models outside CI.
+This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`, the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, the placed slice's abstract views (ideal clock), and `signoff run --early` on the top's netlist synthesized against them. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It took 21 minutes in a clean clone of commit b950aa4 with an empty HOME, with the slice's flow running beside it, most of it the top's mutants. `make model` runs the Murphi models outside CI.
 
 `make signoff` rebuilds both levels from the RTL to GDS, the slice through its ECO stage on the routed database (`flow/npm_slice/eco.tcl`), and runs the sign-off command on each, then flat timing with clock insertion and skew over both levels in `sta` (`scripts/flat_timing.tcl`, for every mode at SS and FF), the scan chain check and shift simulation and the four-state simulation. It takes several hours and runs outside CI. The top's feed points for the drop analysis are generated from its power grid by `make bump_sources` into `signoff/npm_bumps.toml`.
