@@ -801,7 +801,7 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
    * - top-r21
      - ``npm``
      - one tree for gates and registers, clock pin driven by a BUFx24 SLVT against the specification (commit 2235328, taken out again), on slice-r14's tree views
-     - clock tree, two hold repairs (9,996 buffers), global route; detailed routing in its third pass at the end of the pass (4,348 markers after the second)
+     - clock tree, two hold repairs (9,996 buffers), global route; detailed routing in its seventh pass at the end of the pass (30,545, 4,348, 2,436, 66, 17 and 17 markers after the first six)
      - -39.5 (flow, after the tree, ``u_ingress/owed_flits[4][8]``)
      - not reported
      - not reported

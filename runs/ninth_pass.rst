@@ -124,7 +124,7 @@ The slices' branch then took 296 ps to the slices' pins. In the scratch tree wit
 
 The tree stage balanced the top's registers to the slices' at 553.7 ps on average (latest 700.4 ps), the control registers to 554.3 ps, and left the slices' pins at 296.0 ps. Setup repair left -39.5 ps at ``u_ingress/owed_flits[4][8]``; the two hold repairs inserted 7,223 and 2,773 buffers and met hold with the 10 ps margin (run top-r20: 11,913 buffers and -107.8 ps left). Global routing had no overflow and 1,433,547 um of wire. A comment line of the top's configuration that began with the placement heading had put the tree and routing settings into the placement stage's hash, so the stage was built twice with the same result (fixed in commit 1617357).
 
-Detailed routing left 30,545 markers after its first pass (43 min at 6 threads) and 4,348 after its second (55 min), against 28,408 and 24,645 (a fifth into the second pass) in run top-r19. It was in its third pass when this record was written, and the run ends with the session, so the top has no GDS or sign-off run in this pass either.
+Detailed routing left 30,545 markers after its first pass (43 min at 6 threads) and 4,348 after its second (55 min), against 28,408 and 24,645 (a fifth into the second pass) in run top-r19. The later passes left 2,436, 66, 17 and 17 markers, and the router was in its seventh pass, of 30 at most, when this record was written. The run ends with the session, so the top has no GDS or sign-off run in this pass either, and the 17 markers were not examined.
 
 Scratch work for the next pass
 ------------------------------

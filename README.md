@@ -1,6 +1,6 @@
 # Buea-NPM: notified-put matcher
 
-The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. The slice is routed to GDS. Its latest full sign-off run (run slice-r14, with clock gates split by placement) passed 23 checks and left routing, slack, clocks and electrical open on their rows in `signoff/pending`. The top routes globally without overflow against the slice's clock tree views, and the detailed routing of run top-r21 was down to 4,348 markers after its second pass when the ninth pass ended, so the top has no GDS or sign-off run yet. The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe), the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17), and the clock gate wrapper's ICGx4 SLVT cell in place of ICGx1 RVT (7cb985f, the slice's mean clock arrival at SS after its tree from 338.3 to 269.6 ps in runs slice-r12 and slice-r13, with SLVT tree buffers).
+The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. The slice is routed to GDS. Its latest full sign-off run (run slice-r14, with clock gates split by placement) passed 23 checks and left routing, slack, clocks and electrical open on their rows in `signoff/pending`. The top routes globally without overflow against the slice's clock tree views, and the detailed routing of run top-r21 was down to 17 markers after its fifth and sixth passes when the ninth pass ended, so the top has no GDS or sign-off run yet. The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe), the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17), and the clock gate wrapper's ICGx4 SLVT cell in place of ICGx1 RVT (7cb985f, the slice's mean clock arrival at SS after its tree from 338.3 to 269.6 ps in runs slice-r12 and slice-r13, with SLVT tree buffers).
 
 ![Slice routed (run slice-r12, `make slice_picture`)](doc/images/npm_slice_routed.png)
 
@@ -24,13 +24,13 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | SLVT share | at most 32% | 9.8% slice, 16.8% top | slice-r1 routed, top-r6 clock tree |
 | Cells, eight slices and the top | about 222,000 | 513,017 synthesized: 58,776 a slice and 42,809 at the top (missed) | slice-r9 and top-r16 synthesis |
 | Top's own cells | 28,000 planned, 42,000 at sign-off | 42,809 mapped, buffers included (missed) | top-r16 synthesis |
-| Top routing, flat timing, top sign-off | see the specification | global route without overflow (1,433,547 um); 30,545 and 4,348 markers after the first two detailed-routing passes, the run ended with the session; GDS and sign-off not reached | top-r21 |
+| Top routing, flat timing, top sign-off | see the specification | global route without overflow (1,433,547 um); detailed routing down to 17 markers after six passes (30,545 after the first), the run ended with the session; GDS and sign-off not reached | top-r21 |
 
 ## Status
 
 Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (99.1% of lines and 96.5% of branches at the top, commit 3e32efe), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap, routing and GDS, the slice's supply grid and static IR drop (0.53%, run slice-r12e), and the slice's full sign-off run.
 
-Open: the top's detailed routing, GDS and sign-off. Run top-r21's detailed routing was down to 4,348 markers after its second pass (30,545 after the first) when the ninth pass ended. The slice's sign-off (run slice-r14) misses setup by 9.0 ps at outputs and 4.4 ps inside, hold by 2.0 ps at 12 scan inputs, the port register skew (67.9 ps against 47.1 ps), the clock slew at 69 clock pins that the tree stage's port register moves put on upper tree nets (130.1 ps at TT against 60 ps), 18 data slews of up to 328.5 ps at FF against 320 ps, and the two known router markers at memory pins. Threshold voltage swaps on the routed slice cleared setup in a scratch session and are not yet in the ECO stage. Also open: the clock insertion of both levels (with the specification's clock driver, the top's registers at 610.2 ps on average and up to 756.9 ps against 595 ps), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Ninth pass, give causes and the next steps.
+Open: the top's detailed routing, GDS and sign-off. Run top-r21's detailed routing was down to 17 markers after its fifth and sixth passes (30,545 after the first) when the ninth pass ended. The slice's sign-off (run slice-r14) misses setup by 9.0 ps at outputs and 4.4 ps inside, hold by 2.0 ps at 12 scan inputs, the port register skew (67.9 ps against 47.1 ps), the clock slew at 69 clock pins that the tree stage's port register moves put on upper tree nets (130.1 ps at TT against 60 ps), 18 data slews of up to 328.5 ps at FF against 320 ps, and the two known router markers at memory pins. Threshold voltage swaps on the routed slice cleared setup in a scratch session and are not yet in the ECO stage. Also open: the clock insertion of both levels (with the specification's clock driver, the top's registers at 610.2 ps on average and up to 756.9 ps against 595 ps), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Ninth pass, give causes and the next steps.
 
 ## Layout
 
