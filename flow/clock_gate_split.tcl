@@ -1,12 +1,13 @@
 # Clock gate splitting ahead of the tree. The synthesized netlist has one gate per enable, and a
 # wide register (a skid buffer's 256-bit payload) then hangs behind one gate whose own subtree
-# spans the register's whole spread. Each gate whose registers are too many or spread too wide
-# is copied, the copies share its clock, enable and test enable, and every copy drives one
-# placement cluster of the registers from its cluster's centroid.
+# spans the register's whole spread. Each gate with more than max_loads registers is copied, the
+# copies share its clock, enable and test enable, and every copy drives one placement cluster of
+# the registers from its cluster's centroid.
 
-# Halves a group along its longer side until every group holds at most max_loads registers and
-# spans at most max_span um in both directions.
-proc npm_split_groups {loads max_loads max_span} {
+proc npm_split_groups {loads groups} {
+  if {$groups <= 1} {
+    return [list $loads]
+  }
   set xs {}
   set ys {}
   foreach load $loads {
@@ -14,19 +15,16 @@ proc npm_split_groups {loads max_loads max_span} {
     lappend xs $x
     lappend ys $y
   }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set span [expr {max($width, $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  if {[llength $loads] < 2 || ([llength $loads] <= $max_loads && $span <= $max_span)} {
-    return [list $loads]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set cut [expr {[llength $sorted] / 2}]
-  return [concat [npm_split_groups [lrange $sorted 0 [expr {$cut - 1}]] $max_loads $max_span] \
-              [npm_split_groups [lrange $sorted $cut end] $max_loads $max_span]]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set first_groups [expr {$groups / 2}]
+  set cut [expr {int(round([llength $sorted] * double($first_groups) / $groups))}]
+  return [concat [npm_split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first_groups] \
+              [npm_split_groups [lrange $sorted $cut end] [expr {$groups - $first_groups}]]]
 }
 
-proc npm_split_clock_gates {max_loads {max_span 1e9}} {
+proc npm_split_clock_gates {max_loads} {
   set block [ord::get_db_block]
   set gates {}
   foreach inst [$block getInsts] {
@@ -51,10 +49,10 @@ proc npm_split_clock_gates {max_loads {max_span 1e9}} {
       }
     }
     set count [llength $loads]
-    set groups [npm_split_groups $loads $max_loads $max_span]
-    if {[llength $groups] < 2} {
+    if {$count <= $max_loads} {
       continue
     }
+    set groups [npm_split_groups $loads [expr {($count + $max_loads - 1) / $max_loads}]]
 
     # the first cluster stays on the gate itself
     set index 0
@@ -92,5 +90,5 @@ proc npm_split_clock_gates {max_loads {max_span 1e9}} {
     }
     incr split
   }
-  puts "clock gate split: $split of [llength $gates] gates split into $copies more copies, at most $max_loads registers and $max_span um each"
+  puts "clock gate split: $split of [llength $gates] gates split into $copies more copies, at most $max_loads registers each"
 }

@@ -57,6 +57,10 @@ puts "pre_cts: u_clock/bypass_mux/A1 taken off clk"
 # Wide skid and payload registers get a gate copy for every cluster of at most 48 registers
 # within 40 um. Split by count alone, the flit skid's registers along the west end kept clusters
 # 110 um tall, and the latest register before balancing was clocked at 654.8 ps instead of 616.5
-# (run top-r21 scratch trees, clock pin driven by a BUFx24 SLVT).
+# (run top-r21 scratch trees, clock pin driven by a BUFx24 SLVT). That grouping is the top's own
+# (clock_gate_span.tcl); the slice splits by count alone.
 source [file join [file dirname [info script]] .. clock_gate_split.tcl]
-npm_split_clock_gates 48 40
+source [file join [file dirname [info script]] clock_gate_span.tcl]
+set ::npm_split_max_loads 48
+set ::npm_split_max_span 40
+npm_split_clock_gates 1

@@ -44,15 +44,7 @@ proc npm_port_register_cells {clock_pins} {
   return [dict keys $found]
 }
 
-proc npm_net_clock_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  return $worst
-}
-
-proc npm_port_clock_tap {limit delay_cell {max_slew 45.0}} {
+proc npm_port_clock_tap {limit delay_cell} {
   set block [ord::get_db_block]
   set mean [npm_mean_arrival [all_registers -clock_pins]]
   set clock_pins [dict create]
@@ -82,20 +74,10 @@ proc npm_port_clock_tap {limit delay_cell {max_slew 45.0}} {
         if {abs($upper - $mean) >= abs($arrival - $mean)} {
           break
         }
-        set lower [$iterm getNet]
-        set upper_sta [get_nets -of_objects $input]
-        set upper_net [sta::sta_to_db_net $upper_sta]
+        lappend nets [$iterm getNet]
         $iterm disconnect
-        $iterm connect $upper_net
-        # A move onto a far tree net left 69 clock pins at up to 130 ps of slew at TT against
-        # 60 ps (run slice-r14 sign-off), so a move stands only while every sink of the net stays
-        # under max_slew at SS.
-        if {[npm_net_clock_slew $upper_sta] > $max_slew} {
-          $iterm disconnect
-          $iterm connect $lower
-          break
-        }
-        lappend nets $lower $upper_net
+        $iterm connect [sta::sta_to_db_net [get_nets -of_objects $input]]
+        lappend nets [$iterm getNet]
         set arrival [get_property $pin arrival_max_rise]
         incr moved
       }

@@ -20,8 +20,8 @@ if {$detached == 0} {
 }
 puts "pre_cts: $detached memory clock pins taken off clk"
 
-# Gates of more than 48 registers, or spread over more than 40 um, are split by placement. With one gate each, the input FIFO's
+# Gates of more than 48 registers are split by placement. With one gate each, the input FIFO's
 # entries (133 registers) kept their port registers up to 67.3 ps from the tree's mean, below a
 # gate that the port registers cannot move above (slice-r14 scratch tree: 38.4 ps split).
 source [file join [file dirname [info script]] .. clock_gate_split.tcl]
-npm_split_clock_gates 48 40
+npm_split_clock_gates 48
