@@ -84,13 +84,21 @@ slice_route: slice_grt
 	  $(slice_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(slice_route_cores) && \
 	  cp $(slice_results)/5_route.odb $(slice_work)/routed.odb)
 
-# Fixes on the routed database (eco.tcl). It starts from the route stage's copy, so that it can
-# run again, and leaves its result where the final stage reads it.
+# Fixes on the routed database: supply pins (eco.tcl), then threshold voltage swaps for hold in
+# the functional and capture modes and for setup, and a report of every mode (eco_vt.tcl, one
+# session a step). It starts from the route stage's copy, so that it can run again, and leaves its
+# result where the final stage reads it.
+slice_eco_vt = NPM_ECO_STEP=$(1) NPM_ECO_MODE=$(2) $(slice_orfs) run \
+  RUN_SCRIPT=$(flow_root)/flow/npm_slice/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_$(1)_$(2)
 slice_eco: slice_route
 	$(call hashed_stage,$(slice_work)/eco.hash,$(slice_work)/eco.odb,\
-	  $(slice_work)/route.hash $(flow_root)/flow/npm_slice/eco.tcl,$(slice_settings),\
+	  $(slice_work)/route.hash $(addprefix $(flow_root)/flow/npm_slice/,eco.tcl eco_vt.tcl),$(slice_settings),\
 	  cp $(slice_work)/routed.odb $(slice_results)/5_route_routed.odb && \
 	  $(slice_orfs) run RUN_SCRIPT=$(flow_root)/flow/npm_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(call slice_eco_vt,extract,all) && \
+	  $(call slice_eco_vt,hold,func) && $(call slice_eco_vt,hold,capture) && \
+	  $(call slice_eco_vt,setup,func) && \
+	  $(foreach mode,func shift capture bist,$(call slice_eco_vt,check,$(mode)) && )\
 	  cp $(slice_results)/5_route.odb $(slice_work)/eco.odb)
 
 # metal fill, the final report with parasitics, and the GDS
