@@ -46,12 +46,17 @@ switch $SIGNOFF_MODE {
   bist    { set mode_values {0 0 1} }
 }
 lassign $mode_values test_mode scan_enable bist_enable
-# test_mode selects the control clock bypass and the test behaviour of every block
-set_case_analysis $test_mode [get_ports test_mode]
 # scan_en selects the scan path of every flop. The implementation flow sets NPM_FREE_TEST_PINS and
 # leaves it free instead, so that its tree is buffered and the shift paths get hold repair.
 set free_test_pins [expr {[info exists ::env(NPM_FREE_TEST_PINS)] && $::env(NPM_FREE_TEST_PINS)}]
-if {!$free_test_pins} {
+# test_mode selects the control clock bypass and the test behaviour of every block. The flow holds
+# only the bypass's own pins, so that the port is buffered like any other input: held at the port,
+# its net to the eight slices and the clock divider was left unbuffered, 189 fF with up to 4.1 ns
+# of slew at the slices' pins (run top-r21 sign-off).
+if {$free_test_pins} {
+  set_case_analysis $test_mode [get_pins {u_clock/bypass_select/A u_clock/bypass_mux/A2}]
+} else {
+  set_case_analysis $test_mode [get_ports test_mode]
   set_case_analysis $scan_enable [get_ports scan_en]
 }
 
@@ -125,12 +130,13 @@ set_input_delay {*}$control_arrival -min 0.0 $axil_inputs
 set_output_delay {*}$control_arrival -max $control_budget $axil_outputs
 set_output_delay {*}$control_arrival -min 0.0 $axil_outputs
 
-# scan_en is static in every mode, where sign-off holds it by case analysis, so while the flow
-# leaves it free its tree is bounded by one shift cycle and needs only its slews repaired.
+# scan_en and test_mode are static in every mode, where sign-off holds them by case analysis, so
+# while the flow leaves them free their trees are bounded by one shift cycle and need only their
+# slews repaired.
 if {$free_test_pins} {
-  set_input_delay {*}$core_arrival -max 0.0 [get_ports scan_en]
-  set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_en]
-  set_max_delay 10000.0 -from [get_ports scan_en]
+  set_input_delay {*}$core_arrival -max 0.0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_arrival -min 0.0 [get_ports {scan_en test_mode}]
+  set_max_delay 10000.0 -from [get_ports {scan_en test_mode}]
 }
 
 # control phase, a flop on clk
@@ -166,10 +172,13 @@ if {$SIGNOFF_MODE ne "shift" && $hops_stitched} {
 }
 
 # test access port; tdo leaves on the falling edge of tck
-set_input_delay -clock tck -max 5000.0 [get_ports {tms tdi}]
-set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
-set_output_delay -clock tck -max 5000.0 [get_ports tdo]
-set_output_delay -clock tck -min 0.0 [get_ports tdo]
+# Like every other budget, half a test clock period counts from the mean arrival of tck at its
+# registers: counted from the pin, the budgets stood 0.11 ns off at SS (run top-r21 sign-off).
+set tck_arrival [at_mean_arrival tck]
+set_input_delay {*}$tck_arrival -max 5000.0 [get_ports {tms tdi}]
+set_input_delay {*}$tck_arrival -min 0.0 [get_ports {tms tdi}]
+set_output_delay {*}$tck_arrival -max 5000.0 [get_ports tdo]
+set_output_delay {*}$tck_arrival -min 0.0 [get_ports tdo]
 
 # resets
 # Each reset is asserted asynchronously into its synchronizer, and only the synchronized release

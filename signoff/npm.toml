@@ -24,6 +24,30 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain changes clock branch (Test, scan chains)"
 
+# asynchronous crossings (Specification, Clocks, resets and modes)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.status", "u_tap.bist_start", "u_tap.control[0]"]
+reason = "the BIST enable bit and start toggle enter clk, and the BIST status register enters tck, each through a two-flop synchronizer; the status's done bit rises after the other fields have settled"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_reset.held", "u_tap_reset.meta"]
+reason = "the TAP reset is asserted asynchronously on a two-stage synchronizer on tck and released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta", "u_divider_reset.held", "u_divider_reset.meta"]
+reason = "the core reset is asserted asynchronously on two-stage synchronizers on clk (the core's and the divider's) and released through them"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_control_request.held", "u_control_request.meta", "u_divider_reset.held", "u_divider_reset.meta"]
+reason = "the control reset is asserted asynchronously on two-stage synchronizers on clk (the control reset request and the divider's) and released through them"
+
 # modes, one constraint file read with the mode's name
 [[mode]]
 name = "func"
@@ -62,6 +86,15 @@ input_ns = [0.0, 5.0]
 [[timing.port]]
 name = "tdo"
 output_ns = [0.0, 5.0]
+
+# The scan ports run on clk in every mode with the host ports' budget, as the constraints set them.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.47]
 
 # in scan shift and capture the same budgets hold, and the AXI4-Lite port runs on clk through the
 # bypass, with the host ports' budget

@@ -115,7 +115,10 @@ export SKIP_REPORT_METRICS = 1
 # routing: M8 and M9 carry supply only
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing repairs slews and timing on its own parasitics: without that repair, run top-r21's
+# sign-off found 1,330 pins over the 320 ps slew limit at SS, up to 1.27 ns on select nets of 177
+# loads that placement had estimated within it.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL  = $(NPM_FLOW)/slice_blockages.tcl
 # the depth of the slices' edge band, as in the slice's configuration
 export NPM_EDGE_BAND_UM      = 0.4

@@ -1,3 +1,18 @@
+# A chain's last net can keep the name of the scan output port that a buffer now drives. The
+# netlist then writes it under the port's name, and the port's buffer drives itself: sign-off's
+# flat netlist of run top-r21 had 16 such loops, and its simulations did not build. Such nets are
+# renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach port [$block getBTerms] {
+  set net [$block findNet [$port getName]]
+  if {$net ne "NULL" && $net ne [$port getNet]} {
+    $net rename [string map {[ _ ] _} [$port getName]]chain
+    incr renamed
+  }
+}
+puts "repair_setup: $renamed nets renamed that carried a port's name but not the port"
+
 # Setup only. Hold waits for the clock tree, because the slice views carry their own insertion delay.
 set_dont_use $::env(DONT_USE_CELLS)
 # The stage's SDC was written before the chains were stitched, so it lacks the scan hop exception
