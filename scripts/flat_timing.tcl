@@ -22,9 +22,10 @@ proc need_file {path} {
 set tag [dict get {slow SS fast FF typical TT} $corner]
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
-foreach group {AO INVBUF OA SIMPLE SEQ} {
+# the releases that the flow reads: the kit holds a second, later SIMPLE_RVT_FF
+foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
   foreach flavor {LVT RVT SLVT} {
-    lappend libraries {*}[glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*.lib*]
+    lappend libraries {*}[glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_${release}.lib*]
   }
 }
 foreach memory {fakeram7_256x34 fakeram_256x64 fakeregfile_128x64} {
@@ -60,8 +61,9 @@ source $root/sdc/npm.sdc
 puts "flat timing: mode $mode, corner $corner"
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+# the timer's own unit is the second
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "flat timing: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 if {$setup < 0} {
   lappend failures [format "setup %.1f ps" $setup]
@@ -76,7 +78,32 @@ set limits {clk 595.0 ctl_clk 714.0}
 foreach clock [dict keys $limits] {
   set arrivals($clock) {}
 }
+# The registers that make a generated clock (the control clock divider, clocked from the port
+# ahead of the tree by design) are reported apart and left out of the insertion and skew figures.
+set generators {}
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    foreach cell [all_fanin -to $source -only_cells -flat] {
+      if {[dict exists $registers [get_full_name $cell]]} {
+        dict set generators [get_full_name $cell] [get_name $clock]
+      }
+    }
+  }
+}
+dict for {cell clock} $generators {
+  puts "flat timing: $cell makes $clock and is left out of the insertion and skew figures"
+}
 foreach pin [all_registers -clock_pins] {
+  if {[dict exists $generators [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
     continue

@@ -137,6 +137,8 @@ if {$free_test_pins} {
   set_input_delay {*}$core_arrival -max 0.0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_arrival -min 0.0 [get_ports {scan_en test_mode}]
   set_max_delay 10000.0 -from [get_ports {scan_en test_mode}]
+  # test_mode has no shift path to keep, and a hold repair of its paths only adds buffers
+  set_false_path -hold -from [get_ports test_mode]
 }
 
 # control phase, a flop on clk
