@@ -801,14 +801,14 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
    * - top-r21
      - ``npm``
      - one tree for gates and registers, clock pin driven by a BUFx24 SLVT against the specification (commit 2235328, taken out again), on slice-r14's tree views
-     - clock tree, two hold repairs (9,996 buffers), global route; detailed routing in its seventh pass at the end of the pass (30,545, 4,348, 2,436, 66, 17 and 17 markers after the first six)
-     - -39.5 (flow, after the tree, ``u_ingress/owed_flits[4][8]``)
+     - clock tree, two hold repairs (9,996 buffers), global route, detailed routing (3 markers after 30 passes, 2 h 45 min), GDS, full sign-off in the tenth pass (``SIGNOFF FAIL``, 12 passed), read with the specification's BUFx4 RVT clock driver
+     - -896.8 (sign-off, ``u_bist/status[14]``; flow after the tree: -39.5)
+     - -250,900 (1,540 endpoints)
      - not reported
-     - not reported
-     - +10.0 (flow)
+     - -140.1 (sign-off, 1,409 endpoints)
      - 0 (1,433,547 um)
-     - not run
-     - not measured
+     - 3 router markers on M6; DRC fails (626 M5 and 57 M6 bends, spacing), LVS one short
+     - 10,732.8 (67,864 placed cells)
    * - slice-r15
      - ``npm_slice``
      - slice-r14 with ``-no_insertion_delay``, gate clusters within 40 um and the clock pin driven by a BUFx24 SLVT against the specification (second work area)
@@ -818,6 +818,39 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not reported
      - +10.0 (flow)
      - 0
+     - not run
+     - not measured
+   * - slice-r16
+     - ``npm_slice``
+     - slice-r14's placement, gate clusters within 40 um and the slew guard on port register moves (commits 9d701e6 and 39ea64f, second work area)
+     - clock tree (4,856 hold buffers), global route with repair; not routed, its tree changes taken out again
+     - -29.5 (flow, after global routing and its repair)
+     - not reported
+     - not reported
+     - +10.0 (flow)
+     - 0 (574,951 um)
+     - not run
+     - not measured
+   * - slice-r14e
+     - ``npm_slice``
+     - slice-r14's routed database with threshold voltage swaps in the ECO stage (commit 5268d32)
+     - ECO, GDS, views, full sign-off (``SIGNOFF FAIL`` on the stale slack row only, 23 passed; open: clocks, electrical, routing)
+     - 0.0 (sign-off, every mode)
+     - 0
+     - 0.0
+     - +2.5 (sign-off)
+     - 0 (572,086 um)
+     - 2 router markers at memory pins; DRC and LVS pass in sign-off
+     - 11,182.7 (72,494 placed cells)
+   * - top-r22
+     - ``npm``
+     - test_mode buffered, repair after global routing, chain nets renamed, tck budgets (commit 7ffd292), 40 um gate grouping, BUFx4 RVT clock driver, on slice-r14e's routed views (second work area)
+     - clock tree (14,684 hold buffers), global route; its timing repair stopped after 1,340 iterations without converging
+     - -339.4 (flow, after global routing, before repair; -178 to -224 during it)
+     - -22,938
+     - not reported
+     - not reported
+     - 0 (1,403,030 um)
      - not run
      - not measured
 
@@ -839,3 +872,4 @@ Records
 * Seventh pass, runs slice-r12, top-r18 and top-r19
 * Eighth pass, runs slice-r12e, slice-r13 and top-r20, and run top-r19's detailed routing
 * Ninth pass, runs slice-r14, top-r21 and slice-r15
+* Tenth pass, run top-r21's GDS and sign-off, runs slice-r14e, slice-r16 and top-r22

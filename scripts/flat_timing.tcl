@@ -61,15 +61,37 @@ source $root/sdc/npm.sdc
 puts "flat timing: mode $mode, corner $corner"
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
-# the timer's own unit is the second
-set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "flat timing: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
-if {$setup < 0} {
-  lappend failures [format "setup %.1f ps" $setup]
+# worst slack of each kind over all path groups, with its endpoint; the properties are in ps
+proc worst_path {kind} {
+  set worst ""
+  set endpoint "none"
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set endpoint [get_full_name [get_property $path endpoint]]
+    }
+  }
+  return [list $worst $endpoint]
 }
-if {$hold < 0} {
-  lappend failures [format "hold %.1f ps" $hold]
+foreach {kind name} {max setup min hold} {
+  lassign [worst_path $kind] slack endpoint
+  if {$slack eq ""} {
+    puts "flat timing: no $name path found"
+    lappend failures "no $name path"
+  } elseif {abs($slack) > 1e6} {
+    # a slack beyond a microsecond is no path delay: an unclocked or unbounded check
+    puts "flat timing: worst $name slack unbounded ($slack ps) at $endpoint"
+    lappend failures "$name unbounded at $endpoint"
+  } else {
+    puts [format "flat timing: worst %s slack %.1f ps at %s" $name $slack $endpoint]
+    if {$slack < 0} {
+      lappend failures [format "%s %.1f ps" $name $slack]
+    }
+  }
 }
 
 # Insertion delay at every clock pin of a flop, a latch or a memory: at most 595 ps from the clock
@@ -85,16 +107,41 @@ set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
+# The clock sources: those of the generated clocks, and the control clock pin that the
+# constraints name, which carries clk itself in shift and capture.
+set sources {}
 foreach clock [all_clocks] {
-  if {![get_property $clock is_generated]} {
-    continue
+  if {[get_property $clock is_generated]} {
+    lappend sources [list [get_property $clock sources] [get_name $clock]]
   }
-  foreach source [get_property $clock sources] {
-    foreach cell [all_fanin -to $source -only_cells -flat] {
+}
+if {[info exists control_clock_pin]} {
+  lappend sources [list $control_clock_pin ctl_clk]
+}
+foreach source $sources {
+  lassign $source pins clock_name
+  # registers in the combinational fanin of the source pins
+  set seen [dict create]
+  while {[llength $pins]} {
+    set next {}
+    foreach pin $pins {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell] || [dict exists $seen [get_full_name $cell]]} {
+        continue
+      }
+      dict set seen [get_full_name $cell] 1
       if {[dict exists $registers [get_full_name $cell]]} {
-        dict set generators [get_full_name $cell] [get_name $clock]
+        dict set generators [get_full_name $cell] $clock_name
+        continue
+      }
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {[llength $net]} {
+          lappend next {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+        }
       }
     }
+    set pins $next
   }
 }
 dict for {cell clock} $generators {

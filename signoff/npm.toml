@@ -19,6 +19,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# outputs that the interface fixes (Interface: Deposit writes; Ring writes and counter atomics;
+# AXI4-Lite control port)
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY (0)"
+
+[[allow]]
+what = "constant_output"
+names = ["host_dep_addr[0]", "host_dep_addr[1]", "host_dep_addr[2]", "host_dep_addr[3]", "host_dep_addr[4]", "host_ring_addr[0]", "host_ring_addr[1]", "host_ring_addr[2]", "host_ring_addr[3]", "host_ring_addr[4]"]
+reason = "deposit and ring beats are 32-byte lines, so their byte addresses are multiples of 32"
+
+[[allow]]
+what = "constant_output"
+names = ["host_cnt_addr[0]", "host_cnt_addr[1]", "host_cnt_addr[2]", "host_cnt_addr[3]", "host_cnt_addr[4]", "host_cnt_addr[5]", "host_cnt_addr[6]", "host_cnt_addr[7]", "host_cnt_addr[8]", "host_cnt_addr[9]", "host_cnt_addr[10]", "host_cnt_addr[11]"]
+reason = "a stream's counter lies at R + S, the first byte past its ring, and both the ring base R and the ring size S (4096 << code bytes) are multiples of 4 KiB"
+
+[[allow]]
+what = "constant_output"
+names = ["host_cnt_data[3]", "host_cnt_data[4]", "host_cnt_data[5]", "host_cnt_data[6]", "host_cnt_data[7]", "host_cnt_data[8]", "host_cnt_data[9]", "host_cnt_data[10]", "host_cnt_data[11]", "host_cnt_data[12]", "host_cnt_data[13]", "host_cnt_data[14]", "host_cnt_data[15]", "host_cnt_data[16]", "host_cnt_data[17]", "host_cnt_data[18]", "host_cnt_data[19]", "host_cnt_data[20]", "host_cnt_data[21]", "host_cnt_data[22]", "host_cnt_data[23]", "host_cnt_data[24]", "host_cnt_data[25]", "host_cnt_data[26]", "host_cnt_data[27]", "host_cnt_data[28]", "host_cnt_data[29]", "host_cnt_data[30]", "host_cnt_data[31]", "host_cnt_data[32]", "host_cnt_data[33]", "host_cnt_data[34]", "host_cnt_data[35]", "host_cnt_data[36]", "host_cnt_data[37]", "host_cnt_data[38]", "host_cnt_data[39]", "host_cnt_data[40]", "host_cnt_data[41]", "host_cnt_data[42]", "host_cnt_data[43]", "host_cnt_data[44]", "host_cnt_data[45]", "host_cnt_data[46]", "host_cnt_data[47]", "host_cnt_data[48]", "host_cnt_data[49]", "host_cnt_data[50]", "host_cnt_data[51]", "host_cnt_data[52]", "host_cnt_data[53]", "host_cnt_data[54]", "host_cnt_data[55]", "host_cnt_data[56]", "host_cnt_data[57]", "host_cnt_data[58]", "host_cnt_data[59]", "host_cnt_data[60]", "host_cnt_data[61]", "host_cnt_data[62]", "host_cnt_data[63]"]
+reason = "a counter add carries 1 to 4 records in bits 2:0"
+
+[[allow]]
+what = "constant_output"
+names = ["host_ring_data[57]", "host_ring_data[58]", "host_ring_data[59]", "host_ring_data[60]", "host_ring_data[61]", "host_ring_data[62]", "host_ring_data[63]", "host_ring_data[117]", "host_ring_data[118]", "host_ring_data[119]", "host_ring_data[120]", "host_ring_data[121]", "host_ring_data[122]", "host_ring_data[123]", "host_ring_data[124]", "host_ring_data[125]", "host_ring_data[126]", "host_ring_data[127]", "host_ring_data[185]", "host_ring_data[186]", "host_ring_data[187]", "host_ring_data[188]", "host_ring_data[189]", "host_ring_data[190]", "host_ring_data[191]", "host_ring_data[245]", "host_ring_data[246]", "host_ring_data[247]", "host_ring_data[248]", "host_ring_data[249]", "host_ring_data[250]", "host_ring_data[251]", "host_ring_data[252]", "host_ring_data[253]", "host_ring_data[254]", "host_ring_data[255]"]
+reason = "bits 63:57 and 127:117 of each 16-byte record are zero (record layout)"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "the control registers are 32-bit words, and address bits 1:0 are ignored"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -4,13 +4,8 @@
 # The split is then called with a limit of one register, so that every gate of two or more
 # registers comes here; a gate left in one group is only moved to its registers' centroid.
 proc npm_split_groups {loads groups} {
-  set xs {}
-  set ys {}
-  foreach load $loads {
-    lassign $load iterm x y
-    lappend xs $x
-    lappend ys $y
-  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set span [expr {max($width, $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -1,10 +1,10 @@
 # Buea-NPM: notified-put matcher
 
-The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. The slice is routed to GDS. Its latest full sign-off run (run slice-r14, with clock gates split by placement) passed 23 checks and left routing, slack, clocks and electrical open on their rows in `signoff/pending`. The top routes globally without overflow against the slice's clock tree views, and the detailed routing of run top-r21 was down to 17 markers after its fifth and sixth passes when the ninth pass ended, so the top has no GDS or sign-off run yet. The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe), the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17), and the clock gate wrapper's ICGx4 SLVT cell in place of ICGx1 RVT (7cb985f, the slice's mean clock arrival at SS after its tree from 338.3 to 269.6 ps in runs slice-r12 and slice-r13, with SLVT tree buffers).
+The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. The slice is routed to GDS, and its latest full sign-off run (run slice-r14e, with threshold voltage swaps in its ECO stage) meets setup and hold in every mode and passes 23 checks; clocks, electrical and routing stay open on their rows in `signoff/pending`. The top reached GDS in run top-r21 and its first full sign-off run ended `SIGNOFF FAIL` with 12 checks passed; its misses stand in `signoff/pending`, and the fixes that it called for are in the flow of run top-r22, which has reached global routing. The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe), the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17), and the clock gate wrapper's ICGx4 SLVT cell in place of ICGx1 RVT (7cb985f, the slice's mean clock arrival at SS after its tree from 338.3 to 269.6 ps in runs slice-r12 and slice-r13, with SLVT tree buffers).
 
 ![Slice routed (run slice-r12, `make slice_picture`)](doc/images/npm_slice_routed.png)
 
-![Top after its clock tree (run top-r19, `make top_picture`)](doc/images/npm_top_tree.png)
+![Top routed (run top-r21, flow/npm/picture.tcl on its final database)](doc/images/npm_top_routed.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -12,25 +12,25 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | Header rate | 1062.5 M/s | 1062.6 | testbench workload, commit b1a3828 |
 | Header to first deposit beat | 14 cycles | 12 | testbench latency, commit b1a3828 |
 | March C- on all 56 memories through the TAP | under 50,000 cycles | 3,291 | testbench bist, commit b1a3828 |
-| Mutants caught, slice and top | 85% of 30, 70% of 20 in control logic | slice 28 and 17, top 28 and 19 | slice-r14 sign-off, CI dry run of commit b950aa4 |
+| Mutants caught, slice and top | 85% of 30, 70% of 20 in control logic | slice 28 and 17, top 28 and 19 | slice-r14e and top-r21 sign-off |
 | Unaligned rate, 1, 2 and 4 flits | N/(N+1), listed | 0.500, 0.667, 0.800 | testbench unaligned, commit b1a3828 |
-| Slice setup and hold slack, every mode and corner | 0 | setup -9.0 ps at SS at outputs (32 endpoints) and -4.4 ps inside (1), hold -2.0 ps at FF (12 endpoints) (missed) | slice-r14 sign-off |
-| Slice clock insertion at SS, pin to registers | 595 ps overall, 300 ps planned inside a slice | 253.9 ps mean in the tree views (ideal pin), 300.5 ps with the pin driven by a BUFx4 RVT, latest 383.2 ps, placement parasitics | slice-r14 tree views and scratch measurement |
-| Clock insertion and skew at SS | 595 ps (714 ps through the divider), 100 ps | top `clk` registers at 610.2 ps on average, up to 756.9 ps, slice pins at 353.1 ps, with the specification's BUFx4 RVT clock driver (missed); 553.7 and 700.4 ps with a BUFx24 SLVT driver, which the specification does not allow | scratch tree and run top-r21 on slice-r14's tree views, placement parasitics |
+| Slice setup and hold slack, every mode and corner | 0 | setup 0.0 ps, hold +2.5 ps | slice-r14e sign-off |
+| Slice clock insertion at SS, pin to registers | 595 ps overall, 300 ps planned inside a slice | 246.8 ps mean in the routed views (ideal pin); 300.5 ps with the pin driven by a BUFx4 RVT, latest 383.2 ps, placement parasitics | slice-r14e views, slice-r14 scratch measurement |
+| Clock insertion and skew at SS | 595 ps (714 ps through the divider), 100 ps | flat over both levels, registers at 461.6 to 790.9 ps, skew 329.3 ps (missed); top `clk` registers at 587.6 ps on average and up to 669.1 ps after the tree with the specification's BUFx4 RVT driver, placement parasitics (missed) | flat timing of top-r21 with slice-r14e, top-r22 tree stage |
 | Slice static IR drop | 0.8% share of 3% | 0.53% on VDD and VSS | slice-r12e sign-off |
-| Slice DRC and LVS | clean, no class beyond a stock block's | DRC and LVS pass; 2 router markers at memory pins (missed) | slice-r14 sign-off |
-| Slice netlist simulation | every run passes | 24 of 24 | slice-r14 sign-off |
+| Slice DRC and LVS | clean, no class beyond a stock block's | DRC and LVS pass; 2 router markers at memory pins (missed) | slice-r14e sign-off |
+| Slice netlist simulation | every run passes | 24 of 24 | slice-r14e sign-off |
 | Slice utilization | 52% | 51.0% placed | slice-p7 |
 | SLVT share | at most 32% | 9.8% slice, 16.8% top | slice-r1 routed, top-r6 clock tree |
-| Cells, eight slices and the top | about 222,000 | 513,017 synthesized: 58,776 a slice and 42,809 at the top (missed) | slice-r9 and top-r16 synthesis |
+| Cells, eight slices and the top | about 222,000 | 508,641 synthesized (58,229 a slice, 42,809 at the top) and 647,816 placed (72,494 a slice, 67,864 at the top) (missed) | slice-r14e and top-r21 sign-off |
 | Top's own cells | 28,000 planned, 42,000 at sign-off | 42,809 mapped, buffers included (missed) | top-r16 synthesis |
-| Top routing, flat timing, top sign-off | see the specification | global route without overflow (1,433,547 um); detailed routing down to 17 markers after six passes (30,545 after the first), the run ended with the session; GDS and sign-off not reached | top-r21 |
+| Top routing, GDS, sign-off | see the specification | GDS with 3 router markers; `SIGNOFF FAIL`, 12 checks passed: setup -896.8 ps, hold -140.1 ps, 1,330 slews over 320 ps, port register skew 174.0 ps, DRC and LVS fail (missed) | top-r21 sign-off |
 
 ## Status
 
-Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (99.1% of lines and 96.5% of branches at the top, commit 3e32efe), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap, routing and GDS, the slice's supply grid and static IR drop (0.53%, run slice-r12e), and the slice's full sign-off run.
+Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (99.1% of lines and 96.5% of branches at the top, commit 3e32efe), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap, routing and GDS, the slice's supply grid and static IR drop (0.53%, run slice-r12e), the slice's timing in every mode with threshold voltage swaps in its ECO stage (run slice-r14e), the slice's full sign-off run, and the top's GDS and first full sign-off run (run top-r21).
 
-Open: the top's detailed routing, GDS and sign-off. Run top-r21's detailed routing was down to 17 markers after its fifth and sixth passes (30,545 after the first) when the ninth pass ended. The slice's sign-off (run slice-r14) misses setup by 9.0 ps at outputs and 4.4 ps inside, hold by 2.0 ps at 12 scan inputs, the port register skew (67.9 ps against 47.1 ps), the clock slew at 69 clock pins that the tree stage's port register moves put on upper tree nets (130.1 ps at TT against 60 ps), 18 data slews of up to 328.5 ps at FF against 320 ps, and the two known router markers at memory pins. Threshold voltage swaps on the routed slice cleared setup in a scratch session and are not yet in the ECO stage. Also open: the clock insertion of both levels (with the specification's clock driver, the top's registers at 610.2 ps on average and up to 756.9 ps against 595 ps), the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Ninth pass, give causes and the next steps.
+Open: the top's sign-off. Run top-r21's layout, built with a clock driver that the specification does not allow and without repair after global routing, fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short; its RTL comparison leaves 967 registers unmatched. Run top-r22 carries the fixes, and its timing repair after global routing did not converge (-339.4 ps before it). The slice's sign-off (run slice-r14e) still misses the port register skew (67.9 ps against 47.1 ps), the clock slew at 69 clock pins (130.1 ps at TT against 60 ps), 17 data slews of up to 326.5 ps at FF and the two known router markers at memory pins. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Tenth pass, give causes and the next steps.
 
 ## Layout
 
@@ -57,4 +57,4 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`, the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, the placed slice's abstract views (ideal clock), and `signoff run --early` on the top's netlist synthesized against them. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It took 21 minutes in a clean clone of commit b308d19 with an empty HOME, with the top's detailed routing running beside it, most of it the top's mutants. `make model` runs the Murphi models outside CI.
 
-`make signoff` rebuilds both levels from the RTL to GDS, the slice through its ECO stage on the routed database (`flow/npm_slice/eco.tcl`), and runs the sign-off command on each, then flat timing with clock insertion and skew over both levels in `sta` (`scripts/flat_timing.tcl`, for every mode at SS and FF), the scan chain check and shift simulation and the four-state simulation. It takes several hours and runs outside CI. The top's feed points for the drop analysis are generated from its power grid by `make bump_sources` into `signoff/npm_bumps.toml`.
+`make signoff` rebuilds both levels from the RTL to GDS, the slice through its ECO stage on the routed database (`flow/npm_slice/eco.tcl` and the threshold voltage swaps of `flow/npm_slice/eco_vt.tcl`), and runs the sign-off command on each, then flat timing with clock insertion and skew over both levels in `sta` (`scripts/flat_timing.tcl`, for every mode at SS and FF), the scan chain check and shift simulation and the four-state simulation. It takes several hours and runs outside CI. The top's feed points for the drop analysis are generated from its power grid by `make bump_sources` into `signoff/npm_bumps.toml`.
