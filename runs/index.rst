@@ -853,6 +853,17 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 0 (1,403,030 um)
      - not run
      - not measured
+   * - top-r23
+     - ``npm``
+     - top-r22 with no hold repair from test_mode (commit bcae62a), second work area
+     - clock tree with its repairs (13,137 and 1,547 hold buffers, as top-r22)
+     - -103.5 (flow's setup repair after the tree, start; as top-r22)
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
 
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
@@ -872,4 +883,4 @@ Records
 * Seventh pass, runs slice-r12, top-r18 and top-r19
 * Eighth pass, runs slice-r12e, slice-r13 and top-r20, and run top-r19's detailed routing
 * Ninth pass, runs slice-r14, top-r21 and slice-r15
-* Tenth pass, run top-r21's GDS and sign-off, runs slice-r14e, slice-r16 and top-r22
+* Tenth pass, run top-r21's GDS and sign-off, runs slice-r14e, slice-r16, top-r22 and top-r23

@@ -29,7 +29,7 @@ The full sign-off run (``signoff run signoff/npm.toml --record``, 6 threads) too
      - Listed as ``[[crossing]]`` entries; ``--only crossings`` on the same layout passes (10 of 10).
    * - sdc
      - scan ports without a budget; ``tdi``, ``tms`` and ``tdo`` 0.11 ns off the mean ``tck`` arrival
-     - The scan ports' budget (0.47 ns, as the constraints set it) is listed, and the test access port's budgets count from the mean ``tck`` arrival. Not yet run again.
+     - The scan ports' budget (0.47 ns, as the constraints set it) is listed, and the test access port's budgets count from the mean ``tck`` arrival. ``--only sdc,structure`` on the same layout then passed sdc (39 of 39, 43 minutes).
    * - electrical
      - 1,330 pins over 320 ps of slew at SS, up to 4.06 ns at ``u_slice7/test_mode``
      - ``test_mode`` was held by case analysis at the port in the flow, so the port was never buffered (189 fF to ten pins). Global routing did no repair (``SKIP_INCREMENTAL_REPAIR = 1``), and select nets of 177 loads reached 1.27 ns. Both changed in commit 7ffd292.
@@ -94,7 +94,7 @@ The guard keeps port registers off the upper tree nets, where run slice-r14's si
 Run top-r22
 -----------
 
-Run top-r22 is the top's flow with the fixes of commit 7ffd292, on run slice-r14e's routed views, with the specification's BUFx4 RVT clock driver, built from the RTL in the second work area. The stitch renamed 16 nets. The gate split made 248 copies with the 40 um grouping (run top-r21: 168, split by count). The tree stage balanced the top's registers to 587.6 ps on average at SS (latest 669.1 ps), the control registers to 587.0 ps and the slices' pins to 349.2 ps; the hold repairs inserted 13,137 and 1,547 buffers (run top-r21: 7,223 and 2,773). The test_mode port, now free in the flow, also got hold repair there; commit bcae62a takes its hold paths out of the flow.
+Run top-r22 is the top's flow with the fixes of commit 7ffd292, on run slice-r14e's routed views, with the specification's BUFx4 RVT clock driver, built from the RTL in the second work area. The stitch renamed 16 nets. The gate split made 248 copies with the 40 um grouping (run top-r21: 168, split by count). The tree stage balanced the top's registers to 587.6 ps on average at SS (latest 669.1 ps), the control registers to 587.0 ps and the slices' pins to 349.2 ps; the hold repairs inserted 13,137 and 1,547 buffers (run top-r21: 7,223 and 2,773). The test_mode port, now free in the flow, could have drawn hold repair there, so commit bcae62a takes its hold paths out of the flow. Run top-r23, the same flow with that commit built to the tree stage in the second work area, gave the same tree and the same 13,137 and 1,547 hold buffers, so the test_mode paths were not the cause of the added buffers; what added them was not found.
 
 Global routing had no overflow and 1,403,030 um of wire. Its new repair buffered 487 slew violations with 758 buffers, but the timing repair began at -339.4 ps (696 endpoints) and did not converge: after 1,340 iterations, some 20 minutes, it stood between -178 and -224 ps, so the run was stopped there. The worst path after the tree, with placement parasitics, runs from ``u_ingress/launch_data[0][237]`` through 700 um of buffered wire to ``u_ingress/slice_hdr_data[109]``, whose clock arrives 125.5 ps before the launching register's (456.5 against 582.0 ps).
 
