@@ -66,7 +66,12 @@ flat_timing: $(addprefix flat_,$(flat_runs))
 
 signoff: signoff_slice
 	$(MAKE) signoff_top
-	$(MAKE) -k flat_timing scan four_state
+	$(MAKE) -k flat_timing scan four_state slvt_share
+
+# SLVT share of the routed netlists of both levels, against the specification's 32%
+.PHONY: slvt_share
+slvt_share:
+	python3 scripts/slvt_share.py build/npm_slice/final.v build/npm/final.v
 
 clean:
 	rm -rf build/*

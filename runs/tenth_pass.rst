@@ -116,6 +116,11 @@ Every mode and corner fails (``build/flat``, 3 sessions at a time, about 11 GB e
 
 At FF the functional mode's clock reaches 323.3 to 613.3 ps, hold misses by 140.1 ps at ``u_bist/ready_far[0]``, and setup is unbounded at ``scan_out[0]``, on the scan output loops above. The control clock meets its limits in both corners. In shift mode the timer finds only 39,876 ``clk`` pins, as it propagates no clock through a clock gate whose test enable is held at 1. The project's scan checks on the same databases pass: the chain check at both levels, the shift simulation through all 16 chains of the slice (1,668 shift cycles) and of the top (14,986), and the four-state simulation (2,272 core cycles). Flat timing rests on a top that was built against the slice's tree views and a clock driver that the specification does not allow, so its figures describe run top-r21 only.
 
+SLVT share
+----------
+
+``scripts/slvt_share.py`` (``make slvt_share``) counts the SLVT cells of the routed netlists: 10,209 of 72,494 cells in run slice-r14e (14.1%) and 11,284 of 67,864 at the top of run top-r21 (16.6%), 14.3% over the eight slices and the top, against 32%. Given a limit of 5% it fails on the slice, and given a file without cells it fails.
+
 Next steps
 ----------
 

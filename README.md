@@ -21,7 +21,7 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | Slice DRC and LVS | clean, no class beyond a stock block's | DRC and LVS pass; 2 router markers at memory pins (missed) | slice-r14e sign-off |
 | Slice netlist simulation | every run passes | 24 of 24 | slice-r14e sign-off |
 | Slice utilization | 52% | 51.0% placed | slice-p7 |
-| SLVT share | at most 32% | 9.8% slice, 16.8% top | slice-r1 routed, top-r6 clock tree |
+| SLVT share | at most 32% | 14.1% slice, 16.6% top, 14.3% over the eight slices and the top | slice-r14e and top-r21 routed netlists, `make slvt_share` |
 | Cells, eight slices and the top | about 222,000 | 508,641 synthesized (58,229 a slice, 42,809 at the top) and 647,816 placed (72,494 a slice, 67,864 at the top) (missed) | slice-r14e and top-r21 sign-off |
 | Top's own cells | 28,000 planned, 42,000 at sign-off | 42,809 mapped, buffers included (missed) | top-r16 synthesis |
 | Top routing, GDS, sign-off | see the specification | GDS with 3 router markers; `SIGNOFF FAIL`, 12 checks passed: setup -896.8 ps, hold -140.1 ps, 1,330 slews over 320 ps, port register skew 174.0 ps, DRC and LVS fail (missed) | top-r21 sign-off |
@@ -42,7 +42,7 @@ Open: the top's sign-off. Run top-r21's layout, built with a clock driver that t
 | `model/` | Murphi models of the message protocol and the reorder tracker |
 | `sdc/` | constraints, one file for each level, with the mode from `SIGNOFF_MODE` |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks for each level, scan stitching |
-| `scripts/` | floorplan, scan and four-state checks, flat timing, and a probe of how the timer applies the slice view's clock tree arcs |
+| `scripts/` | floorplan, scan and four-state checks, flat timing, the SLVT share, and a probe of how the timer applies the slice view's clock tree arcs |
 | `signoff/` | sign-off configuration and limits of each level |
 | `doc/` | specification, interface, design review, integration and test notes |
 | `runs/` | table of flow runs and their records; `signoff.csv` holds the figures of the last recorded sign-off run of each level, written by `signoff run --record` |
