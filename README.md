@@ -20,7 +20,7 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | Slice static IR drop | 0.8% share of 3% | 0.53% on VDD and VSS | slice-r12e sign-off |
 | Slice DRC and LVS | clean, no class beyond a stock block's | DRC and LVS pass; 2 router markers at memory pins (missed) | slice-r14e sign-off |
 | Slice netlist simulation | every run passes | 24 of 24 | slice-r14e sign-off |
-| Slice utilization | 52% | 51.0% placed | slice-p7 |
+| Slice utilization | 52% | 51.0% placed; 59.1% routed, 11,182.7 um2 of cells and 2,764.3 um2 of memories in a 23,743.2 um2 core, which at 52% would need 26,821 um2 (missed at routing) | slice-p7, slice-r14e sign-off |
 | SLVT share | at most 32% | 14.1% slice, 16.6% top, 14.3% over the eight slices and the top | slice-r14e and top-r21 routed netlists, `make slvt_share` |
 | Cells, eight slices and the top | about 222,000 | 508,641 synthesized (58,229 a slice, 42,809 at the top) and 647,816 placed (72,494 a slice, 67,864 at the top) (missed) | slice-r14e and top-r21 sign-off |
 | Top's own cells | 28,000 planned, 42,000 at sign-off | 42,809 mapped, buffers included (missed) | top-r16 synthesis |
