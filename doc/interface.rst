@@ -23,7 +23,7 @@ Clocks and resets
      - Control reset, active low, asserted asynchronously.
    * - ``ctl_phase``
      - out
-     - High in the `clk` cycle that ends on a rising edge of the control clock. The AXI4-Lite master uses it to align its own divided clock.
+     - High in the `clk` cycle that ends on a rising edge of the control clock, and high while both resets hold the divider stopped. The AXI4-Lite master uses it to align its own divided clock.
    * - ``tck``, ``trst_n``
      - in
      - Test clock (20 ns, asynchronous) and test reset, active low.
@@ -38,7 +38,7 @@ Every reset is released through a synchronizer in its own domain and then passes
    * - Reset
      - Effect
    * - ``rst_n``
-     - Clears every core register: ingress, egress, merge, slices (reorder tags, stream state, contexts) and the BIST controller. Puts in flight are lost and are not notified. Then each slice clears all 256 match sets and 256 window descriptors, one per cycle. ``RESULT0`` to ``RESULT3`` are cleared as well. ``net_hdr_ready``, ``net_pld_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low from assertion until the sweep ends (270 cycles after release at most). Host ports drop valid in the first cycle of reset and do not raise it again until traffic comes.
+     - Clears every core register: ingress, egress, merge, slices (reorder tags, stream state, contexts) and the BIST controller. Puts in flight are lost and are not notified. Then each slice clears all 256 match sets and 256 window descriptors, one per cycle. ``RESULT0`` to ``RESULT3`` are cleared as well. ``net_hdr_ready``, ``net_pld_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low from assertion until the sweep ends (270 cycles after release at most). Host ports drop valid in the first cycle of reset and do not raise it again until traffic comes. A configuration command in progress may be carried out after the sweep or lost, and STATUS bit 4 falls either way. With enable still set in ``BIST_CTRL``, the block enters BIST mode again after the sweep, and whether a run then starts without a new start is not specified.
    * - ``ctl_rst_n``
      - Returns the control registers and the AXI4-Lite slave to reset values. The AXI4-Lite readies, ``axil_bvalid`` and ``axil_rvalid`` are low from assertion until the control registers leave reset, also at power-on while the control clock is still stopped. An AXI4-Lite transfer in progress is lost without response. A configuration command already passed to the core completes. Traffic continues.
    * - ``trst_n``
@@ -110,7 +110,7 @@ Network receive port
 
 Valid must stay high, with its data unchanged, until accepted. Both readies leave a flop, and the block registers every input, so the network block may treat each channel as a two-entry skid buffer.
 
-A put of length L bytes carries ceil(L/32) flits. Flit k holds payload bytes 32k to 32k+31, and bytes past L in the last flit are ignored. A put of length 0 carries no flit and writes only its notification. Flits of one put follow those of the put before it, whatever the order of headers and flits on the two channels. The block counts flits from the length. A flit whose ``net_pld_last`` differs from that count increments ``FRAMING_ERRORS`` and is otherwise treated as the count says. ``net_hdr_ready`` falls while 7 accepted headers are still owed flits.
+A put of length L bytes carries ceil(L/32) flits. Flit k holds payload bytes 32k to 32k+31, and bytes past L in the last flit are ignored. A put of length 0 carries no flit and writes only its notification. Flits of one put follow those of the put before it, whatever the order of headers and flits on the two channels. The block counts flits from the length. A flit whose ``net_pld_last`` differs from that count increments ``FRAMING_ERRORS`` and is otherwise treated as the count says. At most 8 accepted headers owe flits: ``net_hdr_ready`` is low in a cycle that follows one in which 7 or more were owed.
 
 The block sustains one header and one flit per cycle when every put is 32-byte aligned at the host (see Deposit writes). The testbench's workload run at commit 47c9f57 measures 34.0 GB/s of payload and 1062.6 M headers/s.
 
@@ -176,9 +176,9 @@ Deposit writes
 
 A put with window base B and offset O starts at byte address A = B + O. It is written as beats to the 32-byte lines from ``A & ~31`` to ``(A + L - 1) & ~31``, in ascending order, with the strobe of each byte set exactly where the byte lies in [A, A+L). Host byte ``a`` receives payload byte ``a - A``. A put of N flits therefore takes N beats when A is a multiple of 32 and N+1 beats when its payload crosses N+1 lines, so an unaligned stream of N-flit puts runs at N/(N+1) flits per cycle. Puts are deposited in the order in which their headers were accepted, across all slices.
 
-A put is dropped, with its flits read and discarded and no beat written, when its window is disabled or when O + L exceeds the window size. Its record is still written, with the disabled or bounds flag. Dropped puts and puts of length 0 complete in put order too.
+A put is dropped, with its flits read and discarded and no beat written, when its window is disabled or when O + L exceeds the window size. Its record is still written, with the disabled or bounds flag, or both when the window is disabled and the put also falls outside it. Dropped puts and puts of length 0 complete in put order too.
 
-From a header accepted at edge t, with no other traffic and every ready high, the first beat of its put is valid at edge t+13, or t+12 for slices 2, 3, 6 and 7. The limit is t+14 (figure ``deposit_latency_cycles``).
+From a header accepted at edge t, with no other traffic and every ready high, the first beat of its put is valid at edge t+12 on every slice. The limit is t+14 (figure ``deposit_latency_cycles``).
 
 Ring writes and counter atomics
 -------------------------------
@@ -244,7 +244,7 @@ A record is written only after the last deposit beat of its put has been accepte
 Ordering
 ~~~~~~~~
 
-Each stream is ordered or arrival-ordered (its mode bit). An arrival-ordered stream writes its records in the order of their deposits, which is header order. An ordered stream keeps a next expected sequence N, which advances only when a record is written. A record with sequence q, once deposited, is handled by d = (q - N) mod 2^16:
+Each stream is ordered or arrival-ordered (its mode bit). An arrival-ordered stream writes its records in the order of their deposits, which is header order. Records with the anonymous flag are written in arrival order whatever their stream's mode, and N does not move, since their sequence numbers belong to the senders' own streams. An ordered stream keeps a next expected sequence N, which advances only when a record is written. A record with sequence q, once deposited, is handled by d = (q - N) mod 2^16:
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ AXI4-Lite control port
      - out, in, out, out
      - Read data, always OKAY (0)
 
-Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. Unmapped addresses read as zero and ignore writes. A write updates only the bytes whose strobe is set. The slave takes a write address and its write data together and answers one transfer at a time. A write goes first, unless the previous transfer was a write and a read is waiting. The readies stay low until the core has opened after a core reset (every slice ready) and while ``ctl_rst_n`` is asserted.
+Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. Unmapped addresses read as zero and ignore writes. A write updates only the bytes whose strobe is set. The slave accepts a write address and write data independently and performs the write once it holds both. It answers one transfer at a time. A write goes first, unless the previous transfer was a write and a read is waiting. The readies stay low until the core has opened after a core reset (every slice ready) and while ``ctl_rst_n`` is asserted.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -319,7 +319,7 @@ Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. Unmapped
    * - 0x0020
      - ``COMMAND``
      - RW
-     - 3:0 opcode, 6:4 slice, 15:8 index, 17:16 way. A write starts the command.
+     - 3:0 opcode, 6:4 slice, 15:8 index, 17:16 way. A write starts the command. Bits 17:0 are stored and read back, bit 7 included, and bits 31:18 read as zero.
    * - 0x0030 to 0x003C
      - ``RESULT0`` to ``RESULT3``
      - RO
@@ -369,7 +369,7 @@ A write to ``ARG0`` to ``ARG3`` or ``COMMAND`` while a command is busy is held u
    * - 6
      - ``STREAM_READ``
      - stream
-     - stream context in ``RESULT``, with its state
+     - stream context in ``RESULT``, with its state. The read does not wait for the drain, so while the stream is being drained, N and the write index can lag the records already written by a few.
    * - 7
      - ``SKIP``
      - stream
@@ -425,7 +425,7 @@ Opcodes 0 and 8 to 15 do nothing and complete at once without reaching a slice. 
    * - 88
      - mode: 0 ordered, 1 arrival order
    * - 95:89
-     - waiting limit, 1 to 96
+     - waiting limit, 0 to 127; above 96 it acts as 96 and reads back as written
    * - 102:96
      - waiting records (read only)
    * - 103

@@ -88,7 +88,7 @@ The ingress sits at the west end. Both receive channels enter through registered
 
 Each slice has an 8-entry input FIFO, and a credit counter for each slice at the ingress keeps it from overflowing. A slice returns one ``hdr_credit`` pulse for each header it pops. Put numbers return from the egress in order, one for each put whose deposit is complete, so the ingress keeps them as a simple count of numbers in flight.
 
-The ingress counts flits from each header's length, ceil(L/32), and never accepts a flit ahead of its header. The flit counts of the headers that still owe flits wait in an 8-entry queue at the port, and ``net_hdr_ready`` falls once 7 headers are owed flits. ``net_pld_ready`` is set for a cycle only when flits are still owed after the edge that starts it, so the first flit of a put is accepted one cycle after its header at the earliest. The ingress computes each flit's last bit from that count and sends it with the flit. A flit whose ``net_pld_last`` disagrees increments ``FRAMING_ERRORS`` and is otherwise handled by the count. ``HEADERS`` and ``FRAMING_ERRORS`` count at the port. A put of length 0 owes no flit. Flits go east on the payload bus in the south strip under credits from the 16-flit payload buffer, and a flit without a credit waits in the port register.
+The ingress counts flits from each header's length, ceil(L/32), and never accepts a flit ahead of its header. The flit counts of the headers that still owe flits wait in an 8-entry queue at the port, and ``net_hdr_ready`` is registered from the count of the cycle before: it is low in a cycle that follows one in which 7 or more headers were owed flits, so the queue holds an eighth header accepted in that cycle. ``net_pld_ready`` is set for a cycle only when flits are still owed after the edge that starts it, so the first flit of a put is accepted one cycle after its header at the earliest. The ingress computes each flit's last bit from that count and sends it with the flit. A flit whose ``net_pld_last`` disagrees increments ``FRAMING_ERRORS`` and is otherwise handled by the count. ``HEADERS`` and ``FRAMING_ERRORS`` count at the port. A put of length 0 owes no flit. Flits go east on the payload bus in the south strip under credits from the 16-flit payload buffer, and a flit without a credit waits in the port register.
 
 When BIST mode is entered the ingress lowers ``net_hdr_ready`` first and keeps accepting the flits that accepted headers still owe. Only when no flit is owed does it lower ``net_pld_ready``. Lowering both at once would leave a put without its payload and the drain would never finish.
 
@@ -122,7 +122,7 @@ The AXI4-Lite slave and the registers sit in the north strip on ``ctl_clk``. The
 
 A write to ``COMMAND`` raises a request level, which the command sequencer on ``clk`` answers with an acknowledge level, in a four-phase handshake. ``STATUS`` bit 4 is the request OR the acknowledge, and writes to ``ARG0`` to ``ARG3`` and ``COMMAND`` are held while it is set. Opcodes 0 and 8 to 15 complete at once without reaching a slice. For the others the sequencer sends a configuration message to the target slice on the configuration bus, which runs on ``clk`` in both strips: the low 18 bits of ``COMMAND`` and then ``ARG0`` to ``ARG3`` in five consecutive cycles. Every command sent to a slice gets four reply words in consecutive cycles. The word is selected into one register before the slice-side copies load it, and the reply words are gathered from the slice-side reply registers into one register before the sequencer takes them, so that neither path crosses the die and passes logic in the same cycle. The ``RESULT`` registers are on ``clk``, reset by the core reset, and loaded from the reply words only for the read opcodes, before ``STATUS`` bit 4 falls. One command is outstanding at a time.
 
-A match or descriptor command takes one S0 cycle from the slice's header pipeline, and waits while the clearing sweep runs or BIST mode is on. A read replies 4 cycles after the last command word. Stream commands go to the reorder tracker. A skip reports done when the drain reaches its target, and a stream write three stall cycles after its flush ends. A stream command to a stream number of ``STREAMS`` or more completes at once in the slice.
+A match or descriptor command takes one S0 cycle from the slice's header pipeline, and waits while the clearing sweep runs or BIST mode is on. The first reply word of a read is taken 5 cycles after the last command word, counted between the edges that take them at the slice ports. Stream commands go to the reorder tracker. A skip reports done when the drain reaches its target, and a stream write three stall cycles after its flush ends. A stream command to a stream number of ``STREAMS`` or more completes at once in the slice.
 
 TAP and BIST controller
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +175,7 @@ Every slice input goes straight into a flop and every slice output leaves a flop
      - High when no clearing sweep runs; the sweep also starts by itself after reset
    * - ``idle``
      - out
-     - High when the input FIFO, the pipeline, the done stages, the release path and the coalescer are empty, no stream flushes, no configuration command is in progress and no done pulse is owed; records that wait for a missing predecessor do not hold it low
+     - High when the input FIFO, the pipeline, the done stages, the release path and the coalescer are empty, no stream flushes, and no configuration command is in progress. Records that wait for a missing predecessor or for their done pulse do not hold it low, because the BIST controller's wait for every put number covers the done pulses still to come
    * - ``bist_en``
      - in
      - BIST mode: the collars own the memory ports
@@ -251,7 +251,7 @@ Pipeline
    * - S5
      - Record written into its reserved slot of the reorder buffer and tag array, slot pushed into the put-order FIFO.
 
-The SRAM input registers load at the end of S0 and the macros sample them one edge later, at the end of S1, so S1 is a full cycle of setup for the macros and S2 starts with the read. The pass-through of an empty FIFO keeps the header credit loop at 6 cycles. A header is popped in S0 only when a reorder slot is offered, fewer than 4 headers are between pop and send (the 4-entry queue and the command register hold them all), and no configuration access, sweep or BIST mode holds the memories. From then on it moves one stage a cycle. Back-pressure from the merge and a full reorder buffer therefore hold headers in the input FIFO, and the FIFO's credits hold the ingress. Because the slot is reserved before the command can leave, a record never waits for a slot after its put has started to deposit, and its done pulse always finds it. The front end has 13 clock gates, one for each FIFO and command-queue entry and one for the configuration arguments. The command register holds through a multiplexer instead, because its enable follows ``cmd_ready`` late in the cycle.
+The SRAM input registers load at the end of S0 and the macros sample them one edge later, at the end of S1, so S1 is a full cycle of setup for the macros and S2 starts with the read. The pass-through of an empty FIFO keeps the header credit loop at 6 cycles. A header is popped in S0 only when a reorder slot is offered, fewer than 4 headers are between pop and the command register, so at most 5 headers are popped while ``cmd_ready`` stays low, 4 in the queue and 1 in the command register, and no configuration access, sweep or BIST mode holds the memories. From then on it moves one stage a cycle. Back-pressure from the merge and a full reorder buffer therefore hold headers in the input FIFO, and the FIFO's credits hold the ingress. Because the slot is reserved before the command can leave, a record never waits for a slot after its put has started to deposit, and its done pulse always finds it. The front end has 13 clock gates, one for each FIFO and command-queue entry and one for the configuration arguments. The command register holds through a multiplexer instead, because its enable follows ``cmd_ready`` late in the cycle.
 
 A match or descriptor command takes one S0 cycle. A header that reads the match table in an earlier cycle sees the old entry, and one that reads it later sees the new one. A match write forces bit 7 of the entry to zero before the parity is formed. A record takes the parity flag when any way of its set has bad parity, valid or not.
 
