@@ -257,15 +257,26 @@ package npm_model_pkg;
       return w;
     endfunction
 
+    // a skip flushes the records below its target, and the rest keep waiting
     function void skip(int slice, int stream, bit [15:0] target);
       int key = key_of(slice, stream);
-      bit [15:0] ahead;
+      bit [15:0] ahead = target - contexts[key].next;
+      record_t below[$];
+      record_t beyond[$];
+      if (ahead == 0 || ahead >= 16'h8000) return;
+      foreach (waiting[key][i]) begin
+        if (16'(waiting[key][i].record[15:0] - contexts[key].next) < ahead) below.push_back(waiting[key][i]);
+        else beyond.push_back(waiting[key][i]);
+      end
+      waiting[key] = below;
       flush(key);
+      waiting[key] = beyond;
       ahead = target - contexts[key].next;
       if (ahead != 0 && ahead < 16'h8000) begin
         contexts[key].next = target;
         gap_pending[key] = 1;
       end
+      drain_ready(key);
     endfunction
 
     // release of one record into its ring

@@ -1158,6 +1158,7 @@ module npm_tb;
     wait_sent();
     wait_quiet();
     expect_stream(4, 4, "after skip ahead");
+    skip_between();
 
     // a done pulse in the cycle that ends a skip, with the put moved around the command
     add_target(late, 1, 31, 16'h3115, 5, 0, 96, 6);
@@ -1243,6 +1244,24 @@ module npm_tb;
     expect_stream(6, 4, "after distance 95");
 
     slot_cases();
+  endtask
+
+  // a skip whose target lies between two waiting records writes the lower one
+  // only; the higher one waits for the numbers from the target on
+  task automatic skip_between();
+    int h;
+    add_target(h, 4, 31, 16'h3146, 6, 0, 20, 7300);
+    send_sequence(h, 7302);
+    send_sequence(h, 7310);
+    wait_sent();
+    wait_quiet();
+    skip(4, 6, 7305);
+    wait_quiet();
+    expect_stream(4, 6, "after a skip between two waiting records");
+    for (int q = 7305; q < 7310; q++) send_sequence(h, 16'(q));
+    wait_sent();
+    wait_quiet();
+    expect_stream(4, 6, "after the numbers from the skip's target");
   endtask
 
   // slots are taken lowest first, so records that wait in slice 0 fill its

@@ -834,8 +834,8 @@ module npm_tracker #(
 
   // A flush steps while records that waited when it began, or when an
   // overflow moved it on, remain. Released in order, the last of them is the
-  // furthest, so this is the flush end. A pending skip or stream write keeps
-  // it going to the number before the target, or while any record waits.
+  // furthest, so this is the flush end. A pending skip keeps it going until
+  // it reaches the target, and a pending stream write while any record waits.
   assign step_ok     = cur_flush & cur_more & (cur_load | cur_skip | cur_members);
 
   assign go_cur   = ~stall & cur_valid & hit_cur_any;
@@ -954,6 +954,7 @@ module npm_tracker #(
     end
   end
 
+  logic                     flush_start;
   logic                     mark;
   logic [SW-1:0]            mark_stream;
 
@@ -988,13 +989,13 @@ module npm_tracker #(
 
   always_ff @(posedge clk) begin
     if (go_head) begin
-      cur_flush <= flush[head_stream] | (mark & (mark_stream == head_stream));
+      cur_flush <= flush[head_stream] | (flush_start & (mark_stream == head_stream));
       cur_more  <= more_head;
       cur_load  <= pend_active_next & pend_load_next & (cfg_slot == head_stream);
       cur_skip  <= pend_active_next & ~pend_load_next & (cfg_slot == head_stream);
       hold      <= dh_next_valid & (dh_next_stream == head_stream);
     end else begin
-      cur_flush <= flush[cur_stream] | (mark & (mark_stream == cur_stream));
+      cur_flush <= flush[cur_stream] | (flush_start & (mark_stream == cur_stream));
       cur_more  <= more_cur;
       cur_load  <= pend_active_next & pend_load_next & (cfg_slot == cur_stream);
       cur_skip  <= pend_active_next & ~pend_load_next & (cfg_slot == cur_stream);
@@ -1049,9 +1050,11 @@ module npm_tracker #(
   end
 
   // flush state: a flush starts, or an overflow moves it on, by marking every
-  // waiting record of the stream
+  // waiting record of the stream. A skip marks none, because the records at
+  // or beyond its target keep waiting; its own steps end at the target.
 
-  assign mark        = cfg_flush | (dh_go & dh_over);
+  assign flush_start = cfg_flush | (dh_go & dh_over);
+  assign mark        = config_write | (dh_go & dh_over);
   assign mark_stream = stream_c;
 
   always_comb begin
@@ -1077,7 +1080,7 @@ module npm_tracker #(
       gap   <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        if (mark && mark_stream == SW'(s)) begin
+        if (flush_start && mark_stream == SW'(s)) begin
           flush[s] <= 1'b1;
         end else if (finish && cur_stream == SW'(s)) begin
           flush[s] <= 1'b0;
