@@ -172,6 +172,10 @@ package npm_model_pkg;
     record_t waiting[KEYS][$];
     bit gap_pending[KEYS];
 
+    // streams whose records are checked for identity only, in any order
+    bit loose[KEYS];
+    record_t loose_pool[KEYS][$];
+
     beat_t deposits[$];
     record_t records[KEYS][$];
     int put_stream_key[int];
@@ -196,6 +200,7 @@ package npm_model_pkg;
         records[k].delete();
         waiting[k].delete();
         gap_pending[k] = 0;
+        loose_pool[k].delete();
       end
     endfunction
 
@@ -388,7 +393,26 @@ package npm_model_pkg;
       key = key_of(slice, stream);
       put_stream_key[p.id] = key;
       put_beats[p.id] = beats;
-      deposit(key, r);
+      if (loose[key]) loose_pool[key].push_back(r);
+      else deposit(key, r);
+    endfunction
+
+    // the loose record of this put, taken from its stream's pool
+    function bit loose_take(int key, bit [127:0] record, output record_t r);
+      foreach (loose_pool[key][i]) begin
+        if (loose_pool[key][i].record[116:96] == record[116:96]) begin
+          r = loose_pool[key][i];
+          loose_pool[key].delete(i);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // a waiting record whose number has the same low 8 bits
+    function bit key_waits(int key, bit [15:0] seq_number);
+      foreach (waiting[key][i]) if (waiting[key][i].record[7:0] == seq_number[7:0]) return 1;
+      return 0;
     endfunction
 
     // the record once its put is deposited
@@ -402,7 +426,7 @@ package npm_model_pkg;
         emit(key, r);
         contexts[key].next++;
         drain_ready(key);
-      end else if (distance >= 16'h8000) begin
+      end else if (distance >= 16'h8000 || (distance < REORDER_SPAN && key_waits(key, r.record[15:0]))) begin
         r.record[FLAG_STALE] = 1;
         emit(key, r);
       end else if (distance < REORDER_SPAN && waiting[key].size() < int'(contexts[key].limit)) begin

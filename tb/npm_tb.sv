@@ -223,6 +223,7 @@ module npm_tb;
   int records_accepted[int];
   int adds_accepted[int];
   bit active_key[int];
+  bit loose_key[int];
   int overflow_records = 0;
   int deposit_beats = 0;
   int ring_beats = 0;
@@ -390,6 +391,7 @@ module npm_tb;
       foreach (active_key[k]) begin
         if (key < 0 && model.records[k].size() > 0 && model.records[k][0].addr == addr) key = k;
       end
+      if (key < 0 && loose_record(addr, record, edge_index)) continue;
       if (key < 0) begin
         int owner = model.key_of_address(addr, 1);
         if (owner >= 0 && model.records[owner].size() > 0) begin
@@ -420,6 +422,31 @@ module npm_tb;
       end
     end
     if (present == 0) error("ring beat with no record");
+  endfunction
+
+  // a record of a loose stream: any record of the stream sent and not yet
+  // written, anywhere in its ring, with any stale, overflow and gap flags
+  function automatic bit loose_record(bit [63:0] addr, bit [127:0] record, int edge_index);
+    record_t r;
+    bit [127:0] flags = '0;
+    flags[FLAG_GAP:FLAG_STALE] = '1;
+    foreach (loose_key[k]) begin
+      if (addr >= model.ring_base_of(k) && addr < model.ring_base_of(k) + model.ring_bytes_of(k)) begin
+        if (!model.loose_take(k, record, r)) begin
+          error($sformatf("stream %0d.%0d record at %h: %h, sent no such put or written twice", k / 128, k % 128,
+                          addr, record));
+          return 1;
+        end
+        if ((record & ~flags) != (r.record & ~flags))
+          error($sformatf("stream %0d.%0d record at %h: %h, expected %h apart from flags", k / 128, k % 128, addr,
+                          record, r.record));
+        if (model.put_beats[r.put] > 0 && (!put_done_edge.exists(r.put) || put_done_edge[r.put] >= edge_index))
+          error($sformatf("record of put %0d written before its last deposit beat", r.put));
+        records_accepted[k]++;
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // control port, acting only on control-clock edges
@@ -1243,6 +1270,7 @@ module npm_tb;
     wait_quiet();
     expect_stream(6, 4, "after distance 95");
 
+    key_collisions();
     slot_cases();
   endtask
 
@@ -1262,6 +1290,59 @@ module npm_tb;
     wait_sent();
     wait_quiet();
     expect_stream(4, 6, "after the numbers from the skip's target");
+  endtask
+
+  // two records of a stream whose numbers agree in their low 8 bits: a copy
+  // of a waiting number, and a record 256 ahead of a waiting one
+  task automatic key_collisions();
+    int alias_pair;
+    int copied;
+    add_target(alias_pair, 6, 30, 16'h3065, 5, 0, 20, 100);
+    send_sequence(alias_pair, 105);
+    wait_sent();
+    wait_quiet();
+    keep_span = 0;
+    send_sequence(alias_pair, 361);
+    wait_sent();
+    wait_quiet();
+    keep_span = 1;
+    expect_stream(6, 5, "after 105 and 361");
+
+    add_target(copied, 6, 31, 16'h3168, 8, 0, 20, 100);
+    send_sequence(copied, 102);
+    send_sequence(copied, 102);
+    wait_sent();
+    wait_quiet();
+    expect_stream(6, 8, "after two copies of 102");
+    header_spacing = 3;
+    for (int q = 100; q <= 400; q++) if (q != 102) send_sequence(copied, 16'(q));
+    wait_sent();
+    wait_quiet();
+    header_spacing = 1;
+    expect_stream(6, 8, "after 100 to 400");
+
+    cap_check(6, 30, 6, 16'h3066);
+  endtask
+
+  // the slice's 96 waiting records: 95 of one stream behind its first
+  // number and one of another behind its own, none with the overflow flag
+  task automatic cap_check(int slice, int index, int stream, bit [15:0] tag);
+    int held;
+    int other;
+    add_target(held, slice, index, tag, stream, 0);
+    add_target(other, slice, index, tag + 16'd1, stream + 1, 0, 96, 1);
+    for (int q = 1; q <= 95; q++) send_sequence(held, 16'(q));
+    send_sequence(other, 2);
+    wait_sent();
+    wait_quiet();
+    expect_stream(slice, stream, "95 records behind the first");
+    expect_stream(slice, stream + 1, "the slice's 96th waiting record");
+    send_sequence(held, 0);
+    send_sequence(other, 1);
+    wait_sent();
+    wait_quiet();
+    expect_stream(slice, stream, "after the slice's 96 waiting records");
+    expect_stream(slice, stream + 1, "after the slice's 96 waiting records");
   endtask
 
   // slots are taken lowest first, so records that wait in slice 0 fill its
@@ -1709,6 +1790,82 @@ module npm_tb;
     expect_register(REG_HEADERS, 32'(headers_since_reset), "HEADERS after traffic");
 
     ring_at_zero();
+    collision_traffic();
+  endtask
+
+  // Random traffic of four ordered streams of one slice, with copies,
+  // records 90 to 300 ahead and stalls of the ring port. Records are checked
+  // for identity only, because overflows follow the stalls. At rest every
+  // stream must count as waiting exactly its records not yet written, and a
+  // stream write must release them.
+  task automatic collision_traffic();
+    int handles[4];
+    bit [15:0] base[4] = '{default: 0};
+    bit [15:0] recent[4][$];
+    bit [127:0] result;
+    int beats;
+    int quiet;
+    int start;
+    setup_window(5, 60);
+    for (int n = 0; n < 4; n++) begin
+      add_target(handles[n], 5, 60, 16'h5600 + 16'(n), 8 + n, 0, 40);
+      model.loose[key_of(5, 8 + n)] = 1;
+      loose_key[key_of(5, 8 + n)] = 1;
+    end
+    keep_span = 0;
+    for (int i = 0; i < 640; i++) begin
+      int n = $urandom_range(3);
+      int kind = $urandom_range(99);
+      bit [15:0] q;
+      if (kind < 10 && recent[n].size() > 0) q = recent[n][$urandom_range(recent[n].size() - 1)];
+      else if (kind < 20) q = base[n] + 16'($urandom_range(90, 300));
+      else begin
+        q = base[n] + 16'($urandom_range(0, 12));
+        base[n]++;
+      end
+      recent[n].push_back(q);
+      if (recent[n].size() > 16) void'(recent[n].pop_front());
+      send_sequence(handles[n], q, aligned_offset(65536, 32), 32);
+    end
+    for (int round = 0; round < 4; round++) begin
+      cycles(150);
+      ring_hold = 1;
+      cycles(300);
+      ring_hold = 0;
+    end
+    wait_sent();
+    quiet = 0;
+    while (quiet < 400) begin
+      beats = ring_beats;
+      @(negedge clk);
+      quiet = ring_beats == beats ? quiet + 1 : 0;
+    end
+    keep_span = 1;
+    for (int n = 0; n < 4; n++) begin
+      int left = model.loose_pool[key_of(5, 8 + n)].size();
+      command(OP_STREAM_READ, 5, 8 + n, 0, '0, 0, result);
+      check(result[102:96] == 7'(left) && !result[103],
+            $sformatf("stream 5.%0d at rest reads %0d waiting records, flushing %0d, with %0d not yet written", 8 + n,
+                      result[102:96], result[103], left));
+    end
+    for (int n = 0; n < 4; n++) setup_stream(5, 8 + n, 0, 96, base[n] + 16'd500);
+    start = cycle;
+    while (cycle - start < 4000) begin
+      int left = 0;
+      for (int n = 0; n < 4; n++) left += model.loose_pool[key_of(5, 8 + n)].size();
+      if (left == 0) break;
+      @(negedge clk);
+    end
+    for (int n = 0; n < 4; n++) begin
+      model.loose[key_of(5, 8 + n)] = 0;
+      loose_key.delete(key_of(5, 8 + n));
+      check(model.loose_pool[key_of(5, 8 + n)].size() == 0,
+            $sformatf("stream 5.%0d keeps %0d records after a stream write", 8 + n,
+                      model.loose_pool[key_of(5, 8 + n)].size()));
+    end
+    wait_quiet();
+    for (int n = 0; n < 4; n++) expect_stream(5, 8 + n, "after random traffic and a stream write");
+    cap_check(5, 60, 12, 16'h5610);
   endtask
 
   // a ring may be based at host address 0, where its first beat has line

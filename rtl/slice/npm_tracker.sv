@@ -101,6 +101,7 @@ module npm_tracker #(
   logic [127:0][7:0]        tag_seq;
   logic [127:0]             flag_wait;
   logic [127:0]             flag_over;
+  logic [127:0]             parked;
   logic [127:0]             member;
   logic [127:0]             member_next;
   logic [127:0]             member_vector;
@@ -318,6 +319,19 @@ module npm_tracker #(
   logic [8:0]               dr_count;
   logic [15:0]              dr_target_distance;
   logic                     dh_behind;
+  logic [127:0]             dq_match;
+  logic [127:0]             dr_match;
+  logic [127:0]             dh_drop;
+  logic                     dr_held;
+  logic                     dr_taken;
+  logic                     dr_unparked;
+  logic                     dh_held;
+  logic                     dh_copy;
+  logic                     dh_park;
+  logic [127:0]             r1_match;
+  logic [127:0]             unpark_request;
+  logic                     unpark_any;
+  logic [6:0]               unpark_slot;
 
   // Two free immediate entries cover the record in stage two and this one.
   // Stage one holds while a command waits, so that stage two is empty when
@@ -351,12 +365,18 @@ module npm_tracker #(
     end
   end
 
+  // slots that hold the key of the record in this stage, kept for stage one
+  for (genvar i = 0; i < 128; i++) begin : g_key
+    assign dq_match[i] = (tag_stream[i] == dq_stream) & (tag_seq[i] == dq_seq[7:0]);
+  end
+
   always_ff @(posedge clk) begin
     if (dq_move) begin
       dr_slot    <= dq_slot;
       dr_stream  <= dq_stream;
       dr_seq     <= dq_seq;
       dr_arrival <= dq_arrival;
+      dr_match   <= dq_match;
     end
   end
 
@@ -391,6 +411,16 @@ module npm_tracker #(
   assign dr_stepped  = (dr_current & advance) | (dr_head & go_found);
   assign dr_jumped   = dr_current & leave & move;
 
+  // Only one slot of a key is searchable. The key is held by a searchable
+  // slot that stays so after this cycle: the slot in release stage one and a
+  // class-cycle record turning stale are left out, and so is a slot of the
+  // key released now. A slot of the key unparked now holds it as well.
+  assign dh_drop     = (dh_go & dh_tentative & dh_stale) ? (128'd1 << dh_slot) : '0;
+  assign dr_taken    = (go_cur & dr_current & (dr_seq[7:0] == cur_next[7:0]))
+                       | (go_found & dr_head & (dr_seq[7:0] == head_next[7:0]));
+  assign dr_unparked = unpark_any & (r1_stream == dr_stream) & (r1_key[7:0] == dr_seq[7:0]);
+  assign dr_held     = (|(dr_match & tag_valid & ~freed & ~dh_drop) & ~dr_taken) | dr_unparked;
+
   // distance classes for the three keys this cycle can leave, picked by the
   // drain's late decision
   assign dr_target_distance = dr_seq - cfg_target;
@@ -417,7 +447,8 @@ module npm_tracker #(
       dh_slot      <= dr_slot;
       dh_stream    <= dr_stream;
       dh_ordered   <= dr_ordered;
-      dh_tentative <= dr_ordered & ~dr_distance[15];
+      dh_tentative <= dr_ordered & ~dr_distance[15] & ~dr_held;
+      dh_held      <= dr_held;
       if (dr_jumped) begin
         dh_zero   <= (dr_target_distance == '0);
         dh_behind <= dr_target_distance[15];
@@ -447,7 +478,11 @@ module npm_tracker #(
 
   // done stage two: classify and count
   assign dh_go        = dh_valid & ~cfg_apply;
-  assign dh_stale     = dh_ordered & dh_behind;
+  // a record within the span whose key is held is a copy and is written at
+  // once; one 96 or more ahead waits parked until the holder leaves
+  assign dh_copy      = dh_held & ~dh_far;
+  assign dh_park      = dh_ordered & dh_held & dh_far & ~dh_behind;
+  assign dh_stale     = dh_ordered & (dh_behind | dh_copy);
   assign dh_release   = r1_wait & (r1_stream == dh_stream);
   assign held_release = r1_wait & ~r1_over;
 
@@ -455,8 +490,8 @@ module npm_tracker #(
   assign limit_full   = dh_limit_reached & ~(dh_limit_exact & dh_release);
   assign cap_full     = (held > 7'(SPAN)) | ((held == 7'(SPAN)) & ~held_release);
 
-  assign dh_wake      = dh_ordered & dh_zero;
-  assign dh_wait      = dh_ordered & ~dh_zero & ~dh_behind;
+  assign dh_wake      = dh_ordered & dh_zero & ~dh_held;
+  assign dh_wait      = dh_ordered & ~dh_zero & ~dh_behind & ~dh_copy;
   assign dh_over      = dh_wait & (dh_far | limit_full | cap_full);
   assign dh_immediate = ~dh_ordered | dh_stale;
 
@@ -478,11 +513,28 @@ module npm_tracker #(
     end else begin
       for (int i = 0; i < 128; i++) begin
         if (dr_move && dr_slot == 7'(i)) begin
-          tag_valid[i] <= dr_ordered & ~dr_distance[15];
-        end else if (dh_go && dh_slot == 7'(i) && dh_tentative != (dh_ordered & ~dh_stale)) begin
-          tag_valid[i] <= dh_ordered & ~dh_stale;
+          tag_valid[i] <= dr_ordered & ~dr_distance[15] & ~dr_held;
+        end else if (dh_go && dh_slot == 7'(i) && dh_tentative != (dh_ordered & ~dh_stale & ~dh_held)) begin
+          tag_valid[i] <= dh_ordered & ~dh_stale & ~dh_held;
         end else if (r1_valid && r1_slot == 7'(i)) begin
           tag_valid[i] <= 1'b0;
+        end else if (unpark_any && unpark_slot == 7'(i)) begin
+          tag_valid[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // parked slots, one of which takes the key when its holder has left
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      parked <= '0;
+    end else begin
+      for (int i = 0; i < 128; i++) begin
+        if (dh_go && dh_slot == 7'(i)) begin
+          parked[i] <= dh_park;
+        end else if (unpark_any && unpark_slot == 7'(i)) begin
+          parked[i] <= 1'b0;
         end
       end
     end
@@ -763,7 +815,7 @@ module npm_tracker #(
     assign cmp_head2[i]   = stream_head[i] & (tag_seq[i] == head_next2[7:0]);
     assign cmp_second[i]  = stream_second & (tag_seq[i] == second_next[7:0]);
     assign cmp_second1[i] = stream_second & (tag_seq[i] == second_next1);
-    assign member_cur[i]  = member_vector[i] & tag_valid[i];
+    assign member_cur[i]  = member_vector[i] & (tag_valid[i] | parked[i]);
   end
 
   // insert compare against every key of this cycle
@@ -1119,6 +1171,7 @@ module npm_tracker #(
 
   always_ff @(posedge clk) begin
     r1_slot   <= rel_slot;
+    r1_match  <= go_cur ? vector_cur : vector_head;
     r1_stream <= rel_stream;
     r1_gap    <= rel_gap;
     r1_stale  <= rel_stale;
@@ -1206,6 +1259,15 @@ module npm_tracker #(
     r2_index  <= r1_index + 16'd1;
   end
   assign freed    = r1_valid ? (128'd1 << r1_slot) : '0;
+
+  // the released record's key goes to one slot parked behind it
+  assign unpark_request = (r1_valid & r1_check) ? (r1_match & parked) : '0;
+
+  npm_tracker_encode u_unpark_encode (
+    .request (unpark_request),
+    .any     (unpark_any),
+    .index   (unpark_slot)
+  );
 
   npm_coalescer u_coalescer (
     .clk         (clk),
