@@ -10,6 +10,9 @@ module npm_tb;
   localparam bit [31:0] IDCODE_VALUE = 32'h14E5_0001;
   localparam bit [15:0] ANONYMOUS_TAG_BASE = 16'hA000;
   localparam int ANONYMOUS_STREAM = 31;
+  // a stream write with its furthest waiting record 2 ahead: 2 + 28 cycles
+  // (Interface, Commands), and about 20 for the write and the status reads
+  localparam int STREAM_WRITE_BUSY = 50;
 
   localparam int OP_MATCH_WRITE = 1;
   localparam int OP_MATCH_READ = 2;
@@ -1791,6 +1794,7 @@ module npm_tb;
 
     ring_at_zero();
     collision_traffic();
+    stream_write_bound();
   endtask
 
   // Random traffic of four ordered streams of one slice, with copies,
@@ -1866,6 +1870,59 @@ module npm_tb;
     wait_quiet();
     for (int n = 0; n < 4; n++) expect_stream(5, 8 + n, "after random traffic and a stream write");
     cap_check(5, 60, 12, 16'h5610);
+  endtask
+
+  // A stream write to a stream whose every record overflows, with its
+  // traffic going on: one put every second cycle with every other number
+  // lost, and a waiting limit of 0.
+  task automatic stream_write_bound();
+    int h;
+    int start;
+    int busy;
+    bit [31:0] status;
+    bit [127:0] result;
+    bit [127:0] word;
+    context_t c;
+    setup_window(7, 61);
+    add_target(h, 7, 61, 16'h7610, 9, 0, 0, 1000);
+    model.loose[key_of(7, 9)] = 1;
+    loose_key[key_of(7, 9)] = 1;
+    keep_span = 0;
+    header_spacing = 2;
+    for (int i = 1; i <= 1200; i++) send_sequence(h, 16'(1000 + 2 * i), aligned_offset(65536, 32), 32);
+    cycles(500);
+    c.next = 3000;
+    c.write_index = 16'h0100;
+    c.ring_base = ring_address(7, 9) >> 12;
+    c.ring_size = 0;
+    c.arrival = 0;
+    c.limit = 0;
+    word = context_word(c);
+    model.stream_write(7, 9, word);
+    for (int i = 0; i < 4; i++) begin
+      axil_write(REG_ARG0 + 16'(4 * i), word[32*i +: 32]);
+      arg_cache[i] = word[32*i +: 32];
+      arg_known[i] = 1;
+    end
+    start = cycle;
+    axil_write(REG_COMMAND, {14'h0, 2'd0, 8'd9, 1'b0, 3'd7, 4'(OP_STREAM_WRITE)});
+    do axil_read(REG_STATUS, status); while (status[4] && cycle - start < 3000);
+    busy = cycle - start;
+    $display("stream write under traffic: busy for %0d cycles", busy);
+    check(!status[4] && busy <= STREAM_WRITE_BUSY,
+          $sformatf("stream write under traffic busy for %0d cycles, limit %0d", busy, STREAM_WRITE_BUSY));
+    wait_sent();
+    header_spacing = 1;
+    keep_span = 1;
+    start = cycle;
+    while (model.loose_pool[key_of(7, 9)].size() > 0 && cycle - start < 2000) @(negedge clk);
+    model.loose[key_of(7, 9)] = 0;
+    loose_key.delete(key_of(7, 9));
+    wait_quiet();
+    command(OP_STREAM_READ, 7, 9, 0, '0, 0, result);
+    check(result[15:0] == 16'd3401 && result[103:96] == 0,
+          $sformatf("stream 7.9 reads next %0d, %0d waiting, flushing %0d after its traffic", result[15:0],
+                    result[102:96], result[103]));
   endtask
 
   // a ring may be based at host address 0, where its first beat has line

@@ -94,6 +94,8 @@ module npm_tracker #(
   logic                     load_pending;
   logic                     load_wait;
   logic                     load_apply;
+  logic                     load_busy_next;
+  logic                     dr_blocked;
 
   // tag array
   logic [127:0]             tag_valid;
@@ -339,7 +341,7 @@ module npm_tracker #(
   assign imm_room  = (imm_count <= 4'(IMMEDIATE_DEPTH - 2));
   assign order_pop = (owed != '0) & ~order_empty & (~dq_valid | dq_move);
   assign dq_move   = dq_valid & (~dr_valid | dr_move);
-  assign dr_move   = dr_valid & ~cfg_pending & ~cfg_apply & imm_room;
+  assign dr_move   = dr_valid & ~cfg_pending & ~cfg_apply & imm_room & ~dr_blocked;
 
   // The deposited record waits a cycle in a register ahead of stage one, so
   // that the read port's select starts from registers.
@@ -368,6 +370,17 @@ module npm_tracker #(
   // slots that hold the key of the record in this stage, kept for stage one
   for (genvar i = 0; i < 128; i++) begin : g_key
     assign dq_match[i] = (tag_stream[i] == dq_stream) & (tag_seq[i] == dq_seq[7:0]);
+  end
+
+  // A record of a stream with a stream write pending stays in stage one
+  // until the new context is loaded. Records deposited meanwhile would
+  // otherwise join the flush, which then never ends under steady traffic.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      dr_blocked <= 1'b0;
+    end else begin
+      dr_blocked <= load_busy_next & ((dq_move ? dq_stream : dr_stream) == cfg_slot);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1036,6 +1049,7 @@ module npm_tracker #(
 
   assign pend_active_next = cfg_pend | (pend_active & ~pend_finish & ~skip_reached);
   assign pend_load_next   = cfg_pend ? config_write : pend_load;
+  assign load_busy_next   = (pend_active_next & pend_load_next) | (pend_finish & pend_load) | load_pending | load_wait;
   assign dh_next_valid    = dr_move | (dh_valid & ~dh_go);
   assign dh_next_stream   = dr_move ? dr_stream : dh_stream;
 
