@@ -94,6 +94,8 @@ module npm_tracker #(
   logic                     load_pending;
   logic                     load_wait;
   logic                     load_apply;
+  logic                     load_busy_next;
+  logic                     dr_blocked;
 
   // tag array
   logic [127:0]             tag_valid;
@@ -101,6 +103,7 @@ module npm_tracker #(
   logic [127:0][7:0]        tag_seq;
   logic [127:0]             flag_wait;
   logic [127:0]             flag_over;
+  logic [127:0]             parked;
   logic [127:0]             member;
   logic [127:0]             member_next;
   logic [127:0]             member_vector;
@@ -318,6 +321,19 @@ module npm_tracker #(
   logic [8:0]               dr_count;
   logic [15:0]              dr_target_distance;
   logic                     dh_behind;
+  logic [127:0]             dq_match;
+  logic [127:0]             dr_match;
+  logic [127:0]             dh_drop;
+  logic                     dr_held;
+  logic                     dr_taken;
+  logic                     dr_unparked;
+  logic                     dh_held;
+  logic                     dh_copy;
+  logic                     dh_park;
+  logic [127:0]             r1_match;
+  logic [127:0]             unpark_request;
+  logic                     unpark_any;
+  logic [6:0]               unpark_slot;
 
   // Two free immediate entries cover the record in stage two and this one.
   // Stage one holds while a command waits, so that stage two is empty when
@@ -325,7 +341,7 @@ module npm_tracker #(
   assign imm_room  = (imm_count <= 4'(IMMEDIATE_DEPTH - 2));
   assign order_pop = (owed != '0) & ~order_empty & (~dq_valid | dq_move);
   assign dq_move   = dq_valid & (~dr_valid | dr_move);
-  assign dr_move   = dr_valid & ~cfg_pending & ~cfg_apply & imm_room;
+  assign dr_move   = dr_valid & ~cfg_pending & ~cfg_apply & imm_room & ~dr_blocked;
 
   // The deposited record waits a cycle in a register ahead of stage one, so
   // that the read port's select starts from registers.
@@ -351,12 +367,29 @@ module npm_tracker #(
     end
   end
 
+  // slots that hold the key of the record in this stage, kept for stage one
+  for (genvar i = 0; i < 128; i++) begin : g_key
+    assign dq_match[i] = (tag_stream[i] == dq_stream) & (tag_seq[i] == dq_seq[7:0]);
+  end
+
+  // A record of a stream with a stream write pending stays in stage one
+  // until the new context is loaded. Records deposited meanwhile would
+  // otherwise join the flush, which then never ends under steady traffic.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      dr_blocked <= 1'b0;
+    end else begin
+      dr_blocked <= load_busy_next & ((dq_move ? dq_stream : dr_stream) == cfg_slot);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (dq_move) begin
       dr_slot    <= dq_slot;
       dr_stream  <= dq_stream;
       dr_seq     <= dq_seq;
       dr_arrival <= dq_arrival;
+      dr_match   <= dq_match;
     end
   end
 
@@ -391,6 +424,16 @@ module npm_tracker #(
   assign dr_stepped  = (dr_current & advance) | (dr_head & go_found);
   assign dr_jumped   = dr_current & leave & move;
 
+  // Only one slot of a key is searchable. The key is held by a searchable
+  // slot that stays so after this cycle: the slot in release stage one and a
+  // class-cycle record turning stale are left out, and so is a slot of the
+  // key released now. A slot of the key unparked now holds it as well.
+  assign dh_drop     = (dh_go & dh_tentative & dh_stale) ? (128'd1 << dh_slot) : '0;
+  assign dr_taken    = (go_cur & dr_current & (dr_seq[7:0] == cur_next[7:0]))
+                       | (go_found & dr_head & (dr_seq[7:0] == head_next[7:0]));
+  assign dr_unparked = unpark_any & (r1_stream == dr_stream) & (r1_key[7:0] == dr_seq[7:0]);
+  assign dr_held     = (|(dr_match & tag_valid & ~freed & ~dh_drop) & ~dr_taken) | dr_unparked;
+
   // distance classes for the three keys this cycle can leave, picked by the
   // drain's late decision
   assign dr_target_distance = dr_seq - cfg_target;
@@ -417,7 +460,8 @@ module npm_tracker #(
       dh_slot      <= dr_slot;
       dh_stream    <= dr_stream;
       dh_ordered   <= dr_ordered;
-      dh_tentative <= dr_ordered & ~dr_distance[15];
+      dh_tentative <= dr_ordered & ~dr_distance[15] & ~dr_held;
+      dh_held      <= dr_held;
       if (dr_jumped) begin
         dh_zero   <= (dr_target_distance == '0);
         dh_behind <= dr_target_distance[15];
@@ -447,7 +491,11 @@ module npm_tracker #(
 
   // done stage two: classify and count
   assign dh_go        = dh_valid & ~cfg_apply;
-  assign dh_stale     = dh_ordered & dh_behind;
+  // a record within the span whose key is held is a copy and is written at
+  // once; one 96 or more ahead waits parked until the holder leaves
+  assign dh_copy      = dh_held & ~dh_far;
+  assign dh_park      = dh_ordered & dh_held & dh_far & ~dh_behind;
+  assign dh_stale     = dh_ordered & (dh_behind | dh_copy);
   assign dh_release   = r1_wait & (r1_stream == dh_stream);
   assign held_release = r1_wait & ~r1_over;
 
@@ -455,8 +503,8 @@ module npm_tracker #(
   assign limit_full   = dh_limit_reached & ~(dh_limit_exact & dh_release);
   assign cap_full     = (held > 7'(SPAN)) | ((held == 7'(SPAN)) & ~held_release);
 
-  assign dh_wake      = dh_ordered & dh_zero;
-  assign dh_wait      = dh_ordered & ~dh_zero & ~dh_behind;
+  assign dh_wake      = dh_ordered & dh_zero & ~dh_held;
+  assign dh_wait      = dh_ordered & ~dh_zero & ~dh_behind & ~dh_copy;
   assign dh_over      = dh_wait & (dh_far | limit_full | cap_full);
   assign dh_immediate = ~dh_ordered | dh_stale;
 
@@ -478,11 +526,28 @@ module npm_tracker #(
     end else begin
       for (int i = 0; i < 128; i++) begin
         if (dr_move && dr_slot == 7'(i)) begin
-          tag_valid[i] <= dr_ordered & ~dr_distance[15];
-        end else if (dh_go && dh_slot == 7'(i) && dh_tentative != (dh_ordered & ~dh_stale)) begin
-          tag_valid[i] <= dh_ordered & ~dh_stale;
+          tag_valid[i] <= dr_ordered & ~dr_distance[15] & ~dr_held;
+        end else if (dh_go && dh_slot == 7'(i) && dh_tentative != (dh_ordered & ~dh_stale & ~dh_held)) begin
+          tag_valid[i] <= dh_ordered & ~dh_stale & ~dh_held;
         end else if (r1_valid && r1_slot == 7'(i)) begin
           tag_valid[i] <= 1'b0;
+        end else if (unpark_any && unpark_slot == 7'(i)) begin
+          tag_valid[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // parked slots, one of which takes the key when its holder has left
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      parked <= '0;
+    end else begin
+      for (int i = 0; i < 128; i++) begin
+        if (dh_go && dh_slot == 7'(i)) begin
+          parked[i] <= dh_park;
+        end else if (unpark_any && unpark_slot == 7'(i)) begin
+          parked[i] <= 1'b0;
         end
       end
     end
@@ -763,7 +828,7 @@ module npm_tracker #(
     assign cmp_head2[i]   = stream_head[i] & (tag_seq[i] == head_next2[7:0]);
     assign cmp_second[i]  = stream_second & (tag_seq[i] == second_next[7:0]);
     assign cmp_second1[i] = stream_second & (tag_seq[i] == second_next1);
-    assign member_cur[i]  = member_vector[i] & tag_valid[i];
+    assign member_cur[i]  = member_vector[i] & (tag_valid[i] | parked[i]);
   end
 
   // insert compare against every key of this cycle
@@ -834,8 +899,8 @@ module npm_tracker #(
 
   // A flush steps while records that waited when it began, or when an
   // overflow moved it on, remain. Released in order, the last of them is the
-  // furthest, so this is the flush end. A pending skip or stream write keeps
-  // it going to the number before the target, or while any record waits.
+  // furthest, so this is the flush end. A pending skip keeps it going until
+  // it reaches the target, and a pending stream write while any record waits.
   assign step_ok     = cur_flush & cur_more & (cur_load | cur_skip | cur_members);
 
   assign go_cur   = ~stall & cur_valid & hit_cur_any;
@@ -954,6 +1019,7 @@ module npm_tracker #(
     end
   end
 
+  logic                     flush_start;
   logic                     mark;
   logic [SW-1:0]            mark_stream;
 
@@ -983,18 +1049,19 @@ module npm_tracker #(
 
   assign pend_active_next = cfg_pend | (pend_active & ~pend_finish & ~skip_reached);
   assign pend_load_next   = cfg_pend ? config_write : pend_load;
+  assign load_busy_next   = (pend_active_next & pend_load_next) | (pend_finish & pend_load) | load_pending | load_wait;
   assign dh_next_valid    = dr_move | (dh_valid & ~dh_go);
   assign dh_next_stream   = dr_move ? dr_stream : dh_stream;
 
   always_ff @(posedge clk) begin
     if (go_head) begin
-      cur_flush <= flush[head_stream] | (mark & (mark_stream == head_stream));
+      cur_flush <= flush[head_stream] | (flush_start & (mark_stream == head_stream));
       cur_more  <= more_head;
       cur_load  <= pend_active_next & pend_load_next & (cfg_slot == head_stream);
       cur_skip  <= pend_active_next & ~pend_load_next & (cfg_slot == head_stream);
       hold      <= dh_next_valid & (dh_next_stream == head_stream);
     end else begin
-      cur_flush <= flush[cur_stream] | (mark & (mark_stream == cur_stream));
+      cur_flush <= flush[cur_stream] | (flush_start & (mark_stream == cur_stream));
       cur_more  <= more_cur;
       cur_load  <= pend_active_next & pend_load_next & (cfg_slot == cur_stream);
       cur_skip  <= pend_active_next & ~pend_load_next & (cfg_slot == cur_stream);
@@ -1049,9 +1116,11 @@ module npm_tracker #(
   end
 
   // flush state: a flush starts, or an overflow moves it on, by marking every
-  // waiting record of the stream
+  // waiting record of the stream. A skip marks none, because the records at
+  // or beyond its target keep waiting; its own steps end at the target.
 
-  assign mark        = cfg_flush | (dh_go & dh_over);
+  assign flush_start = cfg_flush | (dh_go & dh_over);
+  assign mark        = config_write | (dh_go & dh_over);
   assign mark_stream = stream_c;
 
   always_comb begin
@@ -1077,7 +1146,7 @@ module npm_tracker #(
       gap   <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        if (mark && mark_stream == SW'(s)) begin
+        if (flush_start && mark_stream == SW'(s)) begin
           flush[s] <= 1'b1;
         end else if (finish && cur_stream == SW'(s)) begin
           flush[s] <= 1'b0;
@@ -1116,6 +1185,7 @@ module npm_tracker #(
 
   always_ff @(posedge clk) begin
     r1_slot   <= rel_slot;
+    r1_match  <= go_cur ? vector_cur : vector_head;
     r1_stream <= rel_stream;
     r1_gap    <= rel_gap;
     r1_stale  <= rel_stale;
@@ -1203,6 +1273,15 @@ module npm_tracker #(
     r2_index  <= r1_index + 16'd1;
   end
   assign freed    = r1_valid ? (128'd1 << r1_slot) : '0;
+
+  // the released record's key goes to one slot parked behind it
+  assign unpark_request = (r1_valid & r1_check) ? (r1_match & parked) : '0;
+
+  npm_tracker_encode u_unpark_encode (
+    .request (unpark_request),
+    .any     (unpark_any),
+    .index   (unpark_slot)
+  );
 
   npm_coalescer u_coalescer (
     .clk         (clk),
