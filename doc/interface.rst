@@ -375,7 +375,7 @@ A write to ``ARG0`` to ``ARG3`` or ``COMMAND`` while a command is busy is held u
      - stream
      - target sequence in bits 15:0 of ``ARG``
 
-Opcodes 0 and 8 to 15 do nothing and complete at once without reaching a slice. Stream commands to a stream past the table complete at once as well. Every other command is sent to its slice and answered with four words. A match or descriptor command waits while the clearing sweep runs or BIST mode is on, and the slice applies it in one cycle taken from its header pipeline. The slice replies to a match or descriptor read 4 cycles after the last command word. A ``SKIP`` completes when the drain reaches its target, and a ``STREAM_WRITE`` three cycles after the flush of the stream's waiting records ends. A header that reaches the match read in an earlier cycle sees the old entry, and one that reaches it later sees the new one, so a put that arrives as software changes its entry may take either. A stream write or skip to a stream being released takes effect between two records.
+Opcodes 0 and 8 to 15 do nothing and complete at once without reaching a slice. Stream commands to a stream past the table complete at once as well. Every other command is sent to its slice and answered with four words. A match or descriptor command waits while the clearing sweep runs or BIST mode is on, so one issued in BIST mode is applied after the exit sweep. The slice applies it in one cycle taken from its header pipeline. The slice replies to a match or descriptor read 4 cycles after the last command word. A ``SKIP`` completes when the drain reaches its target, and a ``STREAM_WRITE`` three cycles after the flush of the stream's waiting records ends. A header that reaches the match read in an earlier cycle sees the old entry, and one that reaches it later sees the new one, so a put that arrives as software changes its entry may take either. A stream write or skip to a stream being released takes effect between two records.
 
 .. list-table:: Match entry (34 bits)
    :header-rows: 1
@@ -493,6 +493,6 @@ The instruction register is four bits wide and captures 0001. Unused codes selec
    * - 31:25
      - zero
 
-Setting enable puts the block in BIST mode. It lowers ``net_hdr_ready`` at once, keeps accepting flits until every accepted header has all its flits, then lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified and the block has been quiet for 16 cycles. Records that still wait for a missing predecessor are discarded. Each update of the register with enable and start both set then starts a run, which applies March C- to all 56 memories at once: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data backgrounds are all zeros and all ones. The reorder buffers take addresses 0 to 127 and skip the rest. A run takes about 2,640 cycles, from the clearing of the fail bits to done. Done and fail are sticky and readable through the TAP and ``BIST_RESULT``. Clearing enable, ``trst_n`` or Test-Logic-Reset ends BIST mode, aborting a run in progress. The block then clears the match and descriptor tables and the reorder tags in a 256-cycle sweep, and raises the receive readies. Stream contexts are kept, with their waiting counts and flush state cleared.
+Setting enable puts the block in BIST mode, which ``STATUS`` bit 1 shows from the cycle after the enable reaches the core, through the drain, until the exit sweep has ended. The block lowers ``net_hdr_ready`` at once, keeps accepting flits until every accepted header has all its flits, then lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified and the block has been quiet for 16 cycles. Records that still wait for a missing predecessor are discarded. Each update of the register with enable and start both set then starts a run, which applies March C- to all 56 memories at once: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data backgrounds are all zeros and all ones. The reorder buffers take addresses 0 to 127 and skip the rest. A run takes about 2,640 cycles, from the clearing of the fail bits to done. Done and fail are sticky and readable through the TAP and ``BIST_RESULT``. Clearing enable, ``trst_n`` or Test-Logic-Reset ends BIST mode, aborting a run in progress. The block then clears the match and descriptor tables and the reorder tags in a 256-cycle sweep, and raises the receive readies. Stream contexts are kept, with their waiting counts and flush state cleared.
 
 A start issued during traffic takes effect when the block has drained as above. Match and descriptor contents do not survive BIST, so software rewrites them afterwards.

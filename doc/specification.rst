@@ -122,12 +122,12 @@ The AXI4-Lite slave and the registers sit in the north strip on ``ctl_clk``. The
 
 A write to ``COMMAND`` raises a request level, which the command sequencer on ``clk`` answers with an acknowledge level, in a four-phase handshake. ``STATUS`` bit 4 is the request OR the acknowledge, and writes to ``ARG0`` to ``ARG3`` and ``COMMAND`` are held while it is set. Opcodes 0 and 8 to 15 complete at once without reaching a slice. For the others the sequencer sends a configuration message to the target slice on the configuration bus, which runs on ``clk`` in both strips: the low 18 bits of ``COMMAND`` and then ``ARG0`` to ``ARG3`` in five consecutive cycles. Every command sent to a slice gets four reply words in consecutive cycles. The word is selected into one register before the slice-side copies load it, and the reply words are gathered from the slice-side reply registers into one register before the sequencer takes them, so that neither path crosses the die and passes logic in the same cycle. The ``RESULT`` registers are on ``clk``, reset by the core reset, and loaded from the reply words only for the read opcodes, before ``STATUS`` bit 4 falls. One command is outstanding at a time.
 
-A match or descriptor command takes one S0 cycle from the slice's header pipeline, and waits while the clearing sweep runs or BIST mode is on. A read replies 4 cycles after the last command word. Stream commands go to the reorder tracker. A skip reports done when the drain reaches its target, and a stream write three stall cycles after its flush ends. A stream command to a stream number of ``STREAMS`` or more completes at once in the slice.
+While BIST mode is on, from the cycle after the enable reaches the controller until the exit sweep has ended, the top holds a match or descriptor command ahead of the command sequencer, so the command reaches its slice after that sweep. In the slice such a command takes one S0 cycle from the header pipeline, and waits while the clearing sweep runs or ``bist_en`` is high. A read replies 4 cycles after the last command word. Stream commands go to the reorder tracker. A skip reports done when the drain reaches its target, and a stream write three stall cycles after its flush ends. A stream command to a stream number of ``STREAMS`` or more completes at once in the slice.
 
 TAP and BIST controller
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The TAP runs on ``tck`` and holds the instruction register, IDCODE, BYPASS, the 2-bit BIST control register and the 32-bit BIST status register (Interface, Memory BIST and the TAP). The BIST controller runs on ``clk`` at the top. When the enable is set it holds the ingress and waits until the block has been quiet for 16 consecutive cycles: the ingress drained, every put number returned, the merge and egress empty and every slice idle. It then enters BIST mode, in which the collars own the memory ports. Each update of the BIST control register with enable and start set starts a run. The controller clears the fail bits, waits 32 cycles, steps through March C- and broadcasts one operation a cycle (write or read, data background, address) to all eight slices over a pipelined bus of equal latency to every slice. It sets done 32 cycles after the last operation, so that the last compares have come back, and stays in BIST mode. It collects each slice's sticky fail bits and first failure, and when several slices report their first failure in the same cycle, the lowest-numbered slice is captured. Leaving BIST mode, after a run or during one, starts the clearing sweep in every slice, and the receive readies rise only when every slice is ready again.
+The TAP runs on ``tck`` and holds the instruction register, IDCODE, BYPASS, the 2-bit BIST control register and the 32-bit BIST status register (Interface, Memory BIST and the TAP). The BIST controller runs on ``clk`` at the top. When the enable is set it holds the ingress and waits until the block has been quiet for 16 consecutive cycles: the ingress drained, every put number returned, the merge and egress empty and every slice idle. It then raises ``bist_en``, with which the collars own the memory ports. Each update of the BIST control register with enable and start set starts a run. The controller clears the fail bits, waits 32 cycles, steps through March C- and broadcasts one operation a cycle (write or read, data background, address) to all eight slices over a pipelined bus of equal latency to every slice. It sets done 32 cycles after the last operation, so that the last compares have come back, and stays in BIST mode. It collects each slice's sticky fail bits and first failure, and when several slices report their first failure in the same cycle, the lowest-numbered slice is captured. Leaving BIST mode, after a run or during one, starts the clearing sweep in every slice, and the receive readies rise only when every slice is ready again.
 
 Slice boundary
 --------------

@@ -589,13 +589,20 @@ module npm (
   logic control_arready;
   logic control_rvalid;
   logic control_request;
+  logic command_hold;
+  logic table_command;
 
   assign axil_awready    = control_awready & control_open;
   assign axil_wready     = control_wready & control_open;
   assign axil_bvalid     = control_bvalid & control_open;
   assign axil_arready    = control_arready & control_open;
   assign axil_rvalid     = control_rvalid & control_open;
-  assign command_request = control_request & control_open;
+
+  // A match or descriptor command is held here while BIST mode is on, so that it reaches its slice
+  // after the exit sweep. The hold acts only while the acknowledge is low, so a command already
+  // taken still completes its handshake.
+  assign table_command   = (command[3:0] >= 4'd1) & (command[3:0] <= 4'd4);
+  assign command_request = control_request & control_open & (command_acknowledge | ~(command_hold & table_command));
 
   npm_control u_control (
     .clk                 (ctl_clk),
@@ -676,6 +683,7 @@ module npm (
     .puts_returned    (puts_returned),
     .egress_idle      (egress_idle & merge_idle),
     .hold             (hold),
+    .command_hold     (command_hold),
     .open             (open),
     .core_status      (core_status),
     .slice_idle       (idle),

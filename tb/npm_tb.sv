@@ -712,9 +712,7 @@ module npm_tb;
     stop_run();
   endtask
 
-  task automatic command(int opcode, int slice, int index, int way, bit [127:0] args, int arg_words,
-                         output bit [127:0] result);
-    bit [31:0] status;
+  task automatic command_post(int opcode, int slice, int index, int way, bit [127:0] args, int arg_words);
     for (int i = 0; i < arg_words; i++) begin
       if (!arg_known[i] || arg_cache[i] != args[32*i +: 32]) begin
         axil_write(REG_ARG0 + 16'(4 * i), args[32*i +: 32]);
@@ -723,6 +721,12 @@ module npm_tb;
       end
     end
     axil_write(REG_COMMAND, {14'h0, 2'(way), 8'(index), 1'b0, 3'(slice), 4'(opcode)});
+  endtask
+
+  task automatic command(int opcode, int slice, int index, int way, bit [127:0] args, int arg_words,
+                         output bit [127:0] result);
+    bit [31:0] status;
+    command_post(opcode, slice, index, way, args, arg_words);
     wait_command(status);
     result = '0;
     if (opcode == OP_MATCH_READ || opcode == OP_DESC_READ || opcode == OP_STREAM_READ) begin
@@ -1962,12 +1966,28 @@ module npm_tb;
     check(result[33:0] == 0, $sformatf("match entry not cleared %s", what));
   endtask
 
+  // a table write issued in BIST mode stays busy
+  task automatic bist_held_command(int opcode, int slice, int index, int way, bit [63:0] value, string what);
+    bit [31:0] status;
+    axil_read(REG_STATUS, status);
+    check(status[1], $sformatf("STATUS %h before %s, BIST mode not shown", status, what));
+    command_post(opcode, slice, index, way, {64'h0, value}, 2);
+    for (int i = 0; i < 4; i++) begin
+      cycles(20);
+      axil_read(REG_STATUS, status);
+      check(status[4], $sformatf("%s completed in BIST mode, STATUS %h", what, status));
+    end
+  endtask
+
   task automatic test_bist();
     bit [63:0] captured;
     bit [31:0] word;
+    bit [127:0] result;
     int start;
     int done_at;
     int header_count;
+    bit [32:0] held_entry = match_entry(1, 8'hEE, 16'h7777, 7'd9);
+    bit [63:0] held_desc = 64'h00A5_1234_5678_9ABC;
 
     setup_basic(60);
     send_basic(40, 64);
@@ -1988,9 +2008,15 @@ module npm_tb;
     axil_read(REG_STATUS, word);
     check(word[3:0] == 4'b0110, $sformatf("STATUS %h in BIST mode after a run", word));
     check(!net_hdr_ready, "net_hdr_ready high in BIST mode");
+    bist_held_command(OP_MATCH_WRITE, 5, 17, 3, 64'(held_entry), "a match write");
     bist_control(2'b00);
     model.clear_tables();
+    model.match_write(5, 17, 3, held_entry);
     wait_header_ready(600, "BIST exit");
+    wait_command(word);
+    command(OP_MATCH_READ, 5, 17, 3, '0, 0, result);
+    check(result[33:0] == model.match_read(5, 17, 3), $sformatf("match write issued in BIST mode reads %h, expected %h",
+                                                                 result[33:0], model.match_read(5, 17, 3)));
     expect_register(REG_STATUS, 32'h5, "STATUS after BIST exit");
     check_tables_cleared("after BIST");
     forget_arguments();
@@ -2008,6 +2034,7 @@ module npm_tb;
     cycles(40);
     check(!net_hdr_ready, "net_hdr_ready high after a BIST start");
     check(net_pld_ready, "payload of an accepted put not taken during BIST preparation");
+    bist_held_command(OP_DESC_WRITE, 2, 200, 0, held_desc, "a descriptor write during the drain");
     send_next(basic[1][1], 0, 32);
     cycles(20);
     payload_hold = 0;
@@ -2031,7 +2058,12 @@ module npm_tb;
     npm_memory_fault_pkg::clear();
     bist_control(2'b00);
     model.clear_tables();
+    model.desc_write(2, 200, held_desc);
     wait_header_ready(600, "BIST exit");
+    wait_command(word);
+    command(OP_DESC_READ, 2, 200, 0, '0, 0, result);
+    check(result[63:0] == held_desc, $sformatf("descriptor write issued during the drain reads %h, expected %h",
+                                               result[63:0], held_desc));
     wait_sent();
     wait_quiet();
     setup_tables(60);

@@ -10,6 +10,7 @@ module npm_bist (
   input  logic        puts_returned,
   input  logic        egress_idle,
   output logic        hold,
+  output logic        command_hold,
   output logic        open,
   output logic [3:0]  core_status,
 
@@ -267,6 +268,15 @@ module npm_bist (
   end
 
   assign hold = (state != FUNCTIONAL);
+
+  // table commands wait from the drain until the exit sweep has ended
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_hold <= 1'b0;
+    end else begin
+      command_hold <= (state != FUNCTIONAL);
+    end
+  end
 
   // results
   logic       done;
