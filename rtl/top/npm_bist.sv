@@ -331,9 +331,9 @@ module npm_bist (
   // The fields pass one register, fields_q, on their way into the word: they
   // select among the slice-side failure registers, and from those into the
   // word in one cycle run top-r26 missed setup by up to 383.2 ps with global
-  // routing's parasitics. The word's done bit is set two cycles after done,
-  // when fields_q already holds the final fields.
-  logic        done_settled;
+  // routing's parasitics. The word's done bit is set three cycles after done,
+  // one cycle after the word has taken the final fields from fields_q.
+  logic [1:0]  done_settled;
   logic [23:0] fields;
   logic [23:0] fields_q;
 
@@ -346,13 +346,13 @@ module npm_bist (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_settled <= 1'b0;
+      done_settled <= 2'd0;
       fields_q     <= 24'd0;
       status       <= 25'd0;
     end else begin
-      done_settled <= done;
+      done_settled <= {done_settled[0], done};
       fields_q     <= fields;
-      status[0]    <= done & done_settled;
+      status[0]    <= done & done_settled[1];
       if (!status[0]) begin
         status[24:1] <= fields_q;
       end
