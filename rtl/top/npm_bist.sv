@@ -32,7 +32,7 @@ module npm_bist (
   // test clock crossings
   logic enable;
   logic start_level;
-  logic start_seen;
+  logic [2:0] start_history;
   logic start_pending;
   logic enable_before;
 
@@ -152,15 +152,19 @@ module npm_bist (
     op_background = (element == 3'd2) | (element == 3'd4) ? (phase == 1'b0) : ((element == 3'd1) | (element == 3'd3)) & phase;
   end
 
+  // Enable and the start toggle of one update cross on separate synchronizers. Each path is
+  // bounded to one core period, so with clock skew and a cycle of metastability the toggle can
+  // arrive up to three cycles ahead of its enable. Its change is taken two cycles late, which
+  // leaves it at most one cycle ahead, as the clearing below allows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_seen    <= 1'b0;
+      start_history <= 3'd0;
       start_pending <= 1'b0;
       enable_before <= 1'b0;
     end else begin
-      start_seen    <= start_level;
+      start_history <= {start_history[1:0], start_level};
       enable_before <= enable;
-      if (start_level != start_seen) begin
+      if (start_history[2] != start_history[1]) begin
         start_pending <= 1'b1;
       end else if (state == PRESET || state == LEAVE || (state == FUNCTIONAL && !enable && !enable_before)) begin
         start_pending <= 1'b0;
