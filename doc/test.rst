@@ -214,8 +214,12 @@ The bist run also checks that failures are reported. When the testbench is built
      - 1, match way 2, 90, 17, 1; 1, reorder buffer high, 117, 40, 1; 3, descriptors, 90, 63, 1
      - 0x0014B48B
      - slice 1, memory 2, address 90, failing slices 1 and 3
+   * - 3
+     - 0, reorder buffer high, 40, 9, 1; 0, descriptors, 40, 5, 1
+     - 0x00025103
+     - slice 0, memory 4, address 40, failing slice 0
 
-In case 1 the read r1 of M2 finds the reorder-buffer cell at address 77 before the match-way cell at address 200, so slice 3 is reported although slice 0 also fails. Address 77 has bit 3 set, which the 128-word memories still use. In case 2 both slices fail first on the read r0 of M1 at address 90, in the same cycle, so the lower slice is reported and the failing slices show both. Slice 1 fails again in M3 and M5, last in its high reorder buffer at address 117, and its first failure must still be reported. Each case must report done with exactly the status in the table, in ``BIST_RESULT`` as well, with fail set in ``STATUS``, and its run must take at least the 2,560 cycles of its operations and stay under the limit. Both runs take about 3,290 cycles from the TAP access that starts them to done seen through the TAP.
+In case 1 the read r1 of M2 finds the reorder-buffer cell at address 77 before the match-way cell at address 200, so slice 3 is reported although slice 0 also fails. Address 77 has bit 3 set, which the 128-word memories still use. In case 2 both slices fail first on the read r0 of M1 at address 90, in the same cycle, so the lower slice is reported and the failing slices show both. Slice 1 fails again in M3 and M5, last in its high reorder buffer at address 117, and its first failure must still be reported. In case 3 two memories of slice 0 fail on the same read r0 of M1 at address 40, so the lower-numbered memory, the descriptors, is reported. Each case must report done with exactly the status in the table, in ``BIST_RESULT`` as well, with fail set in ``STATUS``, and its run must take at least the 2,560 cycles of its operations and stay under the limit. Each run takes about 3,290 cycles from the TAP access that starts it to done seen through the TAP.
 
 At-speed capture
 ----------------

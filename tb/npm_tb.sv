@@ -2056,6 +2056,12 @@ module npm_tb;
     npm_memory_fault_pkg::plant("u_slice3", "u_descriptor", 90, 63, 1'b1);
     bist_fault_run(bist_failure(1, 2, 90, 8'h0A), "cells stuck at 1 in slices 1 and 3");
     npm_memory_fault_pkg::clear();
+
+    // two memories of slice 0 fail on the same read, and the lower one is reported
+    npm_memory_fault_pkg::plant("u_slice0", "u_buffer_high", 40, 9, 1'b1);
+    npm_memory_fault_pkg::plant("u_slice0", "u_descriptor", 40, 5, 1'b1);
+    bist_fault_run(bist_failure(0, 4, 40, 8'h01), "cells stuck at 1 in two memories of slice 0");
+    npm_memory_fault_pkg::clear();
     bist_control(2'b00);
     model.clear_tables();
     model.desc_write(2, 200, held_desc);
