@@ -37,7 +37,7 @@ Clocks, resets and modes
 
 The divider flop and its bypass multiplexer sit in one wrapper next to the clock entry. The divider is held in reset only while both the core and the control reset are low, so a core reset alone does not stop the control clock and the divider still starts from a known phase after power-on. With ``test_mode`` high the multiplexer selects ``clk``, so in scan shift and at-speed capture the control registers run on ``clk`` and must close at 941.1 ps. ``ctl_clk`` is synchronous to ``clk`` and every transfer between the two domains is timed, not synchronized. A control-domain level is seen for two core cycles and a one-cycle core pulse can fall between two control edges, so no pulse crosses. The command request and acknowledge are levels in a four-phase handshake, and the core presents its status, counters and results as registers that the control domain samples. The block drives ``ctl_phase``, a registered copy of the phase, so that the AXI4-Lite master can align its own divided clock.
 
-The ``tck`` domain holds only the TAP. The BIST enable bit and a start toggle, which flips at every update of the BIST control register with enable and start set, cross into ``clk`` through two-flop synchronizers. The 25 bits of BIST status cross to ``tck`` through a two-flop synchronizer from a register on ``clk``. Its done bit rises one cycle after the other fields have settled and falls before they change, so a capture that sees done also sees the final result. The fields pass one register on their way into the word, since they select among the slice-side failure registers across the die, and the word's done bit is set two cycles after the controller's done, when that register already holds the final fields.
+The ``tck`` domain holds only the TAP. The BIST enable bit and a start toggle, which flips at every update of the BIST control register with enable and start set, cross into ``clk`` through two-flop synchronizers. Each path is bounded to one core period, so with clock skew and a cycle of metastability the toggle can reach the controller up to three cycles ahead of the enable of its update. The controller takes the toggle's change two cycles late and tolerates it one cycle ahead, so the run starts for every skew within that bound. The 25 bits of BIST status cross to ``tck`` through a two-flop synchronizer from a register on ``clk``. Its done bit rises one cycle after the other fields have settled and falls before they change, so a capture that sees done also sees the final result. The fields pass one register on their way into the word, since they select among the slice-side failure registers across the die, and the word's done bit is set three cycles after the controller's done, one cycle after the word has taken the final fields from that register.
 
 Each reset (``rst_n``, ``ctl_rst_n``, ``trst_n``) is asserted asynchronously on a two-stage synchronizer in its own domain and released through it. Two flops without reset follow each synchronizer, and all other logic uses their output as a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Assertion therefore reaches the logic two to four cycles after the pin falls and release four to five cycles after it rises, and both travel on timed paths in every mode. The core synchronizer's last stage has six copies that take the same value in the same cycle, one each for the ingress, the merge, the egress, the configuration sequencer, the BIST controller and the slices' reset flops, so that each sits among its own loads: from one flop to all of them, the paths crossed the die in one cycle. The core reset is registered once more at the top for each slice and again at the slice input. The control reset first passes a synchronizer on ``clk``, which runs while the divider is stopped, and then the one on the control clock, so its release takes up to eight control-clock cycles. At power-on the control clock is stopped while both resets are low, so the control registers keep their power-up values until it starts. The AXI4-Lite handshake outputs (``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``) and the command request to the core are therefore gated by a four-flop chain on the control clock, cleared asynchronously by the control reset request. It opens at the control edge at which the control registers leave reset, after they have taken it on the two edges before.
 
@@ -122,12 +122,12 @@ The AXI4-Lite slave and the registers sit in the north strip on ``ctl_clk``. The
 
 A write to ``COMMAND`` raises a request level, which the command sequencer on ``clk`` answers with an acknowledge level, in a four-phase handshake. ``STATUS`` bit 4 is the request OR the acknowledge, and writes to ``ARG0`` to ``ARG3`` and ``COMMAND`` are held while it is set. Opcodes 0 and 8 to 15 complete at once without reaching a slice. For the others the sequencer sends a configuration message to the target slice on the configuration bus, which runs on ``clk`` in both strips: the low 18 bits of ``COMMAND`` and then ``ARG0`` to ``ARG3`` in five consecutive cycles. Every command sent to a slice gets four reply words in consecutive cycles. The word is selected into one register before the slice-side copies load it, and the reply words are gathered from the slice-side reply registers into one register before the sequencer takes them, so that neither path crosses the die and passes logic in the same cycle. The ``RESULT`` registers are on ``clk``, reset by the core reset, and loaded from the reply words only for the read opcodes, before ``STATUS`` bit 4 falls. One command is outstanding at a time.
 
-A match or descriptor command takes one S0 cycle from the slice's header pipeline, and waits while the clearing sweep runs or BIST mode is on. The first reply word of a read is taken 5 cycles after the last command word, counted between the edges that take them at the slice ports. Stream commands go to the reorder tracker. A skip reports done when the drain reaches its target, and a stream write three stall cycles after its flush ends. A stream command to a stream number of ``STREAMS`` or more completes at once in the slice.
+While BIST mode is on, from the cycle after the enable reaches the controller until the exit sweep has ended, the top holds a match or descriptor command ahead of the command sequencer, so the command reaches its slice after that sweep. In the slice such a command takes one S0 cycle from the header pipeline, and waits while the clearing sweep runs or ``bist_en`` is high. The first reply word of a read is taken 5 cycles after the last command word, counted between the edges that take them at the slice ports. Stream commands go to the reorder tracker. A skip reports done when the drain reaches its target, and a stream write three stall cycles after its flush ends. A stream command to a stream number of ``STREAMS`` or more completes at once in the slice.
 
 TAP and BIST controller
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The TAP runs on ``tck`` and holds the instruction register, IDCODE, BYPASS, the 2-bit BIST control register and the 32-bit BIST status register (Interface, Memory BIST and the TAP). The BIST controller runs on ``clk`` at the top. When the enable is set it holds the ingress and waits until the block has been quiet for 16 consecutive cycles: the ingress drained, every put number returned, the merge and egress empty and every slice idle. It then enters BIST mode, in which the collars own the memory ports. Each update of the BIST control register with enable and start set starts a run. The controller clears the fail bits, waits 32 cycles, steps through March C- and broadcasts one operation a cycle (write or read, data background, address) to all eight slices over a pipelined bus of equal latency to every slice. It sets done 32 cycles after the last operation, so that the last compares have come back, and stays in BIST mode. It collects each slice's sticky fail bits and first failure, and when several slices report their first failure in the same cycle, the lowest-numbered slice is captured. Leaving BIST mode, after a run or during one, starts the clearing sweep in every slice, and the receive readies rise only when every slice is ready again.
+The TAP runs on ``tck`` and holds the instruction register, IDCODE, BYPASS, the 2-bit BIST control register and the 32-bit BIST status register (Interface, Memory BIST and the TAP). The BIST controller runs on ``clk`` at the top. When the enable is set it holds the ingress and waits until the block has been quiet for 16 consecutive cycles: the ingress drained, every put number returned, the merge and egress empty and every slice idle. It then raises ``bist_en``, with which the collars own the memory ports. Each update of the BIST control register with enable and start set starts a run. The controller clears the fail bits, waits 32 cycles, steps through March C- and broadcasts one operation a cycle (write or read, data background, address) to all eight slices over a pipelined bus of equal latency to every slice. It sets done 32 cycles after the last operation, so that the last compares have come back, and stays in BIST mode. It collects each slice's sticky fail bits and first failure, and when several slices report their first failure in the same cycle, the lowest-numbered slice is captured. Leaving BIST mode, after a run or during one, starts the clearing sweep in every slice, and the receive readies rise only when every slice is ready again.
 
 Slice boundary
 --------------

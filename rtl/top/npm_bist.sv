@@ -10,6 +10,7 @@ module npm_bist (
   input  logic        puts_returned,
   input  logic        egress_idle,
   output logic        hold,
+  output logic        command_hold,
   output logic        open,
   output logic [3:0]  core_status,
 
@@ -31,7 +32,7 @@ module npm_bist (
   // test clock crossings
   logic enable;
   logic start_level;
-  logic start_seen;
+  logic [2:0] start_history;
   logic start_pending;
   logic enable_before;
 
@@ -151,15 +152,19 @@ module npm_bist (
     op_background = (element == 3'd2) | (element == 3'd4) ? (phase == 1'b0) : ((element == 3'd1) | (element == 3'd3)) & phase;
   end
 
+  // Enable and the start toggle of one update cross on separate synchronizers. Each path is
+  // bounded to one core period, so with clock skew and a cycle of metastability the toggle can
+  // arrive up to three cycles ahead of its enable. Its change is taken two cycles late, which
+  // leaves it at most one cycle ahead, as the clearing below allows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_seen    <= 1'b0;
+      start_history <= 3'd0;
       start_pending <= 1'b0;
       enable_before <= 1'b0;
     end else begin
-      start_seen    <= start_level;
+      start_history <= {start_history[1:0], start_level};
       enable_before <= enable;
-      if (start_level != start_seen) begin
+      if (start_history[2] != start_history[1]) begin
         start_pending <= 1'b1;
       end else if (state == PRESET || state == LEAVE || (state == FUNCTIONAL && !enable && !enable_before)) begin
         start_pending <= 1'b0;
@@ -268,6 +273,15 @@ module npm_bist (
 
   assign hold = (state != FUNCTIONAL);
 
+  // table commands wait from the drain until the exit sweep has ended
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_hold <= 1'b0;
+    end else begin
+      command_hold <= (state != FUNCTIONAL);
+    end
+  end
+
   // results
   logic       done;
   logic       fail;
@@ -321,9 +335,9 @@ module npm_bist (
   // The fields pass one register, fields_q, on their way into the word: they
   // select among the slice-side failure registers, and from those into the
   // word in one cycle run top-r26 missed setup by up to 383.2 ps with global
-  // routing's parasitics. The word's done bit is set two cycles after done,
-  // when fields_q already holds the final fields.
-  logic        done_settled;
+  // routing's parasitics. The word's done bit is set three cycles after done,
+  // one cycle after the word has taken the final fields from fields_q.
+  logic [1:0]  done_settled;
   logic [23:0] fields;
   logic [23:0] fields_q;
 
@@ -336,13 +350,13 @@ module npm_bist (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_settled <= 1'b0;
+      done_settled <= 2'd0;
       fields_q     <= 24'd0;
       status       <= 25'd0;
     end else begin
-      done_settled <= done;
+      done_settled <= {done_settled[0], done};
       fields_q     <= fields;
-      status[0]    <= done & done_settled;
+      status[0]    <= done & done_settled[1];
       if (!status[0]) begin
         status[24:1] <= fields_q;
       end
