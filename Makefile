@@ -9,7 +9,7 @@ CI_OUT := build/ci
 # slice's placement and takes the views of that.
 TOP_SLICE_VIEWS ?= $(if $(filter ci early_top,$(MAKECMDGOALS)),place,final)
 
-.PHONY: all ci function function_slice function_top early_slice early_top floorplan_check signoff clean
+.PHONY: all ci function function_slice function_top bist_unit early_slice early_top floorplan_check signoff clean
 
 all: ci
 
@@ -27,6 +27,16 @@ function_slice:
 function_top:
 	$(SIGNOFF) run signoff/npm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/npm.function -j $(THREADS)
 
+# The BIST controller alone: the status word's done bit against its fields, and the start toggle
+# reaching the controller up to three cycles before or four after its enable. Neither shows at the
+# block's ports in a zero-delay simulation, where both synchronizers take the same cycle.
+bist_unit:
+	@mkdir -p build/bist_unit
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir build/bist_unit --top-module npm_bist_tb \
+	  -o npm_bist_tb rtl/common/npm_sync.sv rtl/top/npm_bist.sv tb/npm_bist_tb.sv > build/bist_unit/build.log 2>&1
+	build/bist_unit/npm_bist_tb | tee build/bist_unit/run.log
+	grep -q "^UNIT PASS" build/bist_unit/run.log
+
 # constraints and taps of the placed slice and of the synthesized top
 early_slice: slice_place
 	$(SIGNOFF) run signoff/npm_slice.toml --early build/npm_slice/placed.odb --out $(CI_OUT)/npm_slice.early -j $(THREADS)
@@ -36,7 +46,7 @@ early_top: top_synth
 
 floorplan_check: slice_check
 
-ci: function early_slice floorplan_check early_top
+ci: function bist_unit early_slice floorplan_check early_top
 
 # Full sign-off: both levels from the RTL to GDS, the command on each, and the project's own
 # checks of what it does not measure. Failures are listed in signoff/pending.
