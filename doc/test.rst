@@ -117,7 +117,7 @@ The instruction register is four bits wide and captures 0001. Unused codes selec
      - 32 bits, 0x14E50001, selected after Test-Logic-Reset
    * - 1000
      - ``BIST_CTRL``
-     - 2 bits: 0 enable, 1 start
+     - 2 bits: 0 enable, 1 start. Capture-DR loads the register's current value.
    * - 1001
      - ``BIST_STATUS``
      - 32 bits, captured in Capture-DR
@@ -172,7 +172,7 @@ The sequence starts from Test-Logic-Reset, with ``clk`` running at speed and ``t
    * - 3
      - shift DR 11 (enable and start)
      - 7
-     - The block lowers ``net_hdr_ready``, takes the flits still owed, lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified. The run then starts by itself. Every later update with enable and start set starts another run.
+     - The block lowers ``net_hdr_ready``, takes the flits still owed, lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified. The run then starts by itself. Every later update with enable and start set starts another run, and one made during a run takes effect when that run ends: done and fail are then cleared and another whole run follows.
    * - 4
      - wait in Run-Test/Idle
      - about 125
