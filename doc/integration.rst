@@ -69,9 +69,9 @@ The clock tree of the block reaches every flop and SRAM clock pin at most 595 ps
 Resets
 ------
 
-``rst_n`` (core), ``ctl_rst_n`` (control) and ``trst_n`` (TAP) are independent, active low and asserted asynchronously. Each is released through a synchronizer in its own domain, so its clock must run during release. A pulse must last at least four cycles of its domain, which is eight ``clk`` cycles for ``ctl_rst_n``. The control reset passes a synchronizer on ``clk`` first, so its release takes up to eight control-clock cycles. The clock divider stops only while ``rst_n`` and ``ctl_rst_n`` are both low, so a core reset alone leaves the control clock running.
+``rst_n`` (core), ``ctl_rst_n`` (control) and ``trst_n`` (TAP) are independent, active low and asserted asynchronously. ``rst_n`` and ``ctl_rst_n`` are each released through a synchronizer in their own domain, so their clocks must run during release, and a pulse must last at least four cycles of its domain, which is eight ``clk`` cycles for ``ctl_rst_n``. ``trst_n`` clears the TAP directly and needs no ``tck`` edge, and ``tms`` must be high while it rises. The control reset passes a synchronizer on ``clk`` first, so its release takes up to eight control-clock cycles. The clock divider stops only while ``rst_n`` and ``ctl_rst_n`` are both low, so a core reset alone leaves the control clock running.
 
-At power-up, all three are held low while ``clk`` and ``tck`` start, and they can then be released in any order. After ``rst_n`` is released, each slice clears its tables, and the receive readies and the AXI4-Lite address and data readies stay low until that sweep has ended (Interface, Clocks and resets, gives the bound). The network and AXI4-Lite masters need no other wait, because the block accepts nothing before it is ready. Software then writes the match entries, descriptors and stream contexts before traffic is sent to a window.
+At power-up, all three are held low while ``clk`` starts, and they can then be released in any order. ``tck`` may stay stopped while ``trst_n`` is low. After ``rst_n`` is released, each slice clears its tables, and the receive readies and the AXI4-Lite address and data readies stay low until that sweep has ended (Interface, Clocks and resets, gives the bound). The network and AXI4-Lite masters need no other wait, because the block accepts nothing before it is ready. Software then writes the match entries, descriptors and stream contexts before traffic is sent to a window.
 
 Each reset can also be asserted alone during operation. A core reset loses the puts in flight without notifying them, and the network side must then discard every put begun before the reset, so that the first header and the first flit accepted afterwards belong to the same put. A control reset loses only an AXI4-Lite transfer in progress, and the AXI4-Lite readies stay low while it is asserted. A TAP reset aborts a running BIST and otherwise leaves traffic alone.
 

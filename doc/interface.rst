@@ -30,7 +30,7 @@ Clocks and resets
 
 The control clock is `clk` divided by two inside the block. The divider stops only while both ``rst_n`` and ``ctl_rst_n`` are low. Its rising edge coincides with the rising edge of `clk` that ends a cycle in which ``ctl_phase`` is high. AXI4-Lite signals are sampled and launched on those edges only, so the master sees a 1882.2 ps clock.
 
-Every reset is released through a synchronizer in its own domain and then passes two further flops without reset before it reaches any logic. Assertion therefore takes effect two to four cycles after the pin falls, and release four to five cycles after it rises. The control reset passes a synchronizer on `clk` first, so its release takes up to eight control-clock cycles. A reset pulse must last at least four cycles of its domain.
+The core and control resets are each released through a synchronizer in their own domain and then pass two further flops without reset before they reach any logic. Assertion therefore takes effect two to four cycles after the pin falls, and release four to five cycles after it rises. The control reset passes a synchronizer on `clk` first, so its release takes up to eight control-clock cycles. A pulse of either must last at least four cycles of its domain. ``trst_n`` acts on the TAP at once, also while ``tck`` is stopped, and ``tms`` must be high while it rises.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1

@@ -49,7 +49,7 @@ Each lockup latch is a ``DLLx1`` of the neighbouring flop's threshold voltage. A
 
 A full chain takes about 100 us to load at 100 MHz. The scan shift simulation on the stitched netlists passed on every chain of both levels.
 
-Every clock gate takes ``scan_en`` on its test enable, so all gated clocks run in shift. The TAP registers are not scanned, because the TAP is the test access, and neither are the synchronizers (``npm_sync``) and the reset synchronizers (``npm_reset_sync``), because they cross clock domains or need an asynchronous reset that the scan flops do not have. The control port's hold chain (``npm_port_hold``) has an asynchronous clear for the same reason. The clock divider's flop and the phase flop beside it (``npm_clock_divider``) are left out too, since the divider flop is clocked from the clock port ahead of the tree and ``test_mode`` bypasses its output. ``trst_n`` is held low in both scan modes, which keeps the TAP in Test-Logic-Reset and the BIST enable at 0, and ``rst_n`` and ``ctl_rst_n`` are held high, so the synchronizers settle in the first shift cycles. The SRAMs are not in the chains.
+Every clock gate takes ``scan_en`` on its test enable, so all gated clocks run in shift. The TAP registers are not scanned, because the TAP is the test access, and ``trst_n`` clears them asynchronously. Neither are the synchronizers (``npm_sync``) and the reset synchronizers (``npm_reset_sync``), because they cross clock domains or need an asynchronous reset that the scan flops do not have. The control port's hold chain (``npm_port_hold``) has an asynchronous clear for the same reason. The clock divider's flop and the phase flop beside it (``npm_clock_divider``) are left out too, since the divider flop is clocked from the clock port ahead of the tree and ``test_mode`` bypasses its output. ``trst_n`` is held low in both scan modes, which keeps the TAP in Test-Logic-Reset and the BIST enable at 0, and ``rst_n`` and ``ctl_rst_n`` are held high, so the synchronizers settle in the first shift cycles. The SRAMs are not in the chains.
 
 The stitch writes a chain description, one record a line:
 

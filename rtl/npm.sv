@@ -61,7 +61,6 @@ module npm (
   // resets and clocks
   logic [5:0] core_rst_n;
   logic control_rst_n;
-  logic tap_rst_n;
   logic divider_rst_n;
   logic control_request_n;
   logic ctl_clk;
@@ -119,12 +118,6 @@ module npm (
     .clk        (ctl_clk),
     .reset_n_in (control_request_n & divider_rst_n),
     .open       (control_open)
-  );
-
-  npm_reset_sync u_tap_reset (
-    .clk         (tck),
-    .reset_n_in  (trst_n),
-    .reset_n_out (tap_rst_n)
   );
 
   // slice boundary
@@ -657,7 +650,7 @@ module npm (
 
   npm_tap u_tap (
     .tck         (tck),
-    .rst_n       (tap_rst_n),
+    .trst_n      (trst_n),
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),

@@ -183,8 +183,9 @@ set_output_delay {*}$tck_arrival -max 5000.0 [get_ports tdo]
 set_output_delay {*}$tck_arrival -min 0.0 [get_ports tdo]
 
 # resets
-# Each reset is asserted asynchronously into its synchronizer, and only the synchronized release
-# reaches the logic. The wire is bounded to one core period and has no hold check.
+# The core and control resets are asserted asynchronously into their synchronizers, and only the
+# synchronized release reaches the logic. The wire is bounded to one core period and has no hold
+# check.
 set_max_delay 941.1 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n, asynchronous assertion as above
 set_false_path -hold -from [get_ports rst_n]
@@ -192,9 +193,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 941.1 -ignore_clock_latency -from [get_ports ctl_rst_n]
 # ctl_rst_n, asynchronous assertion as above
 set_false_path -hold -from [get_ports ctl_rst_n]
-# trst_n, asynchronous assertion as above
+# trst_n clears the TAP's registers directly and is not synchronized. Its release needs no
+# recovery or removal margin against tck, because tms is high while it rises and every cleared
+# register takes its reset value again at the next edge. The wire is bounded as above.
 set_max_delay 941.1 -ignore_clock_latency -from [get_ports trst_n]
-# trst_n, asynchronous assertion as above
+# trst_n, release untimed against tck as above
 set_false_path -hold -from [get_ports trst_n]
 
 # test clock crossings

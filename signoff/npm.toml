@@ -63,10 +63,10 @@ from = ["u_bist.status", "u_tap.bist_start", "u_tap.control[0]"]
 reason = "the BIST enable bit and start toggle enter clk, and the BIST status register enters tck, each through a two-flop synchronizer; the status's done bit rises after the other fields have settled"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["trst_n"]
-to = ["u_tap_reset.held", "u_tap_reset.meta"]
-reason = "the TAP reset is asserted asynchronously on a two-stage synchronizer on tck and released through it"
+to = ["u_tap.*"]
+reason = "trst_n clears the TAP's registers asynchronously, as IEEE 1149.1 requires, and is not synchronized. tms is high while it rises, so every cleared register takes its reset value again at the next tck edge whenever the release falls (Specification, Clocks, resets and modes)"
 
 [[crossing]]
 scheme = "reset"

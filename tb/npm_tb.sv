@@ -46,10 +46,12 @@ module npm_tb;
     end
   end
 
-  // tck is unrelated to clk and starts at an odd offset
+  // tck is unrelated to clk and starts at an odd offset; tck_stopped holds it low
+  bit tck_stopped = 0;
+
   initial begin
     #7.3;
-    forever #10 tck = ~tck;
+    forever #10 tck = tck_stopped ? 1'b0 : ~tck;
   end
 
   // device under test
@@ -2090,6 +2092,54 @@ module npm_tb;
     tap_data(32, 0, captured);
     check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after Test-Logic-Reset reads %h", captured[31:0]));
     expect_register(REG_BIST_RESULT, 0, "BIST_RESULT");
+
+    test_reset_with_core(0, "with TCK stopped");
+    test_reset_with_core(1, "released before four TCK cycles");
+  endtask
+
+  // With the BIST enable set, trst_n falls together with the core and control resets, which are
+  // released 20 cycles later while trst_n stays low. The TAP must be in Test-Logic-Reset at once,
+  // whether TCK runs or not, so the block comes up out of BIST mode after a single sweep.
+  task automatic test_reset_with_core(bit tck_running, string what);
+    bit [63:0] captured;
+    bit out;
+
+    bist_control(2'b01);
+    cycles(200);
+    check(!net_hdr_ready, "net_hdr_ready high with the BIST enable set");
+    if (!tck_running) begin
+      @(negedge tck);
+      tck_stopped = 1;
+    end
+
+    @(negedge clk);
+    tms = 1;
+    trst_n = 0;
+    rst_n = 0;
+    ctl_rst_n = 0;
+    core_quiet = 1;
+    core_quiet_from = cycle + 5;
+    core_quiet_until = cycle + 1000000;
+    bench_core_reset();
+    cycles(20);
+    rst_n = 1;
+    ctl_rst_n = 1;
+    core_quiet_until = cycle + 4;
+    core_quiet = 0;
+    wait_header_ready(270, $sformatf("reset release with trst_n low, %s", what));
+    forget_arguments();
+    expect_register(REG_STATUS, 32'h1, $sformatf("STATUS with trst_n low, %s", what));
+    cycles(300);
+    check(net_hdr_ready, $sformatf("net_hdr_ready fell again with trst_n low, %s", what));
+
+    // TAP back in use
+    tck_stopped = 0;
+    repeat (4) @(negedge tck);
+    trst_n = 1;
+    repeat (6) @(negedge tck);
+    tap_step(0, 0, out);
+    tap_data(32, 0, captured);
+    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after trst_n %s reads %h", what, captured[31:0]));
   endtask
 
   // the ring port held back while deposits and headers keep coming

@@ -1,6 +1,6 @@
 module npm_tap (
   input  logic        tck,
-  input  logic        rst_n,
+  input  logic        trst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -55,8 +55,11 @@ module npm_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
-    if (!rst_n) begin
+  // The TAP is not scanned, so trst_n clears it asynchronously and TCK need not run. The release
+  // is not synchronized: tms is high while trst_n rises, so every cleared register takes its
+  // reset value again at the next edge.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       state <= RESET;
     end else begin
       state <= state_next;
@@ -67,8 +70,10 @@ module npm_tap (
   logic [3:0] ir_shift;
   logic [3:0] instruction;
 
-  always_ff @(posedge tck) begin
-    if (!rst_n || state == RESET) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IDCODE;
+    end else if (state == RESET) begin
       instruction <= IDCODE;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
@@ -121,8 +126,10 @@ module npm_tap (
   assign dr_out = dr_shift[0];
 
   // BIST control, cleared in Test-Logic-Reset
-  always_ff @(posedge tck) begin
-    if (!rst_n || state == RESET) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      control <= 2'd0;
+    end else if (state == RESET) begin
       control <= 2'd0;
     end else if (state == UPDATE_DR && select_control) begin
       control <= dr_shift[1:0];
@@ -130,8 +137,8 @@ module npm_tap (
   end
 
   // each update with enable and start set flips the start toggle
-  always_ff @(posedge tck) begin
-    if (!rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       start_toggle <= 1'b0;
     end else if (state == UPDATE_DR && select_control && dr_shift[1:0] == 2'b11) begin
       start_toggle <= !start_toggle;
@@ -142,8 +149,8 @@ module npm_tap (
   assign bist_start  = start_toggle;
 
   // tdo leaves on the falling edge
-  always_ff @(negedge tck) begin
-    if (!rst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];
