@@ -173,7 +173,7 @@ if {$SIGNOFF_MODE ne "shift" && $hops_stitched} {
   }
 }
 
-# test access port; tdo leaves on the falling edge of tck
+# test access port; tdo and the update registers change on the falling edge of tck
 # Like every other budget, half a test clock period counts from the mean arrival of tck at its
 # registers: counted from the pin, the budgets stood 0.11 ns off at SS (run top-r21 sign-off).
 set tck_arrival [at_mean_arrival tck]

@@ -46,12 +46,13 @@ module npm_tb;
     end
   end
 
-  // tck is unrelated to clk and starts at an odd offset; tck_stopped holds it low
+  // tck is unrelated to clk and starts at an odd offset, and tck_stopped holds it low
   bit tck_stopped = 0;
+  real tck_half_ns = 10.0;
 
   initial begin
     #7.3;
-    forever #10 tck = tck_stopped ? 1'b0 : ~tck;
+    forever #(tck_half_ns) tck = tck_stopped ? 1'b0 : ~tck;
   end
 
   // device under test
@@ -903,6 +904,13 @@ module npm_tb;
         error("tdo not 0 outside Shift-IR and Shift-DR");
       tap_state <= tap_next(tap_state, tms);
     end
+  end
+
+  // clk edges counted at the last falling TCK edge in Update-DR
+  int update_dr_fall = 0;
+
+  always @(negedge tck) begin
+    if (tap_state == TAP_UPDATE_DR) update_dr_fall = cycle;
   end
 
   task automatic tap_step(bit m, bit d, output bit out);
@@ -2093,8 +2101,48 @@ module npm_tb;
     check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after Test-Logic-Reset reads %h", captured[31:0]));
     expect_register(REG_BIST_RESULT, 0, "BIST_RESULT");
 
+    test_update_edge();
     test_reset_with_core(0, "with TCK stopped");
     test_reset_with_core(1, "released before four TCK cycles");
+  endtask
+
+  // BIST_CTRL is loaded on the falling TCK edge in Update-DR. TCK is slowed to a 294 ns half
+  // period from that edge on, which sets it well apart from the rising edge that leaves the state.
+  task automatic test_update_edge();
+    bit out;
+    int start;
+    int fell = -1;
+
+    tap_reset();
+    tap_instruction(IR_BIST_CTRL);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 1, out);
+    tap_step(1, 0, out);
+    start = cycle;
+    fork
+      begin
+        while (net_hdr_ready && cycle - start < 20000) @(negedge clk);
+        fell = cycle;
+      end
+    join_none
+    tap_step(1, 0, out);
+    tck_half_ns = 294.0;
+    fork
+      begin
+        @(negedge tck);
+        tck_half_ns = 10.0;
+      end
+    join_none
+    tap_step(0, 0, out);
+    while (fell < 0) @(negedge clk);
+    $display("net_hdr_ready fell %0d cycles after the falling TCK edge in Update-DR", fell - update_dr_fall);
+    check(!net_hdr_ready && fell - update_dr_fall <= 6,
+          $sformatf("net_hdr_ready fell %0d cycles after the falling TCK edge in Update-DR", fell - update_dr_fall));
+    bist_control(2'b00);
+    model.clear_tables();
+    wait_header_ready(600, "BIST exit");
   endtask
 
   // With the BIST enable set, trst_n falls together with the core and control resets, which are

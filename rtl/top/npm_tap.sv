@@ -66,11 +66,11 @@ module npm_tap (
     end
   end
 
-  // instruction register
+  // instruction register, loaded on the falling edge
   logic [3:0] ir_shift;
   logic [3:0] instruction;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == RESET) begin
@@ -125,8 +125,8 @@ module npm_tap (
 
   assign dr_out = dr_shift[0];
 
-  // BIST control, cleared in Test-Logic-Reset
-  always_ff @(posedge tck or negedge trst_n) begin
+  // BIST control, loaded on the falling edge and cleared in Test-Logic-Reset
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       control <= 2'd0;
     end else if (state == RESET) begin
@@ -137,7 +137,7 @@ module npm_tap (
   end
 
   // each update with enable and start set flips the start toggle
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_toggle <= 1'b0;
     end else if (state == UPDATE_DR && select_control && dr_shift[1:0] == 2'b11) begin
