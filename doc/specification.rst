@@ -35,7 +35,7 @@ Clocks, resets and modes
      - 20 ns, asynchronous
      - the TAP
 
-The divider flop and its bypass multiplexer sit in one wrapper next to the clock entry. The divider is held in reset only while both the core and the control reset are low, so a core reset alone does not stop the control clock and the divider still starts from a known phase after power-on. With ``test_mode`` high the multiplexer selects ``clk``, so in scan shift and at-speed capture the control registers run on ``clk`` and must close at 941.1 ps. ``ctl_clk`` is synchronous to ``clk`` and every transfer between the two domains is timed, not synchronized. A control-domain level is seen for two core cycles and a one-cycle core pulse can fall between two control edges, so no pulse crosses. The command request and acknowledge are levels in a four-phase handshake, and the core presents its status, counters and results as registers that the control domain samples. The block drives ``ctl_phase``, a registered copy of the phase, so that the AXI4-Lite master can align its own divided clock.
+The divider flop and its bypass multiplexer sit in one wrapper next to the clock entry. The divider is held in reset only while both the core and the control reset are low, so a core reset alone does not stop the control clock and the divider still starts from a known phase after power-on. With ``test_mode`` high the multiplexer selects ``clk``, so in scan shift and at-speed capture the control registers run on ``clk`` and must close at 941.1 ps. ``ctl_clk`` is synchronous to ``clk`` and every transfer between the two domains is timed, not synchronized. At a common edge a register of either domain takes the value that the other domain's register held before that edge. Zero-delay simulation keeps this order because the divider flop is written with a blocking assignment in the RTL, and because sign-off's netlist simulation gives every flop 10 ps to its output and the divider flop 1 ps. A control-domain level is seen for two core cycles and a one-cycle core pulse can fall between two control edges, so no pulse crosses. The command request and acknowledge are levels in a four-phase handshake, and the core presents its status, counters and results as registers that the control domain samples. The block drives ``ctl_phase``, a registered copy of the phase, so that the AXI4-Lite master can align its own divided clock.
 
 The ``tck`` domain holds only the TAP. Its instruction register, BIST control register and start toggle are loaded on the falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires, so their paths to and from the registers of the rising edge have half a ``tck`` period. The BIST enable bit and a start toggle, which flips at every update of the BIST control register with enable and start set, cross into ``clk`` through two-flop synchronizers. The 25 bits of BIST status cross to ``tck`` through a two-flop synchronizer from a register on ``clk``. Its done bit rises one cycle after the other fields have settled and falls before they change, so a capture that sees done also sees the final result. The fields pass one register on their way into the word, since they select among the slice-side failure registers across the die, and the word's done bit is set two cycles after the controller's done, when that register already holds the final fields.
 

@@ -173,3 +173,14 @@ name = "npm_slice"
 lef = "build/npm_slice/views/$views/npm_slice.lef"
 gds = "build/npm_slice/final.gds"
 lib = { slow = "build/npm_slice/views/$views/npm_slice_slow.lib", fast = "build/npm_slice/views/$views/npm_slice_fast.lib", typical = "build/npm_slice/views/$views/npm_slice_typical.lib" }
+
+# Netlist simulation has no cell delays, and the control clock leaves the divider flop. Every flop
+# gets 10 ps to its output and the divider flop 1 ps, so that the control clock rises before the
+# clk registers of the same edge change and the control registers take their old values, as in the
+# timed tree.
+[sim]
+delay_ps = { "*DF*_ASAP7_75t_*" = 10, "u_clock.divided*" = 1 }
+
+[[mutants.keep]]
+module = "npm_clock_divider"
+reason = "the divider flop's blocking assignment raises the control clock before the clk registers of the same edge change, as in the timed tree (Specification, Clocks, resets and modes), and Yosys reads it as an ordinary flop, which loses that order"

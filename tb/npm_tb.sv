@@ -2101,9 +2101,45 @@ module npm_tb;
     check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after Test-Logic-Reset reads %h", captured[31:0]));
     expect_register(REG_BIST_RESULT, 0, "BIST_RESULT");
 
+    test_control_after_core_reset();
     test_update_edge();
     test_reset_with_core(0, "with TCK stopped");
     test_reset_with_core(1, "released before four TCK cycles");
+  endtask
+
+  // The control registers take the core's state as it stood before each control edge, so after a
+  // core reset the AXI4-Lite readies rise together with net_hdr_ready or one cycle later, never
+  // earlier. The reset is released once in each phase of the control clock.
+  task automatic test_control_after_core_reset();
+    for (int phase = 0; phase < 2; phase++) begin
+      int header_ready_at = -1;
+      int control_ready_at = -1;
+      int start;
+
+      while (ctl_phase != phase[0]) @(negedge clk);
+      rst_n = 0;
+      core_quiet = 1;
+      core_quiet_from = cycle + 5;
+      core_quiet_until = cycle + 1000000;
+      bench_core_reset();
+      cycles(10);
+      rst_n = 1;
+      core_quiet_until = cycle + 4;
+      core_quiet = 0;
+      start = cycle;
+      while ((header_ready_at < 0 || control_ready_at < 0) && cycle - start < 400) begin
+        @(negedge clk);
+        if (header_ready_at < 0 && net_hdr_ready) header_ready_at = cycle;
+        if (control_ready_at < 0 && axil_awready) begin
+          control_ready_at = cycle;
+          check(axil_wready && axil_arready, "AXI4-Lite readies rose apart after a core reset");
+        end
+      end
+      check(header_ready_at >= 0 && control_ready_at >= header_ready_at && control_ready_at <= header_ready_at + 1,
+            $sformatf("after a core reset released with ctl_phase %0d, axil_awready rose at cycle %0d and net_hdr_ready at %0d",
+                      phase, control_ready_at, header_ready_at));
+    end
+    forget_arguments();
   endtask
 
   // BIST_CTRL is loaded on the falling TCK edge in Update-DR. TCK is slowed to a 294 ns half

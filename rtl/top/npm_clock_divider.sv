@@ -9,17 +9,25 @@ module npm_clock_divider (
   logic divided;
   logic functional;
 
-  // ctl_phase is the inverse of divided from reset on, so it toggles by
-  // itself. The divider flop is clocked from the port ahead of the tree and
-  // the phase flop at the core registers' insertion delay; sampling divided
-  // across that offset missed hold by 235.7 ps after 33 delay cells (run
-  // top-r17, clock tree stage).
+  // Blocking on purpose: in zero-delay simulation the control clock then rises before the clk
+  // registers of the same edge change, as with the timed tree. Only the bypass multiplexer reads
+  // divided.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      divided   <= 1'b0;
+      divided = 1'b0;
+    end else begin
+      divided = !divided;
+    end
+  end
+
+  // ctl_phase is the inverse of divided from reset on, so it toggles by
+  // itself. The phase flop is clocked at the core registers' insertion delay;
+  // sampling divided across the offset from the divider flop missed hold by
+  // 235.7 ps after 33 delay cells (run top-r17, clock tree stage).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ctl_phase <= 1'b1;
     end else begin
-      divided   <= !divided;
       ctl_phase <= !ctl_phase;
     end
   end
