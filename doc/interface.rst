@@ -30,7 +30,7 @@ Clocks and resets
 
 The control clock is `clk` divided by two inside the block. The divider stops only while both ``rst_n`` and ``ctl_rst_n`` are low. Its rising edge coincides with the rising edge of `clk` that ends a cycle in which ``ctl_phase`` is high. AXI4-Lite signals are sampled and launched on those edges only, so the master sees a 1882.2 ps clock.
 
-Every reset is released through a synchronizer in its own domain and then passes two further flops without reset before it reaches any logic. Assertion therefore takes effect two to four cycles after the pin falls, and release four to five cycles after it rises. The control reset passes a synchronizer on `clk` first, so its release takes up to eight control-clock cycles. A reset pulse must last at least four cycles of its domain.
+The core and control resets are each released through a synchronizer in their own domain and then pass two further flops without reset before they reach any logic. Assertion therefore takes effect two to four cycles after the pin falls, and release four to five cycles after it rises. The control reset passes a synchronizer on `clk` first, so its release takes up to eight control-clock cycles. A pulse of either must last at least four cycles of its domain. ``trst_n`` acts on the TAP at once, also while ``tck`` is stopped, and ``tms`` must be high while it rises.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -38,7 +38,7 @@ Every reset is released through a synchronizer in its own domain and then passes
    * - Reset
      - Effect
    * - ``rst_n``
-     - Clears every core register: ingress, egress, merge, slices (reorder tags, stream state, contexts) and the BIST controller. Puts in flight are lost and are not notified. Then each slice clears all 256 match sets and 256 window descriptors, one per cycle. ``RESULT0`` to ``RESULT3`` are cleared as well. ``net_hdr_ready``, ``net_pld_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low from assertion until the sweep ends (270 cycles after release at most). Host ports drop valid in the first cycle of reset and do not raise it again until traffic comes. A configuration command in progress may be carried out after the sweep or lost, and STATUS bit 4 falls either way. With enable still set in ``BIST_CTRL``, the block enters BIST mode again after the sweep, and whether a run then starts without a new start is not specified.
+     - Clears every core register: ingress, egress, merge, slices (reorder tags, stream state, contexts) and the BIST controller. Puts in flight are lost and are not notified. Then each slice clears all 256 match sets and 256 window descriptors, one per cycle. ``RESULT0`` to ``RESULT3`` are cleared as well. ``net_hdr_ready``, ``net_pld_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low from assertion until the sweep ends (270 cycles after release at most). The AXI4-Lite readies rise at the first control-clock edge at which ``net_hdr_ready`` rises or is already high. Host ports drop valid in the first cycle of reset and do not raise it again until traffic comes. A configuration command in progress may be carried out after the sweep or lost, and STATUS bit 4 falls either way. With enable still set in ``BIST_CTRL``, the block enters BIST mode again after the sweep, and whether a run then starts without a new start is not specified.
    * - ``ctl_rst_n``
      - Returns the control registers and the AXI4-Lite slave to reset values. The AXI4-Lite readies, ``axil_bvalid`` and ``axil_rvalid`` are low from assertion until the control registers leave reset, also at power-on while the control clock is still stopped. An AXI4-Lite transfer in progress is lost without response. A configuration command already passed to the core completes. Traffic continues.
    * - ``trst_n``
@@ -493,6 +493,6 @@ The instruction register is four bits wide and captures 0001. Unused codes selec
    * - 31:25
      - zero
 
-Setting enable puts the block in BIST mode, which ``STATUS`` bit 1 shows from the cycle after the enable reaches the core, through the drain, until the exit sweep has ended. The block lowers ``net_hdr_ready`` at once, keeps accepting flits until every accepted header has all its flits, then lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified and the block has been quiet for 16 cycles. Records that still wait for a missing predecessor are discarded. Each update of the register with enable and start both set then starts a run, which applies March C- to all 56 memories at once: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data backgrounds are all zeros and all ones. The reorder buffers take addresses 0 to 127 and skip the rest. A run takes about 2,640 cycles, from the clearing of the fail bits to done. Done and fail are sticky and readable through the TAP and ``BIST_RESULT``. A start during a run takes effect when the run ends: done and fail are then cleared and another whole run follows. Clearing enable, ``trst_n`` or Test-Logic-Reset ends BIST mode, aborting a run in progress. Once enable has been set, clearing it, even during the drain, ends with the sweep and discards the waiting records. The block then clears the match and descriptor tables and the reorder tags in a 256-cycle sweep, and raises the receive readies. Stream contexts are kept, with their waiting counts and flush state cleared.
+Setting enable puts the block in BIST mode, which ``STATUS`` bit 1 shows from the cycle after the enable reaches the core, through the drain, until the exit sweep has ended. The block lowers ``net_hdr_ready`` within 6 cycles of the falling edge of ``tck`` in Update-DR that sets enable, keeps accepting flits until every accepted header has all its flits, then lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified and the block has been quiet for 16 cycles. Records that still wait for a missing predecessor are discarded. Each update of the register with enable and start both set then starts a run, which applies March C- to all 56 memories at once: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data backgrounds are all zeros and all ones. The reorder buffers take addresses 0 to 127 and skip the rest. A run takes about 2,640 cycles, from the clearing of the fail bits to done. Done and fail are sticky and readable through the TAP and ``BIST_RESULT``. A start during a run takes effect when the run ends: done and fail are then cleared and another whole run follows. Clearing enable, ``trst_n`` or Test-Logic-Reset ends BIST mode, aborting a run in progress. Once enable has been set, clearing it, even during the drain, ends with the sweep and discards the waiting records. The block then clears the match and descriptor tables and the reorder tags in a 256-cycle sweep, and raises the receive readies. Stream contexts are kept, with their waiting counts and flush state cleared.
 
 A start issued during traffic takes effect when the block has drained as above. Match and descriptor contents do not survive BIST, so software rewrites them afterwards.

@@ -63,10 +63,10 @@ from = ["u_bist.status", "u_tap.bist_start", "u_tap.control[0]"]
 reason = "the BIST enable bit and start toggle enter clk, and the BIST status register enters tck, each through a two-flop synchronizer; the status's done bit rises after the other fields have settled"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["trst_n"]
-to = ["u_tap_reset.held", "u_tap_reset.meta"]
-reason = "the TAP reset is asserted asynchronously on a two-stage synchronizer on tck and released through it"
+to = ["u_tap.*"]
+reason = "trst_n clears the TAP's registers asynchronously, as IEEE 1149.1 requires, and is not synchronized. tms is high while it rises, so every cleared register takes its reset value again at the next tck edge whenever the release falls (Specification, Clocks, resets and modes)"
 
 [[crossing]]
 scheme = "reset"
@@ -173,3 +173,14 @@ name = "npm_slice"
 lef = "build/npm_slice/views/$views/npm_slice.lef"
 gds = "build/npm_slice/final.gds"
 lib = { slow = "build/npm_slice/views/$views/npm_slice_slow.lib", fast = "build/npm_slice/views/$views/npm_slice_fast.lib", typical = "build/npm_slice/views/$views/npm_slice_typical.lib" }
+
+# Netlist simulation has no cell delays, and the control clock leaves the divider flop. Every flop
+# gets 10 ps to its output and the divider flop 1 ps, so that the control clock rises before the
+# clk registers of the same edge change and the control registers take their old values, as in the
+# timed tree.
+[sim]
+delay_ps = { "*DF*_ASAP7_75t_*" = 10, "u_clock.divided*" = 1 }
+
+[[mutants.keep]]
+module = "npm_clock_divider"
+reason = "the divider flop's blocking assignment raises the control clock before the clk registers of the same edge change, as in the timed tree (Specification, Clocks, resets and modes), and Yosys reads it as an ordinary flop, which loses that order"

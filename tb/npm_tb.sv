@@ -49,10 +49,13 @@ module npm_tb;
     end
   end
 
-  // tck is unrelated to clk and starts at an odd offset
+  // tck is unrelated to clk and starts at an odd offset, and tck_stopped holds it low
+  bit tck_stopped = 0;
+  real tck_half_ns = 10.0;
+
   initial begin
     #7.3;
-    forever #10 tck = ~tck;
+    forever #(tck_half_ns) tck = tck_stopped ? 1'b0 : ~tck;
   end
 
   // device under test
@@ -935,6 +938,13 @@ module npm_tb;
         error("tdo not 0 outside Shift-IR and Shift-DR");
       tap_state <= tap_next(tap_state, tms);
     end
+  end
+
+  // clk edges counted at the last falling TCK edge in Update-DR
+  int update_dr_fall = 0;
+
+  always @(negedge tck) begin
+    if (tap_state == TAP_UPDATE_DR) update_dr_fall = cycle;
   end
 
   task automatic tap_step(bit m, bit d, output bit out);
@@ -2361,6 +2371,130 @@ module npm_tb;
     tap_data(32, 0, captured);
     check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after Test-Logic-Reset reads %h", captured[31:0]));
     expect_register(REG_BIST_RESULT, 0, "BIST_RESULT");
+
+    test_control_after_core_reset();
+    test_update_edge();
+    test_reset_with_core(0, "with TCK stopped");
+    test_reset_with_core(1, "released before four TCK cycles");
+  endtask
+
+  // The control registers take the core's state as it stood before each control edge, so after a
+  // core reset the AXI4-Lite readies rise together with net_hdr_ready or one cycle later, never
+  // earlier. The reset is released once in each phase of the control clock.
+  task automatic test_control_after_core_reset();
+    for (int phase = 0; phase < 2; phase++) begin
+      int header_ready_at = -1;
+      int control_ready_at = -1;
+      int start;
+
+      while (ctl_phase != phase[0]) @(negedge clk);
+      rst_n = 0;
+      core_quiet = 1;
+      core_quiet_from = cycle + 5;
+      core_quiet_until = cycle + 1000000;
+      bench_core_reset();
+      cycles(10);
+      rst_n = 1;
+      core_quiet_until = cycle + 4;
+      core_quiet = 0;
+      start = cycle;
+      while ((header_ready_at < 0 || control_ready_at < 0) && cycle - start < 400) begin
+        @(negedge clk);
+        if (header_ready_at < 0 && net_hdr_ready) header_ready_at = cycle;
+        if (control_ready_at < 0 && axil_awready) begin
+          control_ready_at = cycle;
+          check(axil_wready && axil_arready, "AXI4-Lite readies rose apart after a core reset");
+        end
+      end
+      check(header_ready_at >= 0 && control_ready_at >= header_ready_at && control_ready_at <= header_ready_at + 1,
+            $sformatf("after a core reset released with ctl_phase %0d, axil_awready rose at cycle %0d and net_hdr_ready at %0d",
+                      phase, control_ready_at, header_ready_at));
+    end
+    forget_arguments();
+  endtask
+
+  // BIST_CTRL is loaded on the falling TCK edge in Update-DR. TCK is slowed to a 294 ns half
+  // period from that edge on, which sets it well apart from the rising edge that leaves the state.
+  task automatic test_update_edge();
+    bit out;
+    int start;
+    int fell = -1;
+
+    tap_reset();
+    tap_instruction(IR_BIST_CTRL);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 1, out);
+    tap_step(1, 0, out);
+    start = cycle;
+    fork
+      begin
+        while (net_hdr_ready && cycle - start < 20000) @(negedge clk);
+        fell = cycle;
+      end
+    join_none
+    tap_step(1, 0, out);
+    tck_half_ns = 294.0;
+    fork
+      begin
+        @(negedge tck);
+        tck_half_ns = 10.0;
+      end
+    join_none
+    tap_step(0, 0, out);
+    while (fell < 0) @(negedge clk);
+    $display("net_hdr_ready fell %0d cycles after the falling TCK edge in Update-DR", fell - update_dr_fall);
+    check(!net_hdr_ready && fell - update_dr_fall <= 6,
+          $sformatf("net_hdr_ready fell %0d cycles after the falling TCK edge in Update-DR", fell - update_dr_fall));
+    bist_control(2'b00);
+    model.clear_tables();
+    wait_header_ready(600, "BIST exit");
+  endtask
+
+  // With the BIST enable set, trst_n falls together with the core and control resets, which are
+  // released 20 cycles later while trst_n stays low. The TAP must be in Test-Logic-Reset at once,
+  // whether TCK runs or not, so the block comes up out of BIST mode after a single sweep.
+  task automatic test_reset_with_core(bit tck_running, string what);
+    bit [63:0] captured;
+    bit out;
+
+    bist_control(2'b01);
+    cycles(200);
+    check(!net_hdr_ready, "net_hdr_ready high with the BIST enable set");
+    if (!tck_running) begin
+      @(negedge tck);
+      tck_stopped = 1;
+    end
+
+    @(negedge clk);
+    tms = 1;
+    trst_n = 0;
+    rst_n = 0;
+    ctl_rst_n = 0;
+    core_quiet = 1;
+    core_quiet_from = cycle + 5;
+    core_quiet_until = cycle + 1000000;
+    bench_core_reset();
+    cycles(20);
+    rst_n = 1;
+    ctl_rst_n = 1;
+    core_quiet_until = cycle + 4;
+    core_quiet = 0;
+    wait_header_ready(270, $sformatf("reset release with trst_n low, %s", what));
+    forget_arguments();
+    expect_register(REG_STATUS, 32'h1, $sformatf("STATUS with trst_n low, %s", what));
+    cycles(300);
+    check(net_hdr_ready, $sformatf("net_hdr_ready fell again with trst_n low, %s", what));
+
+    // TAP back in use
+    tck_stopped = 0;
+    repeat (4) @(negedge tck);
+    trst_n = 1;
+    repeat (6) @(negedge tck);
+    tap_step(0, 0, out);
+    tap_data(32, 0, captured);
+    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after trst_n %s reads %h", what, captured[31:0]));
   endtask
 
   // the ring port held back while deposits and headers keep coming
