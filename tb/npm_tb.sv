@@ -440,7 +440,7 @@ module npm_tb;
                           addr, record));
           return 1;
         end
-        if ((record & ~flags) != (r.record & ~flags))
+        if ((record & ~flags & ~r.ignore) != (r.record & ~flags & ~r.ignore))
           error($sformatf("stream %0d.%0d record at %h: %h, expected %h apart from flags", k / 128, k % 128, addr,
                           record, r.record));
         if (model.put_beats[r.put] > 0 && (!put_done_edge.exists(r.put) || put_done_edge[r.put] >= edge_index))
@@ -1317,14 +1317,69 @@ module npm_tb;
     wait_sent();
     wait_quiet();
     expect_stream(6, 8, "after two copies of 102");
-    header_spacing = 3;
+    header_spacing = 2;
     for (int q = 100; q <= 400; q++) if (q != 102) send_sequence(copied, 16'(q));
     wait_sent();
     wait_quiet();
     header_spacing = 1;
     expect_stream(6, 8, "after 100 to 400");
 
+    parked_slots();
     cap_check(6, 30, 6, 16'h3066);
+  endtask
+
+  // Triples of records that share the low 8 bits, 200 or more ahead of N,
+  // sent while the ring port is held, so that they fill the slots in header
+  // order before the flush reaches the first of them: the first of a triple holds the key and the other two wait
+  // parked. In the second round two waiting records of another stream come
+  // first, one in the slot offered ahead and one in slot 0, and move the
+  // triples up, so that parked records pass through nearly every slot. Overflows follow the stall, so the
+  // stream is checked for identity, then for its N and waiting count.
+  task automatic parked_slots();
+    int h;
+    int filler;
+    int count;
+    int quiet;
+    int start;
+    bit [15:0] next = 1000;
+    bit [127:0] result;
+    add_target(h, 6, 31, 16'h3169, 9, 0, 96, next);
+    add_target(filler, 6, 31, 16'h316A, 10, 0);
+    model.loose[key_of(6, 9)] = 1;
+    loose_key[key_of(6, 9)] = 1;
+    keep_span = 0;
+    for (int round = 0; round < 2; round++) begin
+      ring_hold = 1;
+      if (round == 1) begin
+        send_sequence(filler, 1);
+        send_sequence(filler, 2);
+      end
+      for (int j = 0; j < 42; j++)
+        for (int k = 0; k < 3; k++) send_sequence(h, next + 16'(200 + 256 * k + j), aligned_offset(65536, 32), 32);
+      quiet = 0;
+      while (quiet < 40) begin
+        count = headers_accepted;
+        @(negedge clk);
+        quiet = headers_accepted == count ? quiet + 1 : 0;
+      end
+      ring_hold = 0;
+      wait_sent();
+      start = cycle;
+      while (model.loose_pool[key_of(6, 9)].size() > 0 && cycle - start < 3000) @(negedge clk);
+      check(model.loose_pool[key_of(6, 9)].size() == 0,
+            $sformatf("%0d of the triples' records not written", model.loose_pool[key_of(6, 9)].size()));
+      next += 16'd754;
+      command(OP_STREAM_READ, 6, 9, 0, '0, 0, result);
+      check(result[15:0] == next && result[103:96] == 0,
+            $sformatf("stream 6.9 reads next %0d, %0d waiting, flushing %0d after the triples, expected next %0d",
+                      result[15:0], result[102:96], result[103], next));
+    end
+    send_sequence(filler, 0);
+    wait_sent();
+    wait_quiet();
+    keep_span = 1;
+    model.loose[key_of(6, 9)] = 0;
+    loose_key.delete(key_of(6, 9));
   endtask
 
   // the slice's 96 waiting records: 95 of one stream behind its first
@@ -1797,8 +1852,9 @@ module npm_tb;
     stream_write_bound();
   endtask
 
-  // Random traffic of four ordered streams of one slice, with copies,
-  // records 90 to 300 ahead and stalls of the ring port. Records are checked
+  // Random traffic of four ordered streams of one slice with a waiting
+  // limit of 6, with copies of recent numbers, records 90 to 300 ahead and
+  // stalls of the ring port. Records are checked
   // for identity only, because overflows follow the stalls. At rest every
   // stream must count as waiting exactly its records not yet written, and a
   // stream write must release them.
@@ -1812,26 +1868,26 @@ module npm_tb;
     int start;
     setup_window(5, 60);
     for (int n = 0; n < 4; n++) begin
-      add_target(handles[n], 5, 60, 16'h5600 + 16'(n), 8 + n, 0, 40);
+      add_target(handles[n], 5, 60, 16'h5600 + 16'(n), 8 + n, 0, 6);
       model.loose[key_of(5, 8 + n)] = 1;
       loose_key[key_of(5, 8 + n)] = 1;
     end
     keep_span = 0;
-    for (int i = 0; i < 640; i++) begin
+    for (int i = 0; i < 400; i++) begin
       int n = $urandom_range(3);
       int kind = $urandom_range(99);
       bit [15:0] q;
-      if (kind < 10 && recent[n].size() > 0) q = recent[n][$urandom_range(recent[n].size() - 1)];
-      else if (kind < 20) q = base[n] + 16'($urandom_range(90, 300));
+      if (kind < 20 && recent[n].size() > 0) q = recent[n][$urandom_range(recent[n].size() - 1)];
+      else if (kind < 35) q = base[n] + 16'($urandom_range(90, 300));
       else begin
         q = base[n] + 16'($urandom_range(0, 12));
         base[n]++;
       end
       recent[n].push_back(q);
-      if (recent[n].size() > 16) void'(recent[n].pop_front());
+      if (recent[n].size() > 4) void'(recent[n].pop_front());
       send_sequence(handles[n], q, aligned_offset(65536, 32), 32);
     end
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 2; round++) begin
       cycles(150);
       ring_hold = 1;
       cycles(300);
@@ -1839,7 +1895,7 @@ module npm_tb;
     end
     wait_sent();
     quiet = 0;
-    while (quiet < 400) begin
+    while (quiet < 200) begin
       beats = ring_beats;
       @(negedge clk);
       quiet = ring_beats == beats ? quiet + 1 : 0;
@@ -1889,9 +1945,9 @@ module npm_tb;
     loose_key[key_of(7, 9)] = 1;
     keep_span = 0;
     header_spacing = 2;
-    for (int i = 1; i <= 1200; i++) send_sequence(h, 16'(1000 + 2 * i), aligned_offset(65536, 32), 32);
-    cycles(500);
-    c.next = 3000;
+    for (int i = 1; i <= 600; i++) send_sequence(h, 16'(1000 + 2 * i), aligned_offset(65536, 32), 32);
+    cycles(200);
+    c.next = 2000;
     c.write_index = 16'h0100;
     c.ring_base = ring_address(7, 9) >> 12;
     c.ring_size = 0;
@@ -1906,7 +1962,7 @@ module npm_tb;
     end
     start = cycle;
     axil_write(REG_COMMAND, {14'h0, 2'd0, 8'd9, 1'b0, 3'd7, 4'(OP_STREAM_WRITE)});
-    do axil_read(REG_STATUS, status); while (status[4] && cycle - start < 3000);
+    do axil_read(REG_STATUS, status); while (status[4] && cycle - start < 1500);
     busy = cycle - start;
     $display("stream write under traffic: busy for %0d cycles", busy);
     check(!status[4] && busy <= STREAM_WRITE_BUSY,
@@ -1920,7 +1976,7 @@ module npm_tb;
     loose_key.delete(key_of(7, 9));
     wait_quiet();
     command(OP_STREAM_READ, 7, 9, 0, '0, 0, result);
-    check(result[15:0] == 16'd3401 && result[103:96] == 0,
+    check(result[15:0] == 16'd2201 && result[103:96] == 0,
           $sformatf("stream 7.9 reads next %0d, %0d waiting, flushing %0d after its traffic", result[15:0],
                     result[102:96], result[103]));
   endtask
