@@ -260,9 +260,9 @@ Each stream is ordered or arrival-ordered (its mode bit). An arrival-ordered str
    * - d >= 2^15
      - Stale: written at once with the stale flag. N does not move.
 
-A flushed stream writes its waiting records in sequence order, stepping over one missing sequence number per cycle, until N passes the furthest record that was waiting when the flush began. An overflow during the flush moves that end further, and records deposited beyond the end wait as usual. The first record written after one or more missing numbers carries the gap flag. A record far ahead therefore costs its slice one release cycle for each number stepped over. A skip command flushes the stream up to the number before its target, and if no record waits when that flush ends, N moves to the target when it lies ahead. A stream write sets the waiting limit at once, flushes every waiting record of the stream, and then loads the new context, so no record is left behind the new N. The slice's 96 counts every waiting record without the overflow flag.
+A flushed stream writes its waiting records in sequence order, stepping over one missing sequence number per cycle, until N passes the furthest record that was waiting when the flush began. An overflow during the flush moves that end further, and records deposited beyond the end wait as usual. The first record written after one or more missing numbers carries the gap flag. A record far ahead therefore costs its slice one release cycle for each number stepped over. A skip command flushes the records below its target in the same way. Records at or beyond the target keep waiting, and N becomes the target when it lies ahead. A stream write sets the waiting limit at once, flushes every waiting record of the stream, and then loads the new context, so no record is left behind the new N. Records of the stream deposited after the stream write arrives are classified against the new context. The slice's 96 counts every waiting record without the overflow flag.
 
-The tracker searches on the low 8 bits of the sequence. A record 256 or more ahead of N can therefore be found early at an alias of its number, and it is then written with the overflow and gap flags and N continues from the alias. Records held behind a stalled ring port count as waiting, so under long back-pressure in-order records can take the overflow flag, although their order is kept.
+The tracker searches on the low 8 bits of the sequence. A record 256 or more ahead of N can therefore be found early at an alias of its number, and it is then written with the overflow and gap flags and N continues from the alias. A stream holds one record for each value of the low 8 bits. A record deposited while an earlier record of its stream with the same low 8 bits waits, or is due next, is written at once with the stale flag when it lies less than 96 ahead of N, as a copy behind N is. One 96 or more ahead waits with the overflow flag, so the stream is flushed, and it is written after the earlier record, when N next reaches a number with the same low 8 bits, with the overflow and gap flags. Records held behind a stalled ring port count as waiting, so under long back-pressure in-order records can take the overflow flag, although their order is kept.
 
 Senders must keep every put of an ordered stream within 96 sequence numbers of the first one not yet delivered (the reorder span). Such senders never meet the alias above. Traffic never overflows when the waiting limits of each slice's streams add up to 96 or less and no stream has more puts sent and not yet notified than its limit and the span allow. A waiting limit of 0 makes every record that arrives ahead of its turn overflow, and a limit above 96 acts as 96.
 
@@ -375,7 +375,7 @@ A write to ``ARG0`` to ``ARG3`` or ``COMMAND`` while a command is busy is held u
      - stream
      - target sequence in bits 15:0 of ``ARG``
 
-Opcodes 0 and 8 to 15 do nothing and complete at once without reaching a slice. Stream commands to a stream past the table complete at once as well. Every other command is sent to its slice and answered with four words. A match or descriptor command waits while the clearing sweep runs or BIST mode is on, and the slice applies it in one cycle taken from its header pipeline. The slice replies to a match or descriptor read 4 cycles after the last command word. A ``SKIP`` completes when the drain reaches its target, and a ``STREAM_WRITE`` three cycles after the flush of the stream's waiting records ends. A header that reaches the match read in an earlier cycle sees the old entry, and one that reaches it later sees the new one, so a put that arrives as software changes its entry may take either. A stream write or skip to a stream being released takes effect between two records.
+Opcodes 0 and 8 to 15 do nothing and complete at once without reaching a slice. Stream commands to a stream past the table complete at once as well. Every other command is sent to its slice and answered with four words. A match or descriptor command waits while the clearing sweep runs or BIST mode is on, and the slice applies it in one cycle taken from its header pipeline. The slice replies to a match or descriptor read 4 cycles after the last command word. A ``SKIP`` completes when the drain reaches its target. ``STATUS`` bit 4 falls at most d + 28 cycles after a ``STREAM_WRITE`` is written to ``COMMAND``, where d is the distance from N to the number at which the drain finds the furthest record of the stream that waits when the command arrives. That number is the record's own when it lies less than 256 ahead, else its first alias (see Ordering), and it is 256 further for each earlier waiting record of the stream with the same low 8 bits. Records that arrive later do not extend it. The bound assumes that the ring port and the merge take the slice's records without stalling, and the drain takes up the stream only after the streams queued ahead of it in its slice. A header that reaches the match read in an earlier cycle sees the old entry, and one that reaches it later sees the new one, so a put that arrives as software changes its entry may take either. A stream write or skip to a stream being released takes effect between two records.
 
 .. list-table:: Match entry (34 bits)
    :header-rows: 1

@@ -283,7 +283,7 @@ Each macro sits behind its wrapper (``npm_ram_256x34``, ``npm_ram_256x64``, ``np
 Reorder tracker
 ~~~~~~~~~~~~~~~
 
-Every record takes a slot, because it must wait for its done pulse whatever its order. A tag array of 128 entries in flops holds the stream, the low 8 bits of the sequence and the deposited, waiting and overflow bits of each slot, and the record itself sits at the slot's address in the reorder buffer. A 32-entry FIFO of slot numbers in the slice's own put order turns each done pulse into the deposited bit of the slot at its head. Free slots are withheld, so that headers stall in the input FIFO, while the put-order FIFO or the immediate queue could overflow.
+Every record takes a slot, because it must wait for its done pulse whatever its order. A tag array of 128 entries in flops holds the stream, the low 8 bits of the sequence and the deposited, waiting, overflow and parked bits of each slot, and the record itself sits at the slot's address in the reorder buffer. A 32-entry FIFO of slot numbers in the slice's own put order turns each done pulse into the deposited bit of the slot at its head. Free slots are withheld, so that headers stall in the input FIFO, while the put-order FIFO or the immediate queue could overflow.
 
 The done path has three stages: a register for the popped slot, the distance against the live key, and the class applied. The record is classified against its stream's next expected sequence N, with d = (q - N) mod 2^16:
 
@@ -307,7 +307,9 @@ The immediate queue holds slot numbers in done order and has 8 entries. Its reco
 
 Tag keys are the low 8 bits of the sequence. A record 256 or more ahead of N can therefore be found at an alias of its number. It then leaves early with the overflow and gap flags, and N continues from the alias. This cannot happen to senders that keep the reorder span.
 
-When a flush starts, or an overflow extends it, every waiting record of the stream is marked. The drain then steps N over one missing number in each cycle in which the stream's key misses and marked records remain, which is the same as running to the furthest waiting record. The next record written carries the gap flag. Normal ordering resumes from the N reached, and records deposited beyond the end wait as usual. A skip command flushes the stream in the same way up to the number before its target, and then sets N to its target when the target lies ahead. A stream write or skip that arrives while its stream is being drained waits until the stream leaves the drain, so it takes effect between two records.
+Only one slot of each stream and key is searchable, so that a hit names one record and its flags. Done stage one compares the record's key with every slot, through a vector built in the register stage ahead of it, and finds whether a slot that stays searchable after the cycle holds the key. A slot in release stage one, or one released or turning stale in that cycle, does not hold it, and a parked slot given the key in that cycle does. A record less than 96 ahead whose key is held is a copy and goes to the immediate queue with the stale flag. A record 96 or more ahead is parked: it waits with the overflow flag and belongs to the flush, but it is not searchable. One cycle after the holder is released, the lowest parked slot of that key becomes searchable, so it is found when N next reaches a number with the same low 8 bits.
+
+When an overflow starts or extends a flush, or a stream write arrives, every waiting record of the stream is marked. The drain then steps N over one missing number in each cycle in which the stream's key misses and marked records remain, which is the same as running to the furthest waiting record. The next record written carries the gap flag. Normal ordering resumes from the N reached, and records deposited beyond the end wait as usual. A skip command marks no record. It steps while records of the stream wait until the drain reaches its target, so it flushes the records below the target, and records at or beyond the target keep waiting. N becomes the target when it lies ahead. A stream write steps while any record of the stream waits. A record of its stream that reaches done stage one after it arrives stays there, holding the records behind it, until the new context is loaded, so the flush ends with the records that waited when the command arrived. A stream write or skip that arrives while its stream is being drained waits until the stream leaves the drain, so it takes effect between two records.
 
 Streams
 ~~~~~~~
@@ -327,7 +329,7 @@ Each slice's collar owns the seven memory ports while ``bist_en`` is high. It ap
 Ordering models
 ---------------
 
-The ordering rules are model-checked in Murphi (``make model``) at sizes scaled down to the point where requests still collide. The pipeline model follows one slice's reorder tracker cycle by cycle with 2 streams, 4 slots, 2 puts in flight and sequence numbers modulo 8, so the reorder span of 96 becomes 3 and the stale boundary becomes 4. It holds the tag array, the put-order FIFO, the immediate and ready queues, the drain's live key and its registered write-back, S4 and S5 of the header pipeline, and configuration writes and skips. It leaves out payload, addresses, the match, the coalescer and the host ports, which it reduces to checks on each released record. It checks that every slot has one owner, that records of an ordered stream leave in order with the right flags, that no wake-up is lost, and that with traffic stopped every record whose predecessors have left can still leave. A switch restores the done compare against the stored N only, which is the design before the lost wake-up was found.
+The ordering rules are model-checked in Murphi (``make model``) at sizes scaled down to the point where requests still collide. The pipeline model follows one slice's reorder tracker cycle by cycle with 2 streams, 4 slots, 2 puts in flight and sequence numbers modulo 8, so the reorder span of 96 becomes 3 and the stale boundary becomes 4. It holds the tag array, the put-order FIFO, the immediate and ready queues, the drain's live key and its registered write-back, S4 and S5 of the header pipeline, and configuration writes and skips. It leaves out payload, addresses, the match, the coalescer and the host ports, which it reduces to checks on each released record. Its tags hold the whole sequence number, so copies of a number and records that share the low 8 bits of their numbers are left to the testbench. It checks that every slot has one owner, that records of an ordered stream leave in order with the right flags, that no wake-up is lost, and that with traffic stopped every record whose predecessors have left can still leave. A switch restores the done compare against the stored N only, which is the design before the lost wake-up was found.
 
 Decisions taken in writing the model are part of this specification: on a miss the drain serves the immediate queue before the ready-queue head, a flush steps over one missing number a cycle, a skip or stream write pending on a flushing stream is applied when the flush ends, and a header offered to a stalled S4 stays in the input FIFO. Each counterexample found becomes a run of the testbench.
 
