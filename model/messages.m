@@ -636,7 +636,8 @@ ruleset s: stream_t do
   end;
 
   -- software skips a put that never came: the stream holds waiting records
-  -- and nothing is in flight at N
+  -- and nothing is in flight at N; the skip steps over N alone, and the
+  -- records from its target on wait for their turn
   rule "software skips a lost put"
     ctx[s].mode = ORDERED & !ctx[s].flushing & ctx[s].waiting > 0
     & !sent_seq[s][ctx[s].next]
@@ -644,7 +645,7 @@ ruleset s: stream_t do
   begin
     clean[s] := false;
     ctx[s].flushing := true;
-    ctx[s].flush_end := ctx[s].last;
+    ctx[s].flush_end := ctx[s].next;
     ctx[s].skip := true;
     ctx[s].target := inc(ctx[s].next);
   end;

@@ -12,6 +12,10 @@ const
   HALF: 4;
   SPAN: 3;
   INFLIGHT: 2;
+
+  -- put-order FIFO, deeper than the puts in flight as in the design (32
+  -- against 24), because records held in the done stage keep their entries
+  ORDER_DEPTH: 3;
   CAP: 2;
 
   -- set false to get the design before finding R4: done pulses are
@@ -33,6 +37,7 @@ type
   count_t: 0..SLOTS;
   queue_count_t: 0..STREAMS;
   flight_t: 0..INFLIGHT;
+  order_count_t: 0..ORDER_DEPTH;
   limit_t: 1..SPAN;
   mode_t: enum { ORDERED, ARRIVAL };
   pending_t: enum { NONE, SKIP, LOAD };
@@ -66,8 +71,8 @@ var
   tags: array [slot_t] of tag_t;
 
   -- put-order FIFO of slots, turns done pulses into deposited bits
-  order: array [0..INFLIGHT-1] of slot_t;
-  order_count: flight_t;
+  order: array [0..ORDER_DEPTH-1] of slot_t;
+  order_count: order_count_t;
 
   -- arrival-mode, stale records in done order
   immediate: array [position_t] of slot_t;
@@ -104,6 +109,9 @@ var
   inflight: flight_t;
   young: boolean;
 
+  -- done pulses taken and not yet classified
+  owed: order_count_t;
+
   -- checker state
   sent: array [stream_t] of array [seq_t] of boolean;
   expect: array [stream_t] of seq_t;
@@ -111,6 +119,8 @@ var
   headers_left: 0..HEADERS;
   commands_left: 0..1;
   reach: 1..HALF;
+  skip_to: array [stream_t] of seq_t;
+  load_left: array [stream_t] of count_t;
 
 function dist(a: seq_t; b: seq_t): seq_t;
 begin
@@ -295,6 +305,13 @@ begin
       assert q = expect[s] "ordered stream out of sequence";
     endif;
     expect[s] := inc(q);
+    -- the numbers from a skip's target on are still to come
+    if !isundefined(skip_to[s]) then
+      if dist(q, skip_to[s]) < HALF then
+        assert !gap | q = skip_to[s] "record beyond a skip's target flushed";
+        undefine skip_to[s];
+      endif;
+    endif;
   endif;
 
   if tags[i].waiting then
@@ -337,6 +354,8 @@ begin
   expect[s] := n;
   ctx[s].pending := NONE;
   undefine ctx[s].target;
+  undefine skip_to[s];
+  undefine load_left[s];
 end;
 
 procedure drain();
@@ -434,8 +453,8 @@ var i: slot_t;
 begin
   assert order_count > 0 "done pulse with no record in the put-order FIFO";
   i := order[0];
-  if INFLIGHT > 1 then
-    for k: 0..INFLIGHT-2 do
+  if ORDER_DEPTH > 1 then
+    for k: 0..ORDER_DEPTH-2 do
       if k + 1 < order_count then
         order[k] := order[k+1];
       endif;
@@ -443,7 +462,7 @@ begin
   endif;
   order_count := order_count - 1;
   undefine order[order_count];
-  inflight := inflight - 1;
+  owed := owed - 1;
 
   assert tags[i].valid & !tags[i].deposited "done pulse for a slot not owed one";
   tags[i].deposited := true;
@@ -480,6 +499,7 @@ begin
         ctx[s].flush_end := ctx[s].last;
       endif;
       ctx[s].flushing := true;
+      undefine skip_to[s];
       enqueue(s);
     endif;
   endif;
@@ -493,36 +513,39 @@ end;
 procedure configure(c: input_t; s: stream_t; v: seq_t; l: limit_t);
 var n: seq_t;
     before_target: seq_t;
+    running: boolean;
 begin
   commands_left := commands_left - 1;
+  n := live_next(s);
+  running := false;
+  if ctx[s].flushing & !isundefined(ctx[s].flush_end) then
+    running := dist(ctx[s].flush_end, n) < HALF;
+  endif;
   ctx[s].flushing := true;
 
-  -- a skip flushes up to the record before its target, so that no
-  -- waiting record is left behind the new N
-  n := live_next(s);
+  -- A skip steps up to the number before its target, and the records at or
+  -- beyond it keep waiting. A flush already running keeps its own end when
+  -- that lies further. A skip whose target N has reached changes nothing.
   before_target := (v + SEQS - 1) % SEQS;
-  if c = CMD_SKIP & dist(before_target, n) < HALF then
-    ctx[s].flush_end := before_target;
-    if ctx[s].waiting > 0 then
-      if dist(ctx[s].last, n) > dist(before_target, n) then
-        ctx[s].flush_end := ctx[s].last;
+  if c = CMD_SKIP then
+    if dist(v, n) != 0 & dist(v, n) < HALF then
+      if !running | dist(ctx[s].flush_end, n) < dist(before_target, n) then
+        ctx[s].flush_end := before_target;
+        skip_to[s] := v;
       endif;
+      ctx[s].target := v;
+      ctx[s].pending := SKIP;
     endif;
-  elsif ctx[s].waiting > 0 then
-    ctx[s].flush_end := ctx[s].last;
   else
-    undefine ctx[s].flush_end;
-  endif;
-  ctx[s].target := v;
-  if c = CMD_SKIP & (dist(v, n) = 0 | dist(v, n) >= HALF) then
-    -- target reached already: the skip only flushes
-    ctx[s].pending := NONE;
-    undefine ctx[s].target;
-  elsif c = CMD_SKIP then
-    ctx[s].pending := SKIP;
-  else
+    if ctx[s].waiting > 0 then
+      ctx[s].flush_end := ctx[s].last;
+    else
+      undefine ctx[s].flush_end;
+    endif;
+    ctx[s].target := v;
     ctx[s].pending := LOAD;
     ctx[s].limit := l;
+    load_left[s] := ctx[s].waiting;
   endif;
   enqueue(s);
 end;
@@ -582,19 +605,31 @@ var stored: seq_t;
     issue: boolean;
     f: slot_t;
 begin
-  issue := s4_valid & free_slots() > 0 & inflight < INFLIGHT;
+  -- a slot is reserved only while the put-order FIFO has room for its record
+  issue := s4_valid & free_slots() > 0 & inflight < INFLIGHT
+           & order_count + (s5_valid ? 1 : 0) < ORDER_DEPTH;
   if issue then
     f := first_free();
   endif;
   if done then
+    inflight := inflight - 1;
+    owed := owed + 1;
+    assert order_count >= owed "done pulse with no record in the put-order FIFO";
+  endif;
+  if owed > 0 then
     stored := ctx[tags[order[0]].stream].next;
     before := live_next(tags[order[0]].stream);
   endif;
   if ring_ready then
     drain();
   endif;
-  if done then
-    done_pulse(stored, before);
+
+  -- a record of a stream with a stream write pending waits in the done
+  -- stage, with every record behind it, until the new context is loaded
+  if owed > 0 then
+    if ctx[tags[order[0]].stream].pending != LOAD then
+      done_pulse(stored, before);
+    endif;
   endif;
   if c = CMD_SKIP | c = CMD_WRITE then
     configure(c, s, q, l);
@@ -657,6 +692,9 @@ begin
   undefine s5_slot;
   inflight := 0;
   young := false;
+  owed := 0;
+  undefine skip_to;
+  undefine load_left;
   headers_left := headers;
   commands_left := commands;
   reach := ahead;
@@ -731,10 +769,10 @@ end;
 
 -- ownership
 invariant "put-order FIFO holds undeposited slots once each"
-  forall k: 0..INFLIGHT-1 do
+  forall k: 0..ORDER_DEPTH-1 do
     k < order_count ->
       (tags[order[k]].valid & !tags[order[k]].deposited
-       & forall j: 0..INFLIGHT-1 do
+       & forall j: 0..ORDER_DEPTH-1 do
            (j < order_count & j != k) -> order[j] != order[k]
          endforall)
   endforall;
@@ -742,7 +780,7 @@ invariant "put-order FIFO holds undeposited slots once each"
 invariant "every undeposited slot is in the put-order FIFO"
   forall i: slot_t do
     (tags[i].valid & !tags[i].deposited) ->
-      exists k: 0..INFLIGHT-1 do k < order_count & order[k] = i endexists
+      exists k: 0..ORDER_DEPTH-1 do k < order_count & order[k] = i endexists
   endforall;
 
 invariant "immediate queue holds deposited slots once each"
@@ -776,6 +814,12 @@ invariant "waiting counts match the tag array"
 
 invariant "waiting records within the slice cap"
   held_waiting() <= CAP;
+
+-- a stream write's flush takes no record that came after it
+invariant "stream write flush bounded by its arrival"
+  forall s: stream_t do
+    ctx[s].pending = LOAD -> ctx[s].waiting <= load_left[s]
+  endforall;
 
 -- no lost wake-up: whatever the drain may release by itself is in reach
 invariant "releasable stream is current or queued"
