@@ -262,7 +262,7 @@ Each stream is ordered or arrival-ordered (its mode bit). An arrival-ordered str
 
 A flushed stream writes its waiting records in sequence order, stepping over one missing sequence number per cycle, until N passes the furthest record that was waiting when the flush began. An overflow during the flush moves that end further, and records deposited beyond the end wait as usual. The first record written after one or more missing numbers carries the gap flag. A record far ahead therefore costs its slice one release cycle for each number stepped over. A skip command flushes the records below its target in the same way. Records at or beyond the target keep waiting, and N becomes the target when it lies ahead. A stream write sets the waiting limit at once, flushes every waiting record of the stream, and then loads the new context, so no record is left behind the new N. Records of the stream deposited after the stream write arrives are classified against the new context. The slice's 96 counts every waiting record without the overflow flag.
 
-The tracker searches on the low 8 bits of the sequence. A record 256 or more ahead of N can therefore be found early at an alias of its number, and it is then written with the overflow and gap flags and N continues from the alias. A stream holds one record for each value of the low 8 bits. A record deposited while an earlier record of its stream with the same low 8 bits waits, or is due next, is written at once with the stale flag when it lies less than 96 ahead of N, as a copy behind N is. One 96 or more ahead waits with the overflow flag, so the stream is flushed, and it is written after the earlier record, when N next reaches a number with the same low 8 bits, with the overflow and gap flags. Records held behind a stalled ring port count as waiting, so under long back-pressure in-order records can take the overflow flag, although their order is kept.
+The tracker searches on the low 8 bits of the sequence. A record 256 or more ahead of N can therefore be found early at an alias of its number, and it is then written with the overflow and gap flags and N continues from the alias. A stream holds one record for each value of the low 8 bits. A record deposited while an earlier record of its stream with the same low 8 bits waits, or is due next, is written at once with the stale flag when it lies less than 96 ahead of N, as a copy behind N is. One 96 or more ahead waits with the overflow flag, so the stream is flushed, and it is written after the earlier record, when N next reaches a number with the same low 8 bits, with the overflow and gap flags. Several such records that wait at once are written one at each such number, in any order among themselves. Records held behind a stalled ring port count as waiting, so under long back-pressure in-order records can take the overflow flag, although their order is kept.
 
 Senders must keep every put of an ordered stream within 96 sequence numbers of the first one not yet delivered (the reorder span). Such senders never meet the alias above. Traffic never overflows when the waiting limits of each slice's streams add up to 96 or less and no stream has more puts sent and not yet notified than its limit and the span allow. A waiting limit of 0 makes every record that arrives ahead of its turn overflow, and a limit above 96 acts as 96.
 

@@ -13,6 +13,9 @@ module npm_tb;
   // a stream write with its furthest waiting record 2 ahead: 2 + 28 cycles
   // (Interface, Commands), and about 20 for the write and the status reads
   localparam int STREAM_WRITE_BUSY = 50;
+  // distance of the waiting record at which the third record reaches done
+  // stage one in the cycle of the waiting record's release
+  localparam int UNPARK_DISTANCE = 23;
 
   localparam int OP_MATCH_WRITE = 1;
   localparam int OP_MATCH_READ = 2;
@@ -1329,33 +1332,41 @@ module npm_tb;
   endtask
 
   // Triples of records that share the low 8 bits, 200 or more ahead of N,
-  // sent while the ring port is held, so that they fill the slots in header
-  // order before the flush reaches the first of them: the first of a triple holds the key and the other two wait
-  // parked. In the second round two waiting records of another stream come
-  // first, one in the slot offered ahead and one in slot 0, and move the
-  // triples up, so that parked records pass through nearly every slot. Overflows follow the stall, so the
-  // stream is checked for identity, then for its N and waiting count.
+  // sent to every slice in turn while the ring port is held, so that they
+  // fill each slice's slots in header order before its flush reaches the
+  // first of them: the first of a triple holds the key and the other two
+  // wait parked. In the second round two waiting records of another stream
+  // come first in each slice, one in the slot offered ahead and one in slot
+  // 0, and move the triples up, so that parked records pass through nearly
+  // every slot. Overflows follow the stall, so the streams are checked for
+  // identity, then for N and the waiting count.
   task automatic parked_slots();
-    int h;
-    int filler;
+    int handles[8];
+    int fillers[8];
     int count;
     int quiet;
     int start;
+    int left;
     bit [15:0] next = 1000;
     bit [127:0] result;
-    add_target(h, 6, 31, 16'h3169, 9, 0, 96, next);
-    add_target(filler, 6, 31, 16'h316A, 10, 0);
-    model.loose[key_of(6, 9)] = 1;
-    loose_key[key_of(6, 9)] = 1;
+    for (int slice = 0; slice < 8; slice++) begin
+      add_target(handles[slice], slice, 31, 16'h3169, 9, 0, 96, next);
+      add_target(fillers[slice], slice, 31, 16'h316A, 10, 0);
+      model.loose[key_of(slice, 9)] = 1;
+      loose_key[key_of(slice, 9)] = 1;
+    end
     keep_span = 0;
     for (int round = 0; round < 2; round++) begin
       ring_hold = 1;
-      if (round == 1) begin
-        send_sequence(filler, 1);
-        send_sequence(filler, 2);
+      for (int slice = 0; slice < 8; slice++) begin
+        if (round == 1) begin
+          send_sequence(fillers[slice], 1);
+          send_sequence(fillers[slice], 2);
+        end
+        for (int j = 0; j < 42; j++)
+          for (int k = 0; k < 3; k++)
+            send_sequence(handles[slice], next + 16'(200 + 256 * k + j), aligned_offset(65536, 32), 32);
       end
-      for (int j = 0; j < 42; j++)
-        for (int k = 0; k < 3; k++) send_sequence(h, next + 16'(200 + 256 * k + j), aligned_offset(65536, 32), 32);
       quiet = 0;
       while (quiet < 40) begin
         count = headers_accepted;
@@ -1365,21 +1376,28 @@ module npm_tb;
       ring_hold = 0;
       wait_sent();
       start = cycle;
-      while (model.loose_pool[key_of(6, 9)].size() > 0 && cycle - start < 3000) @(negedge clk);
-      check(model.loose_pool[key_of(6, 9)].size() == 0,
-            $sformatf("%0d of the triples' records not written", model.loose_pool[key_of(6, 9)].size()));
+      do begin
+        @(negedge clk);
+        left = 0;
+        for (int slice = 0; slice < 8; slice++) left += model.loose_pool[key_of(slice, 9)].size();
+      end while (left > 0 && cycle - start < 3000);
+      check(left == 0, $sformatf("%0d of the triples' records not written", left));
       next += 16'd754;
-      command(OP_STREAM_READ, 6, 9, 0, '0, 0, result);
-      check(result[15:0] == next && result[103:96] == 0,
-            $sformatf("stream 6.9 reads next %0d, %0d waiting, flushing %0d after the triples, expected next %0d",
-                      result[15:0], result[102:96], result[103], next));
+      for (int slice = 0; slice < 8; slice++) begin
+        command(OP_STREAM_READ, slice, 9, 0, '0, 0, result);
+        check(result[15:0] == next && result[103:96] == 0,
+              $sformatf("stream %0d.9 reads next %0d, %0d waiting, flushing %0d after the triples, expected next %0d",
+                        slice, result[15:0], result[102:96], result[103], next));
+      end
     end
-    send_sequence(filler, 0);
+    for (int slice = 0; slice < 8; slice++) begin
+      send_sequence(fillers[slice], 0);
+      model.loose[key_of(slice, 9)] = 0;
+      loose_key.delete(key_of(slice, 9));
+    end
     wait_sent();
     wait_quiet();
     keep_span = 1;
-    model.loose[key_of(6, 9)] = 0;
-    loose_key.delete(key_of(6, 9));
   endtask
 
   // the slice's 96 waiting records: 95 of one stream behind its first
@@ -1849,7 +1867,37 @@ module npm_tb;
 
     ring_at_zero();
     collision_traffic();
+    unpark_race();
     stream_write_bound();
+  endtask
+
+  // A record 512 ahead of a waiting one reaches done stage one from the
+  // cycle in which the waiting one is released to two cycles after the
+  // record 256 ahead, parked behind it, takes the key. It must park behind
+  // that record and be written after it. Records of an arrival stream sent ahead of the two
+  // free their slots before it comes, and one more takes the slot offered
+  // ahead, so that it gets a lower slot than the parked record and a second
+  // searchable slot of the key would be found first.
+  task automatic unpark_race();
+    int h;
+    int f;
+    add_target(h, 5, 60, 16'h5620, 14, 0);
+    add_target(f, 5, 60, 16'h5621, 15, 1);
+    keep_span = 0;
+    for (int d = UNPARK_DISTANCE - 3; d <= UNPARK_DISTANCE; d++) begin
+      bit [15:0] first = targets[h].seq_number;
+      for (int k = 0; k < 3; k++) send_next(f, aligned_offset(65536, 32), 32);
+      send_sequence(h, first + 16'(d));
+      send_sequence(h, first + 16'(d + 256));
+      cycles(30);
+      send_next(f, aligned_offset(65536, 32), 32);
+      send_sequence(h, first + 16'(d + 512));
+      wait_sent();
+      wait_quiet();
+      targets[h].seq_number = first + 16'(d + 513);
+      expect_stream(5, 14, $sformatf("after records %0d, 256 and 512 ahead", d));
+    end
+    keep_span = 1;
   endtask
 
   // Random traffic of four ordered streams of one slice with a waiting
@@ -1862,6 +1910,7 @@ module npm_tb;
     int handles[4];
     bit [15:0] base[4] = '{default: 0};
     bit [15:0] recent[4][$];
+    bit [7:0] waiting[4];
     bit [127:0] result;
     int beats;
     int quiet;
@@ -1894,19 +1943,32 @@ module npm_tb;
       ring_hold = 0;
     end
     wait_sent();
-    quiet = 0;
-    while (quiet < 200) begin
-      beats = ring_beats;
-      @(negedge clk);
-      quiet = ring_beats == beats ? quiet + 1 : 0;
-    end
     keep_span = 1;
+
+    // at rest: no ring beat for 300 cycles, and none while no stream
+    // flushes and the four are read, since a flush can step over 256
+    // numbers before it writes its next record
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      bit moving = 0;
+      quiet = 0;
+      while (quiet < 300) begin
+        beats = ring_beats;
+        @(negedge clk);
+        quiet = ring_beats == beats ? quiet + 1 : 0;
+      end
+      beats = ring_beats;
+      for (int n = 0; n < 4; n++) begin
+        command(OP_STREAM_READ, 5, 8 + n, 0, '0, 0, result);
+        waiting[n] = result[103:96];
+        moving |= result[103];
+      end
+      if (!moving && ring_beats == beats) break;
+    end
     for (int n = 0; n < 4; n++) begin
       int left = model.loose_pool[key_of(5, 8 + n)].size();
-      command(OP_STREAM_READ, 5, 8 + n, 0, '0, 0, result);
-      check(result[102:96] == 7'(left) && !result[103],
+      check(waiting[n] == {1'b0, 7'(left)},
             $sformatf("stream 5.%0d at rest reads %0d waiting records, flushing %0d, with %0d not yet written", 8 + n,
-                      result[102:96], result[103], left));
+                      waiting[n][6:0], waiting[n][7], left));
     end
     for (int n = 0; n < 4; n++) setup_stream(5, 8 + n, 0, 96, base[n] + 16'd500);
     start = cycle;

@@ -427,12 +427,14 @@ module npm_tracker #(
   // Only one slot of a key is searchable. The key is held by a searchable
   // slot that stays so after this cycle: the slot in release stage one and a
   // class-cycle record turning stale are left out, and so is a slot of the
-  // key released now. A slot of the key unparked now holds it as well.
+  // key released now, unless a parked slot takes the key after it. A slot
+  // of the key unparked now holds it as well.
   assign dh_drop     = (dh_go & dh_tentative & dh_stale) ? (128'd1 << dh_slot) : '0;
   assign dr_taken    = (go_cur & dr_current & (dr_seq[7:0] == cur_next[7:0]))
                        | (go_found & dr_head & (dr_seq[7:0] == head_next[7:0]));
   assign dr_unparked = unpark_any & (r1_stream == dr_stream) & (r1_key[7:0] == dr_seq[7:0]);
-  assign dr_held     = (|(dr_match & tag_valid & ~freed & ~dh_drop) & ~dr_taken) | dr_unparked;
+  assign dr_held     = (|(dr_match & tag_valid & ~freed & ~dh_drop) & ~dr_taken)
+                       | (|(dr_match & parked) & dr_taken) | dr_unparked;
 
   // distance classes for the three keys this cycle can leave, picked by the
   // drain's late decision
