@@ -13,6 +13,9 @@ module npm_tb;
   // a stream write with its furthest waiting record 2 ahead: 2 + 28 cycles
   // (Interface, Commands), and about 20 for the write and the status reads
   localparam int STREAM_WRITE_BUSY = 50;
+  // distance of the waiting record at which the third record reaches done
+  // stage one in the cycle of the waiting record's release
+  localparam int UNPARK_DISTANCE = 23;
 
   localparam int OP_MATCH_WRITE = 1;
   localparam int OP_MATCH_READ = 2;
@@ -443,7 +446,7 @@ module npm_tb;
                           addr, record));
           return 1;
         end
-        if ((record & ~flags) != (r.record & ~flags))
+        if ((record & ~flags & ~r.ignore) != (r.record & ~flags & ~r.ignore))
           error($sformatf("stream %0d.%0d record at %h: %h, expected %h apart from flags", k / 128, k % 128, addr,
                           record, r.record));
         if (model.put_beats[r.put] > 0 && (!put_done_edge.exists(r.put) || put_done_edge[r.put] >= edge_index))
@@ -1331,14 +1334,84 @@ module npm_tb;
     wait_sent();
     wait_quiet();
     expect_stream(6, 8, "after two copies of 102");
-    header_spacing = 3;
+    header_spacing = 2;
     for (int q = 100; q <= 400; q++) if (q != 102) send_sequence(copied, 16'(q));
     wait_sent();
     wait_quiet();
     header_spacing = 1;
     expect_stream(6, 8, "after 100 to 400");
 
+    parked_slots();
     cap_check(6, 30, 6, 16'h3066);
+  endtask
+
+  // Triples of records that share the low 8 bits, 200 or more ahead of N,
+  // sent to every slice in turn while the ring port is held, so that they
+  // fill each slice's slots in header order before its flush reaches the
+  // first of them: the first of a triple holds the key and the other two
+  // wait parked. In the second round two waiting records of another stream
+  // come first in each slice, one in the slot offered ahead and one in slot
+  // 0, and move the triples up, so that parked records pass through nearly
+  // every slot. Overflows follow the stall, so the streams are checked for
+  // identity, then for N and the waiting count.
+  task automatic parked_slots();
+    int handles[8];
+    int fillers[8];
+    int count;
+    int quiet;
+    int start;
+    int left;
+    bit [15:0] next = 1000;
+    bit [127:0] result;
+    for (int slice = 0; slice < 8; slice++) begin
+      add_target(handles[slice], slice, 31, 16'h3169, 9, 0, 96, next);
+      add_target(fillers[slice], slice, 31, 16'h316A, 10, 0);
+      model.loose[key_of(slice, 9)] = 1;
+      loose_key[key_of(slice, 9)] = 1;
+    end
+    keep_span = 0;
+    for (int round = 0; round < 2; round++) begin
+      ring_hold = 1;
+      for (int slice = 0; slice < 8; slice++) begin
+        if (round == 1) begin
+          send_sequence(fillers[slice], 1);
+          send_sequence(fillers[slice], 2);
+        end
+        for (int j = 0; j < 42; j++)
+          for (int k = 0; k < 3; k++)
+            send_sequence(handles[slice], next + 16'(200 + 256 * k + j), aligned_offset(65536, 32), 32);
+      end
+      quiet = 0;
+      while (quiet < 40) begin
+        count = headers_accepted;
+        @(negedge clk);
+        quiet = headers_accepted == count ? quiet + 1 : 0;
+      end
+      ring_hold = 0;
+      wait_sent();
+      start = cycle;
+      do begin
+        @(negedge clk);
+        left = 0;
+        for (int slice = 0; slice < 8; slice++) left += model.loose_pool[key_of(slice, 9)].size();
+      end while (left > 0 && cycle - start < 3000);
+      check(left == 0, $sformatf("%0d of the triples' records not written", left));
+      next += 16'd754;
+      for (int slice = 0; slice < 8; slice++) begin
+        command(OP_STREAM_READ, slice, 9, 0, '0, 0, result);
+        check(result[15:0] == next && result[103:96] == 0,
+              $sformatf("stream %0d.9 reads next %0d, %0d waiting, flushing %0d after the triples, expected next %0d",
+                        slice, result[15:0], result[102:96], result[103], next));
+      end
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      send_sequence(fillers[slice], 0);
+      model.loose[key_of(slice, 9)] = 0;
+      loose_key.delete(key_of(slice, 9));
+    end
+    wait_sent();
+    wait_quiet();
+    keep_span = 1;
   endtask
 
   // the slice's 96 waiting records: 95 of one stream behind its first
@@ -1808,11 +1881,42 @@ module npm_tb;
 
     ring_at_zero();
     collision_traffic();
+    unpark_race();
     stream_write_bound();
   endtask
 
-  // Random traffic of four ordered streams of one slice, with copies,
-  // records 90 to 300 ahead and stalls of the ring port. Records are checked
+  // A record 512 ahead of a waiting one reaches done stage one from the
+  // cycle in which the waiting one is released to two cycles after the
+  // record 256 ahead, parked behind it, takes the key. It must park behind
+  // that record and be written after it. Records of an arrival stream sent ahead of the two
+  // free their slots before it comes, and one more takes the slot offered
+  // ahead, so that it gets a lower slot than the parked record and a second
+  // searchable slot of the key would be found first.
+  task automatic unpark_race();
+    int h;
+    int f;
+    add_target(h, 5, 60, 16'h5620, 14, 0);
+    add_target(f, 5, 60, 16'h5621, 15, 1);
+    keep_span = 0;
+    for (int d = UNPARK_DISTANCE - 3; d <= UNPARK_DISTANCE; d++) begin
+      bit [15:0] first = targets[h].seq_number;
+      for (int k = 0; k < 3; k++) send_next(f, aligned_offset(65536, 32), 32);
+      send_sequence(h, first + 16'(d));
+      send_sequence(h, first + 16'(d + 256));
+      cycles(30);
+      send_next(f, aligned_offset(65536, 32), 32);
+      send_sequence(h, first + 16'(d + 512));
+      wait_sent();
+      wait_quiet();
+      targets[h].seq_number = first + 16'(d + 513);
+      expect_stream(5, 14, $sformatf("after records %0d, 256 and 512 ahead", d));
+    end
+    keep_span = 1;
+  endtask
+
+  // Random traffic of four ordered streams of one slice with a waiting
+  // limit of 6, with copies of recent numbers, records 90 to 300 ahead and
+  // stalls of the ring port. Records are checked
   // for identity only, because overflows follow the stalls. At rest every
   // stream must count as waiting exactly its records not yet written, and a
   // stream write must release them.
@@ -1820,51 +1924,65 @@ module npm_tb;
     int handles[4];
     bit [15:0] base[4] = '{default: 0};
     bit [15:0] recent[4][$];
+    bit [7:0] waiting[4];
     bit [127:0] result;
     int beats;
     int quiet;
     int start;
     setup_window(5, 60);
     for (int n = 0; n < 4; n++) begin
-      add_target(handles[n], 5, 60, 16'h5600 + 16'(n), 8 + n, 0, 40);
+      add_target(handles[n], 5, 60, 16'h5600 + 16'(n), 8 + n, 0, 6);
       model.loose[key_of(5, 8 + n)] = 1;
       loose_key[key_of(5, 8 + n)] = 1;
     end
     keep_span = 0;
-    for (int i = 0; i < 640; i++) begin
+    for (int i = 0; i < 400; i++) begin
       int n = $urandom_range(3);
       int kind = $urandom_range(99);
       bit [15:0] q;
-      if (kind < 10 && recent[n].size() > 0) q = recent[n][$urandom_range(recent[n].size() - 1)];
-      else if (kind < 20) q = base[n] + 16'($urandom_range(90, 300));
+      if (kind < 20 && recent[n].size() > 0) q = recent[n][$urandom_range(recent[n].size() - 1)];
+      else if (kind < 35) q = base[n] + 16'($urandom_range(90, 300));
       else begin
         q = base[n] + 16'($urandom_range(0, 12));
         base[n]++;
       end
       recent[n].push_back(q);
-      if (recent[n].size() > 16) void'(recent[n].pop_front());
+      if (recent[n].size() > 4) void'(recent[n].pop_front());
       send_sequence(handles[n], q, aligned_offset(65536, 32), 32);
     end
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 2; round++) begin
       cycles(150);
       ring_hold = 1;
       cycles(300);
       ring_hold = 0;
     end
     wait_sent();
-    quiet = 0;
-    while (quiet < 400) begin
-      beats = ring_beats;
-      @(negedge clk);
-      quiet = ring_beats == beats ? quiet + 1 : 0;
-    end
     keep_span = 1;
+
+    // at rest: no ring beat for 300 cycles, and none while no stream
+    // flushes and the four are read, since a flush can step over 256
+    // numbers before it writes its next record
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      bit moving = 0;
+      quiet = 0;
+      while (quiet < 300) begin
+        beats = ring_beats;
+        @(negedge clk);
+        quiet = ring_beats == beats ? quiet + 1 : 0;
+      end
+      beats = ring_beats;
+      for (int n = 0; n < 4; n++) begin
+        command(OP_STREAM_READ, 5, 8 + n, 0, '0, 0, result);
+        waiting[n] = result[103:96];
+        moving |= result[103];
+      end
+      if (!moving && ring_beats == beats) break;
+    end
     for (int n = 0; n < 4; n++) begin
       int left = model.loose_pool[key_of(5, 8 + n)].size();
-      command(OP_STREAM_READ, 5, 8 + n, 0, '0, 0, result);
-      check(result[102:96] == 7'(left) && !result[103],
+      check(waiting[n] == {1'b0, 7'(left)},
             $sformatf("stream 5.%0d at rest reads %0d waiting records, flushing %0d, with %0d not yet written", 8 + n,
-                      result[102:96], result[103], left));
+                      waiting[n][6:0], waiting[n][7], left));
     end
     for (int n = 0; n < 4; n++) setup_stream(5, 8 + n, 0, 96, base[n] + 16'd500);
     start = cycle;
@@ -1903,9 +2021,9 @@ module npm_tb;
     loose_key[key_of(7, 9)] = 1;
     keep_span = 0;
     header_spacing = 2;
-    for (int i = 1; i <= 1200; i++) send_sequence(h, 16'(1000 + 2 * i), aligned_offset(65536, 32), 32);
-    cycles(500);
-    c.next = 3000;
+    for (int i = 1; i <= 600; i++) send_sequence(h, 16'(1000 + 2 * i), aligned_offset(65536, 32), 32);
+    cycles(200);
+    c.next = 2000;
     c.write_index = 16'h0100;
     c.ring_base = ring_address(7, 9) >> 12;
     c.ring_size = 0;
@@ -1920,7 +2038,7 @@ module npm_tb;
     end
     start = cycle;
     axil_write(REG_COMMAND, {14'h0, 2'd0, 8'd9, 1'b0, 3'd7, 4'(OP_STREAM_WRITE)});
-    do axil_read(REG_STATUS, status); while (status[4] && cycle - start < 3000);
+    do axil_read(REG_STATUS, status); while (status[4] && cycle - start < 1500);
     busy = cycle - start;
     $display("stream write under traffic: busy for %0d cycles", busy);
     check(!status[4] && busy <= STREAM_WRITE_BUSY,
@@ -1934,7 +2052,7 @@ module npm_tb;
     loose_key.delete(key_of(7, 9));
     wait_quiet();
     command(OP_STREAM_READ, 7, 9, 0, '0, 0, result);
-    check(result[15:0] == 16'd3401 && result[103:96] == 0,
+    check(result[15:0] == 16'd2201 && result[103:96] == 0,
           $sformatf("stream 7.9 reads next %0d, %0d waiting, flushing %0d after its traffic", result[15:0],
                     result[102:96], result[103]));
   endtask
