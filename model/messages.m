@@ -636,7 +636,7 @@ ruleset s: stream_t do
   end;
 
   -- software skips a put that never came: the stream holds waiting records
-  -- and nothing is in flight at N; the skip steps over N alone, and the
+  -- and nothing is in flight at N, the skip steps over N alone, and the
   -- records from its target on wait for their turn
   rule "software skips a lost put"
     ctx[s].mode = ORDERED & !ctx[s].flushing & ctx[s].waiting > 0

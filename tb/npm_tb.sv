@@ -1280,8 +1280,8 @@ module npm_tb;
     slot_cases();
   endtask
 
-  // a skip whose target lies between two waiting records writes the lower one
-  // only; the higher one waits for the numbers from the target on
+  // a skip whose target lies between two waiting records writes the lower
+  // one only, and the higher one waits for the numbers from the target on
   task automatic skip_between();
     int h;
     add_target(h, 4, 31, 16'h3146, 6, 0, 20, 7300);
@@ -1874,10 +1874,10 @@ module npm_tb;
   // A record 512 ahead of a waiting one reaches done stage one from the
   // cycle in which the waiting one is released to two cycles after the
   // record 256 ahead, parked behind it, takes the key. It must park behind
-  // that record and be written after it. Records of an arrival stream sent ahead of the two
-  // free their slots before it comes, and one more takes the slot offered
-  // ahead, so that it gets a lower slot than the parked record and a second
-  // searchable slot of the key would be found first.
+  // that record and be written after it. Records of an arrival stream sent
+  // ahead of the two free their slots before it comes, and one more takes
+  // the slot offered ahead, so that it gets a lower slot than the parked
+  // record and a second searchable slot of the key would be found first.
   task automatic unpark_race();
     int h;
     int f;
@@ -1902,10 +1902,10 @@ module npm_tb;
 
   // Random traffic of four ordered streams of one slice with a waiting
   // limit of 6, with copies of recent numbers, records 90 to 300 ahead and
-  // stalls of the ring port. Records are checked
-  // for identity only, because overflows follow the stalls. At rest every
-  // stream must count as waiting exactly its records not yet written, and a
-  // stream write must release them.
+  // stalls of the ring port. Records are checked for identity only, because
+  // overflows follow the stalls. At rest every stream must count as waiting
+  // exactly its records not yet written, and a stream write must release
+  // them.
   task automatic collision_traffic();
     int handles[4];
     bit [15:0] base[4] = '{default: 0};

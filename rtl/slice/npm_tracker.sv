@@ -1051,7 +1051,8 @@ module npm_tracker #(
 
   assign pend_active_next = cfg_pend | (pend_active & ~pend_finish & ~skip_reached);
   assign pend_load_next   = cfg_pend ? config_write : pend_load;
-  assign load_busy_next   = (pend_active_next & pend_load_next) | (pend_finish & pend_load) | load_pending | load_wait;
+  assign load_busy_next   = (pend_active_next & pend_load_next) | (pend_finish & pend_load)
+                            | load_pending | load_wait;
   assign dh_next_valid    = dr_move | (dh_valid & ~dh_go);
   assign dh_next_stream   = dr_move ? dr_stream : dh_stream;
 
@@ -1119,7 +1120,7 @@ module npm_tracker #(
 
   // flush state: a flush starts, or an overflow moves it on, by marking every
   // waiting record of the stream. A skip marks none, because the records at
-  // or beyond its target keep waiting; its own steps end at the target.
+  // or beyond its target keep waiting. Its own steps end at the target.
 
   assign flush_start = cfg_flush | (dh_go & dh_over);
   assign mark        = config_write | (dh_go & dh_over);
