@@ -120,7 +120,7 @@ Before design work started, the architecture of the block was checked by working
    * - R22
      - A flush that lasts while any record of its stream waits never ends under steady reordering, and a skip applied as a jump at the end of a flush strands a waiting record (Murphi pipeline model, findings F6 and F7).
      - high
-     - A flush ends when the next sequence passes the furthest record that waited when it began, and a skip flushes up to the number before its target.
+     - A flush ends when the next sequence passes the furthest record that waited when it began, and a skip flushes the records below its target.
      - ``make model``, ordering run
    * - R23
      - A put number reused before its done pulse reaches the slice gives the slice more undeposited records than its put-order FIFO holds (Murphi messages model, finding F3).
