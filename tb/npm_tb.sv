@@ -2143,6 +2143,19 @@ module npm_tb;
     ways_used.delete();
   endfunction
 
+  // core reset held for the given cycles, with the port checks paused over it
+  task automatic core_reset_pulse(int length);
+    rst_n = 0;
+    core_quiet = 1;
+    core_quiet_from = cycle + 5;
+    core_quiet_until = cycle + 1000000;
+    bench_core_reset();
+    cycles(length);
+    rst_n = 1;
+    core_quiet_until = cycle + 4;
+    core_quiet = 0;
+  endtask
+
   task automatic test_resets();
     bit [31:0] word;
     bit [127:0] result;
@@ -2168,15 +2181,7 @@ module npm_tb;
     end
     send_basic(300, 128);
     while (!(headers_accepted > 40 && payload_flit == 2)) @(negedge clk);
-    rst_n = 0;
-    core_quiet = 1;
-    core_quiet_from = cycle + 5;
-    core_quiet_until = cycle + 1000000;
-    bench_core_reset();
-    cycles(10);
-    rst_n = 1;
-    core_quiet_until = cycle + 4;
-    core_quiet = 0;
+    core_reset_pulse(10);
     first_id = next_put_id;
     send(window_for(5, 60), 16'h6005, 0, 0, 32);
     axil_post(0, REG_ID, 0, 0);
@@ -2506,15 +2511,7 @@ module npm_tb;
       int start;
 
       while (ctl_phase != phase[0]) @(negedge clk);
-      rst_n = 0;
-      core_quiet = 1;
-      core_quiet_from = cycle + 5;
-      core_quiet_until = cycle + 1000000;
-      bench_core_reset();
-      cycles(10);
-      rst_n = 1;
-      core_quiet_until = cycle + 4;
-      core_quiet = 0;
+      core_reset_pulse(10);
       start = cycle;
       while ((header_ready_at < 0 || control_ready_at < 0) && cycle - start < 400) begin
         @(negedge clk);
@@ -2588,17 +2585,9 @@ module npm_tb;
     @(negedge clk);
     tms = 1;
     trst_n = 0;
-    rst_n = 0;
     ctl_rst_n = 0;
-    core_quiet = 1;
-    core_quiet_from = cycle + 5;
-    core_quiet_until = cycle + 1000000;
-    bench_core_reset();
-    cycles(20);
-    rst_n = 1;
+    core_reset_pulse(20);
     ctl_rst_n = 1;
-    core_quiet_until = cycle + 4;
-    core_quiet = 0;
     wait_header_ready(270, $sformatf("reset release with trst_n low, %s", what));
     forget_arguments();
     expect_register(REG_STATUS, 32'h1, $sformatf("STATUS with trst_n low, %s", what));
