@@ -919,6 +919,17 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 0 (1,381,690 um)
      - not run
      - not measured
+   * - slice-r18
+     - ``npm_slice``
+     - commit 4ee5057's tracker mends (skip, tag keys, stream write), committed flow from the RTL, main work area; 64,043 cells
+     - GDS, views, full sign-off on commit 4ee5057 (not recorded; open: routing)
+     - 0.0 (sign-off, every mode)
+     - 0
+     - 0.0
+     - +5.0 (sign-off)
+     - 0 (652,790 um)
+     - 2 router markers at memory pins; DRC and LVS pass in sign-off
+     - 11,885.4 (77,232 placed cells)
 
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
@@ -941,3 +952,4 @@ Records
 * Tenth pass, run top-r21's GDS and sign-off, runs slice-r14e, slice-r16, top-r22 and top-r23
 * Eleventh pass, runs slice-r17 and top-r24 to top-r26
 * Twelfth pass, the top's paths across the die and run top-r27
+* Thirteenth pass, the defects at the ports and run slice-r18
