@@ -311,7 +311,7 @@ Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. Unmapped
    * - 0x0008
      - ``STATUS``
      - RO
-     - 0 ready (clearing sweep done and no BIST mode), 1 BIST mode, 2 BIST done, 3 BIST fail, 4 command busy (the command request or its acknowledge is set)
+     - 0 ready (clearing sweep done and no BIST mode), 1 BIST mode (from the cycle after enable reaches the core, through the drain, until the exit sweep has ended), 2 BIST done, 3 BIST fail, 4 command busy (the command request or its acknowledge is set)
    * - 0x0010 to 0x001C
      - ``ARG0`` to ``ARG3``
      - RW
