@@ -79,7 +79,7 @@ Run slice-r18 is the committed slice flow (``make slice_abstract``) from the RTL
      - setup in the functional mode -15.6 ps to 0.0 ps, hold +1.5 to +5.0 ps with 3 registers one step slower; shift mode setup 0.0 ps, hold +7.1 ps
      - setup -4.5 to 0.0 ps, hold -7.4 to +1.1 ps
 
-The worst paths after placement and after the tree start at ``u_tracker/r1_check`` and pass the new encoder of parked slots (``u_unpark_encode``) into ``u_tracker/tag_valid``, 28 cells deep (+11.0 ps with ideal clocks after the placement repair). The repairs and the ECO stage closed them, but they have the least margin in the slice, and a register between the encoder and the tag update would be the first change if a later run misses there.
+The worst paths after placement and after the tree start at ``u_tracker/r1_check`` and pass the new encoder of parked slots (``u_unpark_encode``) into ``u_tracker/tag_valid``, 28 cells deep (+11.0 ps with ideal clocks after the placement repair). The placement of the current RTL (commit 020487f, a scratch work area, ``make slice_place``) starts its repair at -147.2 ps at ``u_tracker/tag_valid[53]`` on the same paths and ends it at 0.0 ps, at 54% utilization. In run slice-r18 the repairs and the ECO stage closed them, but they have the least margin in the slice, and a register between the encoder and the tag update would be the first change if a later run misses there.
 
 The full sign-off run was made from a checkout of commit 4ee5057 (``signoff run signoff/npm_slice.toml``, 8 threads, 28 minutes), so that the RTL, netlist and layout it compares are one design. It was not recorded into ``runs/signoff.csv``, since the current RTL differs. It ended ``SIGNOFF FAIL`` with 24 checks passed:
 
