@@ -101,6 +101,95 @@ module npm_bist_tb;
 
   int min_lead = -4;
   int max_lead = 3;
+  int points[$];
+
+  // run clears, exit sweeps and operations since the last clear, as the slices see them
+  int run_clears = 0;
+  int exit_sweeps = 0;
+  int operations = 0;
+  int since_clear = 0;
+  always @(posedge clk) begin
+    since_clear <= since_clear + 1;
+    if (slice_bist_clear[0]) begin
+      run_clears <= run_clears + 1;
+      operations <= 0;
+      since_clear <= 1;
+    end else if (slice_bist_valid[0]) begin
+      operations <= operations + 1;
+    end
+    if (slice_clear[0]) exit_sweeps <= exit_sweeps + 1;
+  end
+
+  task automatic wait_clear();
+    int start = cycle;
+    int clears = run_clears;
+    while (run_clears == clears && cycle - start < 4000) cycles(1);
+    if (run_clears == clears) begin errors++; $display("ERROR no run started"); end
+  endtask
+
+  task automatic wait_done();
+    int start = cycle;
+    while (!status[0] && cycle - start < 4000) cycles(1);
+    if (!status[0]) begin errors++; $display("ERROR run not done"); end
+  endtask
+
+  // A test reset clears enable and the start toggle at once, and each crosses on its own
+  // synchronizer. The toggle changes only after an odd number of starts. A run is aborted unless
+  // done was set before the enable's fall reached the controller.
+  task automatic test_reset_case(bit odd, int at, int lead);
+    string what;
+    int clears;
+    int sweeps;
+    int operations_after;
+    bit done_before_abort;
+    bit [24:0] status_before;
+
+    what = $sformatf("%s starts, %s, lead %0d", odd ? "odd" : "even", at < 0 ? "idle" : $sformatf("%0d cycles into the run", at), lead);
+    tap_update(1, 1, 0);
+    wait_clear();
+    if (!odd) begin
+      wait_done();
+      cycles(20);
+      tap_update(1, 1, 0);
+      wait_clear();
+    end
+    if (at < 0) begin
+      wait_done();
+      cycles(20);
+    end else begin
+      while (since_clear < at) cycles(1);
+    end
+
+    status_before = status;
+    clears = run_clears;
+    sweeps = exit_sweeps;
+    tap_update(0, tap_start, lead);
+    while (u.enable) begin @(posedge clk); #0.1; end
+    done_before_abort = u.done;
+    wait_functional();
+    if (run_clears != clears) begin errors++; $display("ERROR %s: test reset started a run", what); end
+    if (exit_sweeps != sweeps + 1) begin errors++; $display("ERROR %s: %0d exit sweeps", what, exit_sweeps - sweeps); end
+    if (hold || command_hold || core_status[1:0] != 2'b01 || slice_bist_en != 0) begin
+      errors++;
+      $display("ERROR %s: core status %b, hold %b, command hold %b, bist_en %h after the exit", what, core_status, hold, command_hold, slice_bist_en);
+    end
+    if (status[2] || status[0] != done_before_abort) begin
+      errors++;
+      $display("ERROR %s: status %h, done %s set before the abort", what, status, done_before_abort ? "was" : "was not");
+    end
+    if (at < 0 && status != status_before) begin errors++; $display("ERROR %s: status %h, was %h", what, status, status_before); end
+
+    // enable alone afterwards starts no run
+    operations_after = operations;
+    tap_update(1, 0, 0);
+    cycles(200);
+    if (run_clears != clears || operations != operations_after) begin
+      errors++;
+      $display("ERROR %s: enable alone started a run", what);
+    end
+    tap_update(0, 0, 0);
+    wait_functional();
+  endtask
 
   initial begin
     cycles(5);
@@ -137,13 +226,21 @@ module npm_bist_tb;
       tap_update(0, 0, 0);
       wait_functional();
     end
+
+    // test resets in BIST mode, idle and at points through a run
+    points = '{-1, 4, 20, 35, 1000};
+    for (int odd = 1; odd >= 0; odd--) begin
+      for (int lead = -3; lead <= 3; lead++) begin
+        foreach (points[i]) test_reset_case(odd[0], points[i], lead);
+      end
+    end
     $display("%0d done rises checked", rises);
     if (errors == 0) $display("UNIT PASS"); else $display("UNIT FAIL, %0d errors", errors);
     $finish;
   end
 
   initial begin
-    #2000000;
+    #20000000;
     $display("UNIT FAIL, watchdog");
     $finish;
   end

@@ -2499,6 +2499,7 @@ module npm_tb;
     test_update_edge();
     test_reset_with_core(0, "with TCK stopped");
     test_reset_with_core(1, "released before four TCK cycles");
+    test_reset_in_bist();
   endtask
 
   // The control registers take the core's state as it stood before each control edge, so after a
@@ -2602,6 +2603,87 @@ module npm_tb;
     tap_step(0, 0, out);
     tap_data(32, 0, captured);
     check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after trst_n %s reads %h", what, captured[31:0]));
+  endtask
+
+  // trst_n falls at the given cycle, whatever the phase of TCK
+  task automatic trst_at(int at);
+    while (cycle < at) @(negedge clk);
+    trst_n = 0;
+    tms = 1;
+  endtask
+
+  task automatic trst_release();
+    bit out;
+    repeat (5) @(negedge tck);
+    trst_n = 1;
+    repeat (6) @(negedge tck);
+    tap_step(0, 0, out);
+  endtask
+
+  // the exit sweep has cleared the tables and no run has started since
+  task automatic check_trst_exit(bit [31:0] result_word, string what);
+    bit [127:0] result;
+    bit readies_fell = 0;
+
+    model.clear_tables();
+    wait_header_ready(600, what);
+    repeat (100) begin
+      @(negedge clk);
+      if (!net_hdr_ready || !axil_awready || !axil_wready || !axil_arready) readies_fell = 1;
+    end
+    check(!readies_fell, $sformatf("readies fell again after %s", what));
+    expect_register(REG_STATUS, {28'd0, result_word[1:0], 2'b01}, $sformatf("STATUS after %s", what));
+    expect_register(REG_BIST_RESULT, result_word, $sformatf("BIST_RESULT after %s", what));
+    command(OP_DESC_READ, 3, 60, 0, '0, 0, result);
+    check(result[63:0] == 0, $sformatf("descriptor not cleared after %s", what));
+  endtask
+
+  // trst_n in BIST mode clears enable and the start toggle at once. After an odd number of starts
+  // the toggle changes, and the two cross into clk apart. The cases: idle after one start, and
+  // early in a run with TCK stopped.
+  task automatic test_reset_in_bist();
+    bit [63:0] captured;
+    bit [31:0] word;
+    int done_at;
+    int update_at;
+
+    // idle after one start
+    setup_window(3, 60);
+    bist_control(2'b11);
+    bist_wait_done(60000, done_at);
+    axil_read(REG_STATUS, word);
+    check(word[3:0] == 4'b0110, $sformatf("STATUS %h in BIST mode after a run", word));
+    trst_at(cycle);
+    trst_release();
+    check_trst_exit(32'h1, "trst_n in BIST mode after one start");
+
+    // enable alone starts no run, and the next start runs as usual
+    bist_control(2'b01);
+    cycles(100);
+    axil_read(REG_STATUS, word);
+    check(word[3:0] == 4'b0110, $sformatf("STATUS %h with enable alone after trst_n", word));
+    bist_control(2'b11);
+    bist_wait_done(60000, done_at);
+    tap_data(32, 0, captured);
+    check(captured[31:0] == 32'h1, $sformatf("BIST status %h after the run that follows trst_n", captured[31:0]));
+    bist_control(2'b00);
+    model.clear_tables();
+    wait_header_ready(600, "BIST exit");
+
+    // One start from functional mode, and trst_n with TCK stopped while the fail bits settle. The
+    // drain takes 16 quiet cycles, so the 32 cycles before the first operation begin about 21
+    // cycles after the update.
+    setup_window(3, 60);
+    bist_control(2'b11);
+    update_at = update_dr_fall;
+    tck_stopped = 1;
+    trst_at(update_at + 34);
+    check_trst_exit(32'h0, "trst_n with TCK stopped early in a run");
+    tck_stopped = 0;
+    repeat (4) @(negedge tck);
+    trst_release();
+    tap_data(32, 0, captured);
+    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE after trst_n early in a run reads %h", captured[31:0]));
   endtask
 
   // the ring port held back while deposits and headers keep coming

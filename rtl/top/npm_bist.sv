@@ -207,7 +207,8 @@ module npm_bist (
         end
         MODE: begin
           if (!enable) begin
-            state <= LEAVE;
+            state      <= LEAVE;
+            wait_count <= 6'd0;
           end else if (start_pending) begin
             state      <= PRESET;
             clear_fail <= 1'b1;
@@ -221,14 +222,16 @@ module npm_bist (
           address    <= 8'd0;
           phase      <= 1'b0;
           if (!enable) begin
-            state <= LEAVE;
+            state      <= LEAVE;
+            wait_count <= 6'd0;
           end else if (wait_count == 6'd31) begin
             state <= RUN;
           end
         end
         RUN: begin
           if (!enable) begin
-            state <= LEAVE;
+            state      <= LEAVE;
+            wait_count <= 6'd0;
           end else begin
             if (element_pair) begin
               phase <= !phase;
@@ -252,6 +255,7 @@ module npm_bist (
             state <= MODE;
           end
         end
+        // every entry starts the count at 0, so the clearing pulse is never skipped
         LEAVE: begin
           memory_mode <= 1'b0;
           wait_count  <= wait_count + 6'd1;
