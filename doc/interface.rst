@@ -493,6 +493,6 @@ The instruction register is four bits wide and captures 0001. Unused codes selec
    * - 31:25
      - zero
 
-Setting enable puts the block in BIST mode, which ``STATUS`` bit 1 shows from the cycle after the enable reaches the core, through the drain, until the exit sweep has ended. The block lowers ``net_hdr_ready`` within 6 cycles of the falling edge of ``tck`` in Update-DR that sets enable, keeps accepting flits until every accepted header has all its flits, then lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified and the block has been quiet for 16 cycles. Records that still wait for a missing predecessor are discarded. Each update of the register with enable and start both set then starts a run, which applies March C- to all 56 memories at once: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data backgrounds are all zeros and all ones. The reorder buffers take addresses 0 to 127 and skip the rest. A run takes about 2,640 cycles, from the clearing of the fail bits to done. Done and fail are sticky and readable through the TAP and ``BIST_RESULT``. A start during a run takes effect when the run ends: done and fail are then cleared and another whole run follows. Clearing enable, ``trst_n`` or Test-Logic-Reset ends BIST mode, aborting a run in progress. Once enable has been set, clearing it, even during the drain, ends with the sweep and discards the waiting records. The block then clears the match and descriptor tables and the reorder tags in a 256-cycle sweep, and raises the receive readies. Stream contexts are kept, with their waiting counts and flush state cleared.
+Setting enable puts the block in BIST mode, which ``STATUS`` bit 1 shows from the cycle after the enable reaches the core, through the drain, until the exit sweep has ended. The block lowers ``net_hdr_ready`` within 6 cycles of the falling edge of ``tck`` in Update-DR that sets enable, keeps accepting flits until every accepted header has all its flits, then lowers ``net_pld_ready`` and waits until every accepted put has been deposited and notified and the block has been quiet for 16 cycles. Records that still wait for a missing predecessor are discarded. Each update of the register with enable and start both set then starts a run, which applies March C- to all 56 memories at once: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data backgrounds are all zeros and all ones. The reorder buffers take addresses 0 to 127 and skip the rest. A run takes about 2,640 cycles, from the clearing of the fail bits to done. Done and fail are sticky and readable through the TAP and ``BIST_RESULT``. A start during a run takes effect when the run ends: done and fail are then cleared and another whole run follows. Clearing enable, ``trst_n`` or Test-Logic-Reset ends BIST mode and aborts a run in progress, which then leaves done clear, also in its last 32 cycles. Once enable has been set, clearing it, even during the drain, ends with the sweep and discards the waiting records. The block then clears the match and descriptor tables and the reorder tags in a 256-cycle sweep, and raises the receive readies. Stream contexts are kept, with their waiting counts and flush state cleared.
 
 A start issued during traffic takes effect when the block has drained as above. Match and descriptor contents do not survive BIST, so software rewrites them afterwards.

@@ -227,8 +227,9 @@ module npm_bist_tb;
       wait_functional();
     end
 
-    // test resets in BIST mode, idle and at points through a run
+    // test resets in BIST mode, idle and at points through a run and into its flush
     points = '{-1, 4, 20, 35, 1000};
+    for (int at = 2575; at <= 2635; at++) points.push_back(at);
     for (int odd = 1; odd >= 0; odd--) begin
       for (int lead = -3; lead <= 3; lead++) begin
         foreach (points[i]) test_reset_case(odd[0], points[i], lead);

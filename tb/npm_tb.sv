@@ -2639,8 +2639,8 @@ module npm_tb;
   endtask
 
   // trst_n in BIST mode clears enable and the start toggle at once. After an odd number of starts
-  // the toggle changes, and the two cross into clk apart. The cases: idle after one start, and
-  // early in a run with TCK stopped.
+  // the toggle changes, and the two cross into clk apart. The cases: idle after one start, in the
+  // flush of a run after two starts, and early in a run with TCK stopped.
   task automatic test_reset_in_bist();
     bit [63:0] captured;
     bit [31:0] word;
@@ -2666,9 +2666,14 @@ module npm_tb;
     bist_wait_done(60000, done_at);
     tap_data(32, 0, captured);
     check(captured[31:0] == 32'h1, $sformatf("BIST status %h after the run that follows trst_n", captured[31:0]));
-    bist_control(2'b00);
-    model.clear_tables();
-    wait_header_ready(600, "BIST exit");
+
+    // A second start, with trst_n in its flush. The fail bits clear about 6 cycles after the
+    // update, and done is set 2,624 cycles later.
+    bist_control(2'b11);
+    update_at = update_dr_fall;
+    trst_at(update_at + 2612);
+    trst_release();
+    check_trst_exit(32'h0, "trst_n in the flush of a run");
 
     // One start from functional mode, and trst_n with TCK stopped while the fail bits settle. The
     // drain takes 16 quiet cycles, so the 32 cycles before the first operation begin about 21

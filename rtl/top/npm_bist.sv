@@ -251,7 +251,10 @@ module npm_bist (
         end
         FLUSH: begin
           wait_count <= wait_count + 6'd1;
-          if (wait_count == 6'd31) begin
+          if (!enable) begin
+            state      <= LEAVE;
+            wait_count <= 6'd0;
+          end else if (wait_count == 6'd31) begin
             state <= MODE;
           end
         end
@@ -325,7 +328,7 @@ module npm_bist (
             end
           end
         end
-        if (state == FLUSH && wait_count == 6'd31) begin
+        if (state == FLUSH && wait_count == 6'd31 && enable) begin
           done <= 1'b1;
         end
       end
