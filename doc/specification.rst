@@ -37,7 +37,7 @@ Clocks, resets and modes
 
 The divider flop and its bypass multiplexer sit in one wrapper next to the clock entry. The divider is held in reset only while both the core and the control reset are low, so a core reset alone does not stop the control clock and the divider still starts from a known phase after power-on. With ``test_mode`` high the multiplexer selects ``clk``, so in scan shift and at-speed capture the control registers run on ``clk`` and must close at 941.1 ps. ``ctl_clk`` is synchronous to ``clk`` and every transfer between the two domains is timed, not synchronized. At a common edge a register of either domain takes the value that the other domain's register held before that edge. Zero-delay simulation keeps this order because the divider flop is written with a blocking assignment in the RTL, and because sign-off's netlist simulation gives every flop 10 ps to its output and the divider flop 1 ps. A control-domain level is seen for two core cycles and a one-cycle core pulse can fall between two control edges, so no pulse crosses. The command request and acknowledge are levels in a four-phase handshake, and the core presents its status, counters and results as registers that the control domain samples. The block drives ``ctl_phase``, a registered copy of the phase, so that the AXI4-Lite master can align its own divided clock.
 
-The ``tck`` domain holds only the TAP. Its instruction register, BIST control register and start toggle are loaded on the falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires, so their paths to and from the registers of the rising edge have half a ``tck`` period. The BIST enable bit and a start toggle, which flips at every update of the BIST control register with enable and start set, cross into ``clk`` through two-flop synchronizers. Each path is bounded to one core period, so with clock skew and a cycle of metastability the toggle can reach the controller up to three cycles ahead of the enable of its update. The controller takes the toggle's change two cycles late and tolerates it one cycle ahead, so the run starts for every skew within that bound. The 25 bits of BIST status cross to ``tck`` through a two-flop synchronizer from a register on ``clk``. Its done bit rises one cycle after the other fields have settled and falls before they change, so a capture that sees done also sees the final result. The fields pass one register on their way into the word, since they select among the slice-side failure registers across the die, and the word's done bit is set three cycles after the controller's done, one cycle after the word has taken the final fields from that register.
+The ``tck`` domain holds only the TAP. Its instruction register, BIST control register and start toggle are loaded on the falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires, so their paths to and from the registers of the rising edge have half a ``tck`` period. The BIST enable bit and a start toggle, which flips at every update of the BIST control register with enable and start set, cross into ``clk`` through two-flop synchronizers. Each path is bounded to one core period, so with clock skew and a cycle of metastability the toggle can reach the controller up to three cycles ahead of the enable of its update. The controller takes the toggle's change two cycles late and tolerates it one cycle ahead, so the run starts for every skew within that bound. ``trst_n`` clears enable and the toggle at once, so after an odd number of starts the toggle changes as well. That change starts no run for a skew of up to three cycles either way, because the controller sees the enable low no later than the change and drops a waiting start as it leaves BIST mode. The 25 bits of BIST status cross to ``tck`` through a two-flop synchronizer from a register on ``clk``. Its done bit rises one cycle after the other fields have settled and falls before they change, so a capture that sees done also sees the final result. The fields pass one register on their way into the word, since they select among the slice-side failure registers across the die, and the word's done bit is set three cycles after the controller's done, one cycle after the word has taken the final fields from that register.
 
 The core and control resets (``rst_n``, ``ctl_rst_n``) are each asserted asynchronously on a two-stage synchronizer in their own domain and released through it. Two flops without reset follow each synchronizer, and all other logic uses their output as a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Assertion therefore reaches the logic two to four cycles after the pin falls and release four to five cycles after it rises, and both travel on timed paths in every mode. The TAP is not scanned, so ``trst_n`` clears its registers asynchronously and holds it in Test-Logic-Reset whether ``tck`` runs or not. Its release is not synchronized. ``tms`` is high while ``trst_n`` rises, so every TAP register takes its reset value again at the next ``tck`` edge. The core synchronizer's last stage has six copies that take the same value in the same cycle, one each for the ingress, the merge, the egress, the configuration sequencer, the BIST controller and the slices' reset flops, so that each sits among its own loads: from one flop to all of them, the paths crossed the die in one cycle. The core reset is registered once more at the top for each slice and again at the slice input. The control reset first passes a synchronizer on ``clk``, which runs while the divider is stopped, and then the one on the control clock, so its release takes up to eight control-clock cycles. At power-on the control clock is stopped while both resets are low, so the control registers keep their power-up values until it starts. The AXI4-Lite handshake outputs (``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``) and the command request to the core are therefore gated by a four-flop chain on the control clock, cleared asynchronously by the control reset request. It opens at the control edge at which the control registers leave reset, after they have taken it on the two edges before.
 
