@@ -59,7 +59,8 @@ dict for {name net} $leaf_nets {
 puts "post_cts: $leaf_count clock leaves split"
 
 source [file join [file dirname [info script]] port_clock_tap.tcl]
-npm_port_clock_tap 40.0 [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+npm_port_clock_tap 40.0 [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0] \
+  [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0]
 
 repair_timing_helper
 
