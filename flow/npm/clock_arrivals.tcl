@@ -312,3 +312,54 @@ proc npm_collapse_gates {max_sinks master_name} {
   }
   puts "gate collapse: $collapsed clock gates drive their registers directly, $removed tree buffers removed"
 }
+
+# Registers left on a branch net move down to its nearest leaf buffer. The tree builder hung
+# u_bist/idle_far[1] on a fifth-level net 92 um from its BUFx24, beside six leaf buffers: 119 ps of
+# clock slew at SS and 64 ps earlier than the mean (tree stage on run slice-r18's views).
+proc npm_lower_branch_sinks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkbuf_* [$load getName]]} {
+        lappend leaves $load
+      } elseif {[[$load getMaster] isSequential] && ![string match ICG* [[$load getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $leaves] || ![llength $registers]} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest ""
+      set best 0
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $leaf
+          set best $distance
+        }
+      }
+      foreach out [$nearest getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          $iterm disconnect
+          $iterm connect [$out getNet]
+          incr moved
+          break
+        }
+      }
+    }
+  }
+  puts "branch sinks: $moved register clock pins moved to a leaf buffer"
+}

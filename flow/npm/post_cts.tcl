@@ -18,6 +18,7 @@ foreach iterm [$divider getITerms] {
   }
 }
 $::npm_bypass_pin connect [$block findNet clk]
+npm_lower_branch_sinks
 estimate_parasitics -placement
 npm_clock_arrivals
 npm_collapse_gates 48 $::env(NPM_GATE_CELL)
