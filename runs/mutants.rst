@@ -102,3 +102,17 @@ In CI's run of commit b950aa4 the slice caught 28 of 30 and 17 of 20: mutant 102
 
 A weakness found while examining mutant 6: inverting a bit of slot 113's stored sequence tag also leaves every output equal in all twelve runs, because no run looks up a record held in slot 113 by its tag. A stuck-at mutant on that tag would survive for this reason, and a case that looks a record up in slot 113 is still to be written.
 
+
+The slice's run on commit b6b2321 caught 29 of 30 and 17 of 20, with four survivors::
+
+   note: survivor 6 (all): rtl/common/npm_clock_gate.sv:8: u_tracker.u_coalescer.g_entry[0].gate.clk inverted at pin CLK of u_tracker.g_tag[113].gate.gate
+   note: survivor 94 (control): rtl/slice/npm_tracker.sv:342: u_tracker.order_empty stuck at 0 in '~order_empty', in the logic of u_tracker.order_pop
+   note: survivor 100 (control): rtl/slice/npm_tracker.sv:674: u_tracker.cfg_apply stuck at 0 as the condition of 'scfg_rdata[103:0] <= '0;', in the logic of u_tracker.scfg_rdata
+   note: survivor 103 (control): rtl/slice/npm_rf_128x64.sv:46: g_way[0].u_match.bist_valid stuck at 1 in 'bist_valid & ~bist_we', in the logic of u_tracker.u_buffer_high.read_next
+
+Survivor 6 is the tag gate of slot 113. The coalescer's gate appears in the note only because the clock net carries the name of its input. Each mutant was applied by hand to a copy of the RTL, and the twelve runs were repeated with a probe, bound in outside the testbench, that printed every output of every slice whenever it changed. All runs pass, and the output streams of every slice equal the clean RTL's in every cycle of every run. None of the four can be caught through the top's ports, so no test was added for them:
+
+* Survivor 6 acts in the ordering run, where slot 113 is inserted 16 times and the flush marking sets a different member bit at 8 of those inserts. The slot's valid and parked bits are clear at every insert and stay so until the record's hand-over, which clears the member bit in both designs. Slot 113 is inserted 14 more times in the ring-stall run, with no difference.
+* Survivor 94 needs a done pulse while the put-order queue is empty. At the slice's ports that is a pulse for a put that the slice never deposited, which the slice's ``done`` port excludes (Specification, Slice boundary), and the probe never saw the queue empty with a pulse owed.
+* Survivor 100 shows only when a stream read's reply starts without the read being applied, which takes a second command at the slice's ports while a stream write or skip still waits. The top's sequencer sends the next command only after the four reply words of the last one.
+* Survivor 103 adds reads of the high reorder buffer in BIST mode between March operations. The compare samples the read data two cycles after an operation's read, before an added read's data arrives, and the release path loads the read data only after a read of its own.
