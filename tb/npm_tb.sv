@@ -2637,6 +2637,49 @@ module npm_tb;
     for (int s = 0; s < 3; s++) every_stream(s);
     every_slot();
     alias_at_head();
+    high_slots();
+  endtask
+
+  // records at their key in slice 6's highest slots, which every_slot fills
+  // with overflow records. With the ring port held, streams 0 and 1 take
+  // overflow records under a waiting limit of 0 and then streams 2 to 21 one
+  // record at the key each. Once the held port has stopped the drain nothing
+  // more is released, so the records left take the slots upwards in header
+  // order, and slot 123 holds one at its key for any 3 to 22 records that the
+  // port absorbs. None of them ever waited, so the slice's count of waiting
+  // records must come back to 0.
+  task automatic high_slots();
+    int handles[20];
+    int count;
+    int quiet;
+    setup_window(6, 90);
+    foreach (handles[i]) add_target(handles[i], 6, 90, 16'h9602 + 16'(i), 2 + i, 0);
+    setup_stream(6, 0, 0, 0);
+    setup_stream(6, 1, 0, 0);
+    ring_hold = 1;
+    keep_span = 0;
+    for (int i = 0; i < 126; i++) send_sequence(basic[6][i % 2], 16'(2 * (i / 2) + 1), 0, 0);
+    foreach (handles[i]) send_next(handles[i], 0, 0);
+    quiet = 0;
+    while (quiet < 40) begin
+      count = headers_accepted;
+      @(negedge clk);
+      quiet = headers_accepted == count ? quiet + 1 : 0;
+    end
+    ring_hold = 0;
+    wait_sent();
+    wait_quiet(10000);
+    keep_span = 1;
+    expect_stream(6, 0, "after the highest slots held records at their key");
+    expect_stream(6, 1, "after the highest slots held records at their key");
+
+    // a record one ahead of its key waits without the overflow flag
+    send_sequence(handles[0], 16'd2, 0, 0);
+    send_next(handles[0], 0, 0);
+    targets[handles[0]].seq_number++;
+    wait_sent();
+    wait_quiet();
+    expect_stream(6, 2, "after a record one ahead of the key");
   endtask
 
   // two streams of every slice with a waiting limit of 0 take overflow
