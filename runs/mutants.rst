@@ -81,6 +81,18 @@ The top now catches 28 of 30 over all modules and 19 of 20 in control logic. The
      - planted memory faults, after 38936c2
      - 28 of 30
      - 17 of 20
+   * - ``npm``
+     - b6b2321
+     - 27 of 30
+     - 19 of 20
+   * - ``npm``
+     - highest-slots case, 20038d4
+     - 27 of 30
+     - 20 of 20
+   * - ``npm_slice``
+     - highest-slots case, 20038d4
+     - 29 of 30
+     - 17 of 20
 
 The slice's remaining survivors, and why no port shows them:
 
@@ -94,7 +106,7 @@ The top's remaining survivors:
 
 * The ring's flush condition with ``open_closed | !rec_valid`` stuck at 0. While no record is offered, the merge register presents zeros, which name the lower half of line address 0. A closed beat already fails the merge test, so the mutant keeps only an open beat at line address 0 that holds its upper half alone. That is the record at byte 16 of a ring based at address 0 with a group count of zero, which the slice gives only when the same stream's next record, at byte 32, was released in the following cycle. That record flushes the beat unchanged when it reaches the ring writer, so only the cycle of one ring write moves, and the interface gives no timing for ring writes. In the testbench the two records reach the ring writer in consecutive cycles, so the mutant never acts.
 * The deposit engine's idle term ``pending_last == 3'd0`` stuck at 1. ``pending_last`` counts the last beats held in the deposit port's queue, so it is never nonzero while the queue is empty. The term is redundant, but the proof did not finish in its time.
-* In control logic, mutant 101, the waiting-flag update of slot 7 in slice 6's reorder tracker (``dh_go && dh_slot == 7'(i)`` stuck at 0), survived this run and the one before it. It was not taken up, since the control-logic bar is met.
+* Bit 2 of the value after the step for bit 5 (``group_index[g] = 3'(b)``) in group 9 of slice 3's free-slot encoder, stuck at 1. That value already has bit 2 set whenever one of bits 5 to 7 of the group is set, so the mutant changes it only when none of them is. The steps for bits 4 to 0 then replace it if any of those bits is set, and a group with no bit set is never selected, because the encoder takes the lowest group that has one. The encoder's outputs are therefore equal for every input, but the proof did not finish on the whole design.
 
 The descriptor memory's BIST read check in slice 3, the collar's first-failure flag in slice 1 and a failure address bit of slice 3's low reorder buffer survived here as well until the memories could fail, and are now caught.
 
@@ -102,3 +114,10 @@ In CI's run of commit b950aa4 the slice caught 28 of 30 and 17 of 20: mutant 102
 
 A weakness found while examining mutant 6: inverting a bit of slot 113's stored sequence tag also leaves every output equal in all twelve runs, because no run looks up a record held in slot 113 by its tag. A stuck-at mutant on that tag would survive for this reason, and a case that looks a record up in slot 113 is still to be written.
 
+The top's run on commit b6b2321 caught 27 of 30 and 19 of 20. Besides the ring flush (9), the deposit idle term (13) and the free-slot encoder bit (14) listed above, mutant 102 survived in control logic: the waiting-flag update of slot 123 in slice 6's reorder tracker (``dh_go && dh_slot == 7'(i)``) stuck at 0, so the flag keeps its start value. A probe in a scratch copy of the tracker showed that every record any run released from that slot by a hit was a waiting one, so a flag that starts at 1, as in the mutant runs, never differed. The ring-stall run then gained a case that puts records at their key into slice 6's highest slots. With the ring port held, two streams with a waiting limit of 0 take 126 overflow records, and 20 more streams one record at their next sequence each. The held port absorbs 8 records before the drain stops, and the rest take the slots upwards in header order, so the records at their key sit in slots 118 to 127, and slot 123 gets one for any 3 to 22 absorbed records. Once the port opens they are released by hits. With the mutant the one in slot 123 counts the slice's waiting records down past 0, and a record sent one ahead of its key then takes the overflow flag::
+
+   [42720] ERROR ring_stall: stream 6.2 record at c0007000604004a0: 0000107e0000cf49000882d696020002, expected 0000107e0000cf49000802d696020002
+
+The same message came from the mutated design of the sign-off run and from the RTL with the update removed by hand for that slot of slice 6. With the flag starting at 0 the every-slot case already fails, because stream 6.1 reads back one waiting record. The ring-stall run grew from 39,675 to 42,811 cycles, and the twelve runs took 44 s together on a loaded machine. The top now catches 27 of 30 and 20 of 20, and the slice 29 of 30 and 17 of 20, with its survivors 6, 94, 100 and 103 of the kinds listed above.
+
+Probes in a scratch copy of the ring writer and the deposit engine found, in all twelve runs, no cycle with an open beat that its group had not closed and no record offered, and none with a last beat counted while the deposit queue was empty. The three survivors over all modules are therefore left as they are.
