@@ -60,7 +60,7 @@ puts "post_cts: $leaf_count clock leaves split"
 
 source [file join [file dirname [info script]] port_clock_tap.tcl]
 npm_port_clock_tap 40.0 [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0] \
-  [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0]
+  [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0] clk_regs
 
 repair_timing_helper
 
