@@ -930,7 +930,39 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 0 (652,790 um)
      - 2 router markers at memory pins; DRC and LVS pass in sign-off
      - 11,885.4 (77,232 placed cells)
-
+   * - slice-r19a
+     - ``npm_slice``
+     - commit b6b2321's RTL (tracker of commit f6b9d21), committed flow from the RTL, main work area; 63,465 cells
+     - clock tree, global route; stopped at the start of detailed routing: the tree stage's port clock tap had hung 50 register clock pins on one third-level net
+     - -334.9 (flow, after global routing)
+     - not reported
+     - not reported
+     - +10.0 (flow, global routing's repair)
+     - 0
+     - not run
+     - not measured
+   * - top-r28
+     - ``npm``
+     - commit b6b2321's RTL from the RTL on run slice-r18's routed views, 10% of the nets resistance-aware, scratch work area
+     - clock tree (11,951 hold buffers), global route with repair (2,596 hold buffers)
+     - -110.8 before the repair after global routing (202 endpoints), -32.1 after it (50 endpoints)
+     - -585.3 (after the repair, endpoints)
+     - not reported
+     - +3.8 (last line of the hold repair after global routing, both corners)
+     - 0 (1,381,054 um)
+     - not run
+     - not measured
+   * - slice-r19
+     - ``npm_slice``
+     - commit b6b2321's RTL (tracker of commit f6b9d21), committed flow with the grouped port clock tap (commit 52a1dae), main work area; 63,458 cells
+     - GDS, views, full sign-off recorded (fail: slack, clocks; open: routing)
+     - -43.0 (sign-off, SS, 41 endpoints at ``u_command/out``)
+     - -711
+     - -43.0
+     - +5.4 (sign-off)
+     - 0 (678,051 um)
+     - 2 router markers at memory pins; DRC and LVS pass in sign-off
+     - 12,161.4 (80,714 placed cells)
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
 Records
@@ -953,3 +985,4 @@ Records
 * Eleventh pass, runs slice-r17 and top-r24 to top-r26
 * Twelfth pass, the top's paths across the die and run top-r27
 * Thirteenth pass, the defects at the ports and run slice-r18
+* Fourteenth pass, the slice's port clock tap, runs slice-r19 and top-r28
