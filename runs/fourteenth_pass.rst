@@ -28,6 +28,10 @@ Surviving mutants
 
 The slice's four survivors (6, 94, 100 and 103 in the draw on commit b6b2321) were applied by hand to a copy of the RTL and all twelve runs repeated with a probe on every slice output: every output stream equals the clean RTL's in every cycle, so none of them can be caught from the top's ports (Mutant runs).
 
+Slice 6's ``flag_wait`` write of slot 123 stuck at 0 (mutant 102 of the top's draw) survived because every record released from that slot in any run had waited, and the mutant runs start their registers at all ones. A case at the end of the ring-stall run now fills slots 118 to 127 of slice 6 with records that never waited; with the mutant it reports ``stream 6.2 record at c0007000604004a0: ... expected ...``, the record written with the overflow flag. The top's other three survivors were shown equivalent in the same way as the slice's (Mutant runs).
+
+The function checks of the merged tree (``make ci`` in a clean clone of commit b4df40d with an empty HOME, 27 minutes, exit 0): the top 16 of 16 bench items, 98.7% of lines and 96.4% of branches, mutants 27 of 30 and 20 of 20; the slice 15 of 15, 98.8% and 98.1%, mutants 29 of 30 and 17 of 20. The bench figures are unchanged. The twelve runs now take 49 s at the top and 48 s in the slice, which sign-off notes against its 40 s guidance for the netlist simulation and mutant checks. ``duplicates --change`` found the wait until no header is accepted three times in the testbench, which is now one task.
+
 Port clock tap of the slice
 ---------------------------
 

@@ -654,6 +654,16 @@ module npm_tb;
     return !s_dep_valid && !s_ring_valid && !s_cnt_valid;
   endfunction
 
+  // until no header has been accepted for the given number of cycles
+  task automatic wait_headers_idle(int span);
+    int quiet = 0;
+    while (quiet < span) begin
+      int count = headers_accepted;
+      @(negedge clk);
+      quiet = headers_accepted == count ? quiet + 1 : 0;
+    end
+  endtask
+
   // every expected beat, record and add has been seen
   task automatic wait_quiet(int limit = 4000);
     int start = cycle;
@@ -1357,8 +1367,6 @@ module npm_tb;
   task automatic parked_slots();
     int handles[8];
     int fillers[8];
-    int count;
-    int quiet;
     int start;
     int left;
     bit [15:0] next = 1000;
@@ -1381,12 +1389,7 @@ module npm_tb;
           for (int k = 0; k < 3; k++)
             send_sequence(handles[slice], next + 16'(200 + 256 * k + j), aligned_offset(65536, 32), 32);
       end
-      quiet = 0;
-      while (quiet < 40) begin
-        count = headers_accepted;
-        @(negedge clk);
-        quiet = headers_accepted == count ? quiet + 1 : 0;
-      end
+      wait_headers_idle(40);
       ring_hold = 0;
       wait_sent();
       start = cycle;
@@ -2737,8 +2740,6 @@ module npm_tb;
   // records must come back to 0.
   task automatic high_slots();
     int handles[20];
-    int count;
-    int quiet;
     setup_window(6, 90);
     foreach (handles[i]) add_target(handles[i], 6, 90, 16'h9602 + 16'(i), 2 + i, 0);
     setup_stream(6, 0, 0, 0);
@@ -2747,12 +2748,7 @@ module npm_tb;
     keep_span = 0;
     for (int i = 0; i < 126; i++) send_sequence(basic[6][i % 2], 16'(2 * (i / 2) + 1), 0, 0);
     foreach (handles[i]) send_next(handles[i], 0, 0);
-    quiet = 0;
-    while (quiet < 40) begin
-      count = headers_accepted;
-      @(negedge clk);
-      quiet = headers_accepted == count ? quiet + 1 : 0;
-    end
+    wait_headers_idle(40);
     ring_hold = 0;
     wait_sent();
     wait_quiet(10000);
@@ -2774,8 +2770,6 @@ module npm_tb;
   // one; odd sequence numbers keep a missing number ahead of each record, so
   // each overflow flushes the stream up to itself alone
   task automatic every_slot();
-    int count;
-    int quiet;
     for (int s = 0; s < 8; s++) begin
       setup_stream(s, 0, 0, 0);
       setup_stream(s, 1, 0, 0);
@@ -2787,12 +2781,7 @@ module npm_tb;
         send_sequence(basic[s][0], 16'(2 * i + 1), 0, 0);
         send_sequence(basic[s][1], 16'(2 * i + 1), 0, 0);
       end
-    quiet = 0;
-    while (quiet < 40) begin
-      count = headers_accepted;
-      @(negedge clk);
-      quiet = headers_accepted == count ? quiet + 1 : 0;
-    end
+    wait_headers_idle(40);
     check(header_queue.size() > 0 && !net_hdr_ready, "headers still accepted with every slot taken");
     ring_hold = 0;
     wait_sent();
