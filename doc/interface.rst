@@ -38,7 +38,7 @@ The core and control resets are each released through a synchronizer in their ow
    * - Reset
      - Effect
    * - ``rst_n``
-     - Clears every core register: ingress, egress, merge, slices (reorder tags, stream state, contexts) and the BIST controller. Puts in flight are lost and are not notified. Then each slice clears all 256 match sets and 256 window descriptors, one per cycle. ``RESULT0`` to ``RESULT3`` are cleared as well. ``net_hdr_ready``, ``net_pld_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low from assertion until the sweep ends (270 cycles after release at most). The AXI4-Lite readies rise at the first control-clock edge at which ``net_hdr_ready`` rises or is already high. Host ports drop valid in the first cycle of reset and do not raise it again until traffic comes. A configuration command in progress may be carried out after the sweep or lost, and STATUS bit 4 falls either way. With enable still set in ``BIST_CTRL``, the block enters BIST mode again after the sweep, and whether a run then starts without a new start is not specified.
+     - Clears every core register: ingress, egress, merge, slices (reorder tags, stream state, contexts) and the BIST controller. Puts in flight are lost and are not notified. Then each slice clears all 256 match sets and 256 window descriptors, one per cycle. ``RESULT0`` to ``RESULT3`` are cleared as well. ``net_hdr_ready``, ``net_pld_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` stay low from assertion until the sweep ends (270 cycles after release at most). The AXI4-Lite readies rise at the first control-clock edge at which ``net_hdr_ready`` rises or is already high; when BIST mode holds ``net_hdr_ready`` low after the sweep, they rise at the control-clock edge at which it would otherwise have risen. Host ports drop valid in the first cycle of reset and do not raise it again until traffic comes. A configuration command in progress may be carried out after the sweep or lost, and STATUS bit 4 falls either way. With enable still set in ``BIST_CTRL``, the block enters BIST mode again after the sweep, and whether a run then starts without a new start is not specified.
    * - ``ctl_rst_n``
      - Returns the control registers and the AXI4-Lite slave to reset values. The AXI4-Lite readies, ``axil_bvalid`` and ``axil_rvalid`` are low from assertion until the control registers leave reset, also at power-on while the control clock is still stopped. An AXI4-Lite transfer in progress is lost without response. A configuration command already passed to the core completes. Traffic continues.
    * - ``trst_n``
