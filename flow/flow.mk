@@ -62,7 +62,7 @@ slice_place: slice_floorplan
 
 slice_cts: slice_place
 	$(call hashed_stage,$(slice_work)/cts.hash,$(slice_work)/cts.odb,\
-	  $(slice_work)/place.hash $(addprefix $(flow_root)/flow/npm_slice/,pre_cts.tcl sram_tap.tcl post_cts.tcl port_clock_tap.tcl) $(addprefix $(flow_root)/flow/,mean_arrival.tcl clock_gate_split.tcl) \
+	  $(slice_work)/place.hash $(addprefix $(flow_root)/flow/npm_slice/,pre_cts.tcl sram_tap.tcl post_cts.tcl port_clock_tap.tcl wire_split.tcl) $(addprefix $(flow_root)/flow/,mean_arrival.tcl clock_gate_split.tcl) \
 	  <($(call slice_section,clock tree,routing)),$(slice_settings),\
 	  $(slice_orfs) do-cts && \
 	  cp $(slice_results)/4_cts.odb $(slice_work)/cts.odb)

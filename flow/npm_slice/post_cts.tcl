@@ -62,7 +62,18 @@ source [file join [file dirname [info script]] port_clock_tap.tcl]
 npm_port_clock_tap 40.0 [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0] \
   [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0] clk_regs
 
+# Wire-bound nets on paths within 50 ps of failing get a buffer for each group of 16 loads
+# (wire_split.tcl). Timing repair, which reads the same estimates that held them to be short,
+# may not take the buffers out again.
+source [file join [file dirname [info script]] wire_split.tcl]
+estimate_parasitics -placement
+npm_wire_split 50.0 16 30.0 16 [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set split_buffers [get_cells -quiet npm_wire_split_*]
+set_dont_touch $split_buffers
+estimate_parasitics -placement
+
 repair_timing_helper
+unset_dont_touch $split_buffers
 
 # Hold at the scan input lockup latches: repair leaves them, since the latch borrows time (hold
 # -91.5 ps at sign-off, run slice-r1). Delay cells go in front of each D pin until hold clears the
