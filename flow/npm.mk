@@ -43,7 +43,7 @@ top_floorplan: top_synth
 top_place: top_floorplan
 	$(call hashed_stage,$(top_work)/place.hash,$(top_work)/placed.odb,\
 	  $(top_work)/floorplan.hash $(slice_work)/npm_slice.chains \
-	  $(addprefix $(flow_root)/flow/npm/,repair_setup.tcl pins.tcl) $(flow_root)/flow/npm_slice/scan_enable_split.tcl \
+	  $(addprefix $(flow_root)/flow/npm/,repair_setup.tcl pins.tcl rc.tcl layer_rc.tcl) $(flow_root)/flow/npm_slice/scan_enable_split.tcl \
 	  $(sort $(wildcard $(flow_root)/flow/scan/*.tcl)) <($(call top_section,placement,clock tree)),$(top_settings),\
 	  $(top_orfs) do-place && \
 	  cp $(top_results)/3_place.odb $(top_work)/placed.odb && \
@@ -52,7 +52,7 @@ top_place: top_floorplan
 
 top_cts: top_place
 	$(call hashed_stage,$(top_work)/cts.hash,$(top_work)/cts.odb,\
-	  $(top_work)/place.hash $(addprefix $(flow_root)/flow/npm/,pre_cts.tcl post_cts.tcl clock_arrivals.tcl slice_clock.tcl clock_gate_span.tcl) $(addprefix $(flow_root)/flow/,mean_arrival.tcl clock_gate_split.tcl) \
+	  $(top_work)/place.hash $(addprefix $(flow_root)/flow/npm/,pre_cts.tcl post_cts.tcl clock_arrivals.tcl slice_clock.tcl clock_gate_span.tcl rc.tcl) $(addprefix $(flow_root)/flow/,mean_arrival.tcl clock_gate_split.tcl) \
 	  <($(call top_section,clock tree,routing)),$(top_settings),\
 	  $(top_orfs) do-cts && \
 	  cp $(top_results)/4_cts.odb $(top_work)/cts.odb)

@@ -108,15 +108,15 @@ export NPM_SLICE_CLOCK_CELL = BUFx24_ASAP7_75t_SL
 export NPM_PORT_CLOCK_CELL = BUFx16f_ASAP7_75t_SL
 export NPM_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export NPM_TOP_REPAIR  = 1
-export LAYER_PARASITICS_FILE = $(NPM_ROOT)/flow/npm_slice/rc.tcl
+export LAYER_PARASITICS_FILE = $(NPM_FLOW)/rc.tcl
 export NPM_TREE_DELAY_CELL = BUFx2_ASAP7_75t_L
 # the slice's mean register clock arrival at the slow corner, written with its views
 export NPM_SLICE_INSERTION_PS = $(shell cat $(SLICE_VIEWS)/npm_slice_insertion_slow.txt 2>/dev/null)
 export SKIP_REPORT_METRICS = 1
 
-# routing: M8 and M9 carry supply only
+# routing: signals on M2 to M7, the clock on M5 to M8 (slice_blockages.tcl); M9 carries supply only
 export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
+export MAX_ROUTING_LAYER     = M8
 # Global routing repairs slews and timing on its own parasitics: without that repair, run top-r21's
 # sign-off found 1,330 pins over the 320 ps slew limit at SS, up to 1.27 ns on select nets of 177
 # loads that placement had estimated within it.
