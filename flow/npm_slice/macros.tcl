@@ -45,9 +45,12 @@ lassign [master_size fakeregfile_128x64] reorder_width reorder_height
 
 # Every macro has its pins on its west edge in R0. MY turns them east.
 
-# match ways, two columns on the outer corners facing in
+# match ways, two columns on the outer corners facing in. The two of a column stand at least 0.1 um
+# apart: stacked flush, the upper one's lowest read-data pin (rd_out[0], 48 to 72 nm above its
+# lower edge) lay 24 nm above the lower one's M4 obstruction, and the wire leaving it broke the M4
+# spacing rule in every run from slice-r1 to slice-r19.
 set top [upwards [expr {$core_top - $way_height}]]
-set below [upwards [expr {$top - $way_height}]]
+set below [upwards [expr {$top - $way_height - 0.1}]]
 set west [across [expr {ceil($core_left / 0.054) * 0.054}]]
 set east [across [expr {floor(($core_right - $way_width) / 0.054) * 0.054}]]
 place_macro -macro_name [lindex $ways 0] -location [list $west $top] -orientation MY

@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] sram_tap.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(NPM_SLICE_SDC)
 estimate_parasitics -placement
+npm_sram_clock_buffers [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0]
+estimate_parasitics -placement
 
 # Long clock leaves: one input FIFO leaf net of 13 registers spanned 47 um, and its far registers
 # saw 281 ps of clock slew at sign-off against 60 ps (run slice-r1). On a leaf net, one that drives

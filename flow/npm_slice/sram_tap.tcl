@@ -122,3 +122,36 @@ proc npm_sram_tap {} {
 }
 
 npm_sram_tap
+
+# A clock buffer at each memory clock pin. The tap nets are upper tree nets that run tens of
+# microns, and a memory clock pin loads 25 fF: with global routing's parasitics, run slice-r19's
+# memory clock pins saw 56 to 179 ps of slew at SS (161.6 ps at TT after detailed routing, against
+# the clock slew limit of 60 ps). A BUFx12f beside each pin took them to 25 to 32 ps on the same
+# global route, and moved their arrivals from 277 to 360 ps to 290 to 340 ps. It goes 3 um outside
+# the memory's edge that holds the pin, where the legalizer finds it a site.
+proc npm_sram_clock_buffers {cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [get_cells -hierarchical *] {
+    if {![regexp {^fake(ram|regfile)} [get_property $inst ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {![regexp {/(clk|rclk|wclk)$} [get_full_name $pin]]} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      # outside the edge that holds the pin
+      set box [[sta::sta_to_db_inst $inst] getBBox]
+      set side [expr {2 * $x > [$box xMin] + [$box xMax] ? 1.0 : -1.0}]
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {$x / double($dbu) + 3.0 * $side}] [expr {$y / double($dbu)}]] \
+        -buffer_name npm_sram_clock_$count -net_name npm_sram_clock_$count
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "sram_tap: no memory clock pin to buffer"
+  }
+  puts "sram_tap: $count memory clock pins buffered"
+}
