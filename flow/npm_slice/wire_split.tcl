@@ -6,27 +6,11 @@
 #
 # npm_wire_split takes the worst setup paths with less than `margin` ps of slack. On each, a net
 # with at least `min_fanout` loads whose wire delay to the path's load exceeds `wire_ps` is split:
-# its loads are cut in halves along the longer side of their box until each group has at most
-# `group` loads, and each group gets a buffer at its centroid.
-proc npm_wire_split_groups {pins limit} {
-  if {[llength $pins] <= $limit} {
-    return [list $pins]
-  }
-  set points {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-    lappend points [list $pin $x $y]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [npm_wire_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [npm_wire_split_groups [lrange $sorted $half end] $limit]]
-}
+# its loads' cells are cut in halves along the longer side of their box until each group has at
+# most `group` cells, and each group gets a buffer at its centroid.
+
+# npm_split_group: groups of cells cut in halves along the longer side of their box
+source [file join [file dirname [info script]] port_clock_tap.tcl]
 
 proc npm_wire_split {margin min_fanout wire_ps group buffer_cell} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -62,7 +46,14 @@ proc npm_wire_split {margin min_fanout wire_ps group buffer_cell} {
   dict for {name figures} $split {
     lassign $figures wire slack
     set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
-    set groups [npm_wire_split_groups $loads $group]
+    set by_cell [dict create]
+    foreach load $loads {
+      dict lappend by_cell [[sta::sta_to_db_inst [get_cells -of_objects $load]] getName] $load
+    }
+    set groups {}
+    foreach cells [npm_split_group [dict keys $by_cell] $group] {
+      lappend groups [concat {*}[lmap cell $cells {dict get $by_cell $cell}]]
+    }
     foreach part $groups {
       set sum_x 0.0
       set sum_y 0.0
