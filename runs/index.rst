@@ -963,6 +963,39 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 0 (678,051 um)
      - 2 router markers at memory pins; DRC and LVS pass in sign-off
      - 12,161.4 (80,714 placed cells)
+   * - slice-r20
+     - ``npm_slice``
+     - the current slice RTL (unchanged since commit f6b9d21), flow of commit 89bd2e3 (branch port clock tap, split of wire-bound nets) from the tree stage on run slice-r19's placement, main work area; 63,458 cells
+     - GDS, views, full sign-off recorded (open: routing, slack, clocks)
+     - -5.1 (sign-off, SS, 6 endpoints from ``cmd_ready``)
+     - -8
+     - -5.1
+     - +5.6 (sign-off)
+     - 0 (676,095 um)
+     - 2 router markers at memory pins; DRC and LVS pass in sign-off
+     - 12,097.5 (79,819 placed cells)
+   * - top-r29
+     - ``npm``
+     - the current RTL, from the RTL with the flow of commit 1f12ca7 (clock on M5 to M8, clock wires estimated on M7) on run slice-r19's routed views, scratch work area
+     - clock tree (10,009 hold buffers), global route with repair (894 hold buffers)
+     - -21.2 before the repair after global routing (108 endpoints), -13.0 after it (22 endpoints)
+     - -116.0 (after the repair, endpoints)
+     - not reported
+     - -16.5 (last line of the hold repair after global routing, one endpoint)
+     - 0 (1,356,561 um)
+     - not run
+     - not measured
+   * - slice-r21
+     - ``npm_slice``
+     - the current slice RTL, flow of commit 71cdda0 (memory clock buffers, stacked match memories 0.1 um apart) from the floorplan, scratch work area; 63,458 cells
+     - clock tree (9,446 hold buffers), global route (719 hold buffers); detailed routing stopped by the machine's memory limit in its third pass and started again
+     - 0.0 (flow, after global routing)
+     - 0
+     - not reported
+     - +10.0 (flow, global routing's repair)
+     - 0 (663,950 um)
+     - not run
+     - not measured
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
 Records
@@ -986,3 +1019,4 @@ Records
 * Twelfth pass, the top's paths across the die and run top-r27
 * Thirteenth pass, the defects at the ports and run slice-r18
 * Fourteenth pass, the slice's port clock tap, runs slice-r19 and top-r28
+* Fifteenth pass, wire-bound nets, the top's clock routes, memory clock buffers, runs slice-r20, top-r29 and slice-r21
