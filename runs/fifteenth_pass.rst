@@ -159,7 +159,8 @@ Run slice-r21 is the slice flow of commit 71cdda0 (``make slice_abstract`` from 
 * Placement: 54% design utilization; repair after placement to 0.0 ps.
 * Tree stage: port clock tap with 127 of the 1,246 port registers on 16 taps behind 2 branch buffers and 67 delay cells, every port register within 23.6 ps of the mean of 316.0 ps (placement parasitics, SS); 9 memory clock pins buffered; 5 nets split with 17 buffers, among them ``u_command/net11331`` (55 loads); setup repair from -46.1 ps (710 endpoints) to 0.0 ps; 9,446 hold buffers (run slice-r20: 11,920).
 * Global routing: 663,950 um; setup repair from -33.3 ps (375 endpoints) to 0.0 ps; 719 hold buffers, hold +10.0 ps. On its database, in a session of its own (SS, global-routing parasitics), the nine memory clock pins saw 24.7 to 27.3 ps of slew and were clocked at 295.1 to 317.9 ps (run slice-r19's route: 56.2 to 179.4 ps and 277.3 to 359.5 ps).
-* Detailed routing was killed (signal 9) in its fourth pass, 1 h 6 min in, when the machine ran out of memory with run slice-r20's sign-off and two timing sessions beside it (22,451, 3,263 and 2,020 markers after passes 0 to 2; 29.5 GB peak for the router alone). It was started again on the same global-routing database.
+* Detailed routing was killed (signal 9) in its fourth pass, 1 h 6 min in, when the machine ran out of memory with run slice-r20's sign-off and two timing sessions beside it (22,451, 3,263 and 2,020 markers after passes 0 to 2; 29.5 GB peak for the router alone). It was started again on the same global-routing database and ran 1 h 12 min at 13 threads (29.6 GB peak): 22,451, 3,263, 2,020 and 40 markers after passes 0 to 3, and none after pass 4. The two M4 markers of every earlier slice run are gone with the memories set apart.
+* ECO stage, on its own extracted parasitics: setup in the functional mode -21.0 ps before the swaps and 0.0 ps after them, hold +5.2 ps after the hold swaps (from +2.1 ps); the shift mode read -7.3 ps before its swaps. The session stopped during the shift mode's swaps, so final, views and sign-off of run slice-r21 are still to be run; the stage hashes keep its routed database.
 
 Function checks
 ---------------

@@ -988,13 +988,13 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
    * - slice-r21
      - ``npm_slice``
      - the current slice RTL, flow of commit 71cdda0 (memory clock buffers, stacked match memories 0.1 um apart) from the floorplan, scratch work area; 63,458 cells
-     - clock tree (9,446 hold buffers), global route (719 hold buffers); detailed routing stopped by the machine's memory limit in its third pass and started again
-     - 0.0 (flow, after global routing)
-     - 0
+     - clock tree (9,446 hold buffers), global route (719 hold buffers), detailed route (the first attempt killed when the machine ran out of memory), ECO stage stopped in the shift mode's swaps
+     - 0.0 (ECO stage, functional mode, after the swaps; -21.0 before); shift -7.3 before its swaps
      - not reported
-     - +10.0 (flow, global routing's repair)
+     - not reported
+     - +5.2 (ECO stage)
      - 0 (663,950 um)
-     - not run
+     - 0 router markers
      - not measured
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 

@@ -1,6 +1,6 @@
 # Buea-NPM: notified-put matcher
 
-The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. Nine defects seen at the ports were mended in the RTL (runs, Thirteenth pass), and two more in the BIST controller (runs, Fourteenth pass), after the top was last laid out. The slice was laid out again from the current RTL with a port clock tap of its own branch and a split of wire-bound nets (run slice-r20). Its sign-off run met hold, clock slew, every electrical limit, IR drop, DRC, LVS and the netlist simulations, and missed setup by 5.1 ps on 6 input paths from `cmd_ready` and port register skew by 6.9 ps at SS (54.0 ps against 47.1 ps, the scan input lockup latches), besides the two router markers at memory pins (runs, Fifteenth pass). The cause of those markers was found where the stacked match memories meet; the flow now sets them apart and puts a clock buffer at each memory clock pin, whose slew reached 161.6 ps at TT in run slice-r19; that run (slice-r21) was in detailed routing at this writing. The top reached GDS in run top-r21 and its first full sign-off run ended `SIGNOFF FAIL` with 12 checks passed; its misses stand in `signoff/pending`. Its clock tree has since been rebuilt (runs top-r24 to top-r26). Registers on the paths that crossed the die in one cycle and resistance-aware global routing took its timing after global routing from -363.0 ps on 943 endpoints before repair (run top-r26) to -51.5 ps on 146 endpoints before repair and -13.2 ps on 18 after it (run top-r27). The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe), the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17), the clock gate wrapper's ICGx4 SLVT cell in place of ICGx1 RVT (7cb985f, the slice's mean clock arrival at SS after its tree from 338.3 to 269.6 ps in runs slice-r12 and slice-r13, with SLVT tree buffers), and at the top the copies of the core reset's last synchronizer stage, the header buses' spare register for columns 2 and 3, the configuration sequencer's word and reply registers and the BIST status fields' register (af87e53, paths that missed setup by up to 784.4 ps after global routing in run top-r26), and the mends of the TAP's reset and update edge (4e57d2c, 052172f), the control clock's order in simulation (9198d73), the BIST controller's command hold, status word and start toggle (c78c0d0, 28e2abe, 80ed590) and its exit after an abort early in a run or in its flush (a08b4d7, 52e8a03) and the reorder tracker's skip, tag keys and stream write (87eef4d, 255f86a, cb3d748, f6b9d21), each for a defect seen at the ports.
+The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. Nine defects seen at the ports were mended in the RTL (runs, Thirteenth pass), and two more in the BIST controller (runs, Fourteenth pass), after the top was last laid out. The slice was laid out again from the current RTL with a port clock tap of its own branch and a split of wire-bound nets (run slice-r20). Its sign-off run met hold, clock slew, every electrical limit, IR drop, DRC, LVS and the netlist simulations, and missed setup by 5.1 ps on 6 input paths from `cmd_ready` and port register skew by 6.9 ps at SS (54.0 ps against 47.1 ps, the scan input lockup latches), besides the two router markers at memory pins (runs, Fifteenth pass). The cause of those markers was found where the stacked match memories meet. The flow now sets them apart and puts a clock buffer at each memory clock pin, whose slew reached 161.6 ps at TT in run slice-r19; run slice-r21, built so, routed with no marker and met setup in the functional mode after its ECO stage's swaps, and its final stage, views and sign-off are still to be run. The top reached GDS in run top-r21 and its first full sign-off run ended `SIGNOFF FAIL` with 12 checks passed; its misses stand in `signoff/pending`. Its clock tree has since been rebuilt (runs top-r24 to top-r26). Registers on the paths that crossed the die in one cycle and resistance-aware global routing took its timing after global routing from -363.0 ps on 943 endpoints before repair (run top-r26) to -51.5 ps on 146 endpoints before repair and -13.2 ps on 18 after it (run top-r27). The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe), the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17), the clock gate wrapper's ICGx4 SLVT cell in place of ICGx1 RVT (7cb985f, the slice's mean clock arrival at SS after its tree from 338.3 to 269.6 ps in runs slice-r12 and slice-r13, with SLVT tree buffers), and at the top the copies of the core reset's last synchronizer stage, the header buses' spare register for columns 2 and 3, the configuration sequencer's word and reply registers and the BIST status fields' register (af87e53, paths that missed setup by up to 784.4 ps after global routing in run top-r26), and the mends of the TAP's reset and update edge (4e57d2c, 052172f), the control clock's order in simulation (9198d73), the BIST controller's command hold, status word and start toggle (c78c0d0, 28e2abe, 80ed590) and its exit after an abort early in a run or in its flush (a08b4d7, 52e8a03) and the reorder tracker's skip, tag keys and stream write (87eef4d, 255f86a, cb3d748, f6b9d21), each for a defect seen at the ports.
 
 ![Slice routed (run slice-r20, `make slice_picture`)](doc/images/npm_slice_routed.png)
 
@@ -30,7 +30,7 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 
 Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (98.7% of lines and 96.4% of branches at the top, commit b4df40d), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap, routing and GDS, the slice's supply grid and static IR drop (0.69%, run slice-r20), the slice's timing in every mode with threshold voltage swaps in its ECO stage (runs slice-r14e and slice-r17), the slice's full sign-off run, and the top's GDS and first full sign-off run (run top-r21).
 
-Open: the top's layout of the current RTL and its sign-off, and the slice's last setup and port register misses. Run slice-r20 (the current RTL) misses setup by 5.1 ps at SS on 6 input paths from `cmd_ready` through a 35-load net that the tree stage's wire split did not reach, and its scan input lockup latches, which the port clock tap leaves out, reach 54.0 ps from the mean against 47.1 ps at SS. Run slice-r21 carries the memory clock buffers and the memories set apart, and had not reached sign-off at this writing. The top was last laid out in run top-r21, whose sign-off fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short, and leaves 967 registers of the RTL unmatched. Runs top-r22 to top-r29 carry the fixes. With its clock on M5 to M8 and balanced on M7 estimates, run top-r29 (the current RTL on run slice-r19's views) spread its registers after global routing from 488.7 to 553.6 ps between the 10th and 90th percentiles, against 473.1 to 616.1 ps in run top-r28, and its repair after global routing ended at -13.0 ps of setup on 22 endpoints; 260 of its 2,490 port registers were still more than 47.1 ps after the mean, since the top has no port clock tap yet. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Fifteenth pass, give causes and the next steps.
+Open: the top's layout of the current RTL and its sign-off, and the slice's last setup and port register misses. Run slice-r20 (the current RTL) misses setup by 5.1 ps at SS on 6 input paths from `cmd_ready` through a 35-load net that the tree stage's wire split did not reach, and its scan input lockup latches, which the port clock tap leaves out, reach 54.0 ps from the mean against 47.1 ps at SS. Run slice-r21 carries the memory clock buffers and the memories set apart; it stopped in its ECO stage, before sign-off. The top was last laid out in run top-r21, whose sign-off fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short, and leaves 967 registers of the RTL unmatched. Runs top-r22 to top-r29 carry the fixes. With its clock on M5 to M8 and balanced on M7 estimates, run top-r29 (the current RTL on run slice-r19's views) spread its registers after global routing from 488.7 to 553.6 ps between the 10th and 90th percentiles, against 473.1 to 616.1 ps in run top-r28, and its repair after global routing ended at -13.0 ps of setup on 22 endpoints; 260 of its 2,490 port registers were still more than 47.1 ps after the mean, since the top has no port clock tap yet. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Fifteenth pass, give causes and the next steps.
 
 ## Layout
 
