@@ -52,7 +52,7 @@ top_place: top_floorplan
 
 top_cts: top_place
 	$(call hashed_stage,$(top_work)/cts.hash,$(top_work)/cts.odb,\
-	  $(top_work)/place.hash $(addprefix $(flow_root)/flow/npm/,pre_cts.tcl post_cts.tcl clock_arrivals.tcl slice_clock.tcl clock_gate_span.tcl rc.tcl) $(addprefix $(flow_root)/flow/,mean_arrival.tcl clock_gate_split.tcl) \
+	  $(top_work)/place.hash $(addprefix $(flow_root)/flow/npm/,pre_cts.tcl post_cts.tcl clock_arrivals.tcl slice_clock.tcl clock_gate_span.tcl port_clock_tap.tcl rc.tcl) $(addprefix $(flow_root)/flow/,mean_arrival.tcl clock_gate_split.tcl npm_slice/port_clock_tap.tcl) \
 	  <($(call top_section,clock tree,routing)),$(top_settings),\
 	  $(top_orfs) do-cts && \
 	  cp $(top_results)/4_cts.odb $(top_work)/cts.odb)

@@ -29,6 +29,10 @@ npm_balance_gates $::env(NPM_TREE_DELAY_CELL)
 npm_clock_arrivals
 npm_balance_trees $::env(NPM_SLICE_INSERTION_PS) $::env(NPM_TREE_DELAY_CELL) $trunk
 npm_balance_divider $::env(NPM_TREE_DELAY_CELL) u_clock/bypass_mux
+# clock drivers of port registers to the mean, within a third of the port skew limit, which leaves
+# room for global routing's shift (port_clock_tap.tcl)
+source [file join [file dirname [info script]] port_clock_tap.tcl]
+npm_top_port_clock_balance 15.0 $::env(NPM_TREE_DELAY_CELL)
 
 npm_clock_arrivals
 detailed_placement
