@@ -136,6 +136,7 @@ export PRE_FINAL_REPORT_TCL  = $(NPM_FLOW)/layer_rc.tcl
 # Detailed routing stops after 30 passes: the slice's last markers stood from its eighth pass to
 # its 60th (run slice-r5), and the top's passes take longer.
 export DETAILED_ROUTE_END_ITERATION = 30
+export PRE_DETAIL_ROUTE_TCL = $(NPM_FLOW)/pre_detail_route.tcl
 
 # GDS: the slices' layout, with the memories' empty stubs inside it
 export SLICE_GDS      ?= $(NPM_ROOT)/build/npm_slice/final.gds
