@@ -987,14 +987,36 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not measured
    * - slice-r21
      - ``npm_slice``
-     - the current slice RTL, flow of commit 71cdda0 (memory clock buffers, stacked match memories 0.1 um apart) from the floorplan, scratch work area; 63,458 cells
-     - clock tree (9,446 hold buffers), global route (719 hold buffers), detailed route (the first attempt killed when the machine ran out of memory), ECO stage stopped in the shift mode's swaps
-     - 0.0 (ECO stage, functional mode, after the swaps; -21.0 before); shift -7.3 before its swaps
-     - not reported
-     - not reported
-     - +5.2 (ECO stage)
+     - the current slice RTL, flow of commit 71cdda0 (memory clock buffers, stacked match memories 0.1 um apart) from the floorplan, scratch work area, copied into the main work area for sign-off; 63,458 cells
+     - GDS, views, full sign-off recorded (open: ir)
+     - 0.0 (sign-off, every mode and corner)
+     - 0
+     - 0.0
+     - +5.2 (sign-off)
      - 0 (663,950 um)
-     - 0 router markers
+     - 0 router markers; DRC and LVS pass in sign-off
+     - 11,874.5 (76,827 placed cells)
+   * - top-r30
+     - ``npm``
+     - the current RTL, from the RTL with the flow of commit 7aa48d4 (port clock balance) on run slice-r21's routed views, main work area
+     - clock tree (9,751 hold buffers), global route with repair (1,321 hold buffers); detailed routing stopped at once on signal guides on M8, started again with flow/npm/pre_detail_route.tcl and stopped by hand in its first pass
+     - -25.1 before the repair after global routing (44 endpoints), -11.6 after it (one scan input)
+     - -11.6 (after the repair, endpoints)
+     - not reported
+     - -14.2 (last line of the hold repair after global routing, one endpoint)
+     - 0 (1,353,560 um)
+     - not run
+     - not measured
+   * - top-r31
+     - ``npm``
+     - run top-r30 from its placement with a repeater on each tree net load more than 100 um from its buffer (a trial, not in the flow), scratch work area
+     - clock tree (10,405 hold buffers), global route with repair (988 hold buffers)
+     - -28.1 before the repair after global routing (81 endpoints), +0.1 after it
+     - 0.0 (after the repair)
+     - not reported
+     - -22.2 (last line of the hold repair after global routing, one endpoint)
+     - 0 (1,355,226 um)
+     - not run
      - not measured
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
@@ -1020,3 +1042,4 @@ Records
 * Thirteenth pass, the defects at the ports and run slice-r18
 * Fourteenth pass, the slice's port clock tap, runs slice-r19 and top-r28
 * Fifteenth pass, wire-bound nets, the top's clock routes, memory clock buffers, runs slice-r20, top-r29 and slice-r21
+* Sixteenth pass, run slice-r21's sign-off, the slice's static drop, the top's port clock balance, runs top-r30 and top-r31
