@@ -116,4 +116,4 @@ Next steps
 ----------
 
 * The slice: the tree stage sets each memory clock buffer on a strap column clear of the row ends beside its memory (``flow/npm_slice/sram_tap.tcl``), then a full run and its sign-off, since the ECO step on the routed slice did not converge.
-* The top: run top-r30's detailed routing, final stage and full sign-off on run slice-r21's views; the upper tree net behind the header skid buffer, whose far end global routing left 180 ps slow in slew; the hold miss at the scan input of ``u_control/command[6]`` that every repair after global routing leaves (-14.2 ps in run top-r30, -22.2 ps in run top-r31).
+* The top: run top-r30's detailed routing, final stage and full sign-off on run slice-r21's views; the upper tree net behind the header skid buffer, whose far end global routing left 180 ps slow in slew; the hold miss at the scan input of ``u_control/command[6]`` that every repair after global routing leaves (-14.2 ps in run top-r30, -22.2 ps in run top-r31). On run top-r30's global-routing database, in a session with the fast corner alone and the flow's constraints, that path (from ``scan_in[8]``, captured on the control clock) meets hold by 119.7 ps behind seven hold buffers. The flow's sessions load both corners, in which the control clock takes the slow corner's latency up to its divider at the fast corner too ('signoff help closing'), so the miss and those buffers come from the flow's view alone; the flow's repair should see the control clock as sign-off does.
