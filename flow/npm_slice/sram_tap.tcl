@@ -123,14 +123,40 @@ proc npm_sram_tap {} {
 
 npm_sram_tap
 
+# The x centres (database units) of the M5 supply straps that cross the core rows.
+proc npm_strap_columns {} {
+  set block [ord::get_db_block]
+  set columns {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+          lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  if {![llength $columns]} {
+    error "sram_tap: no M5 strap"
+  }
+  return [lsort -integer -unique $columns]
+}
+
 # A clock buffer at each memory clock pin. The tap nets are upper tree nets that run tens of
 # microns, and a memory clock pin loads 25 fF: with global routing's parasitics, run slice-r19's
 # memory clock pins saw 56 to 179 ps of slew at SS (161.6 ps at TT after detailed routing, against
 # the clock slew limit of 60 ps). A BUFx12f beside each pin took them to 25 to 32 ps on the same
-# global route, and moved their arrivals from 277 to 360 ps to 290 to 340 ps. It goes 3 um outside
-# the memory's edge that holds the pin, where the legalizer finds it a site.
+# global route, and moved their arrivals from 277 to 360 ps to 290 to 340 ps. Each buffer stands
+# on the strap column nearest the pin outside the memory's halo, level with the pin. Set 3 um
+# outside the memory's edge instead, the two buffers of the lower reorder memory went to the ends
+# of their rows, on one VSS rail 2.3 um from the next strap via, since the strap pair above the
+# halo has no rail below it: sign-off read 0.895% of static drop there, against 0.8% (run
+# slice-r21).
 proc npm_sram_clock_buffers {cell} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set halo [expr {2.0 * $dbu}]
+  set width [[[ord::get_db] findMaster [get_property $cell name]] getWidth]
+  set columns [npm_strap_columns]
   set count 0
   foreach inst [get_cells -hierarchical *] {
     if {![regexp {^fake(ram|regfile)} [get_property $inst ref_name]]} {
@@ -141,11 +167,23 @@ proc npm_sram_clock_buffers {cell} {
         continue
       }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-      # outside the edge that holds the pin
+      # outside the edge that holds the pin, on the nearest strap column clear of the halo
       set box [[sta::sta_to_db_inst $inst] getBBox]
-      set side [expr {2 * $x > [$box xMin] + [$box xMax] ? 1.0 : -1.0}]
+      set right [expr {2 * $x > [$box xMin] + [$box xMax]}]
+      set best ""
+      foreach column $columns {
+        if {$right ? $column - $width / 2 < [$box xMax] + $halo : $column + $width / 2 > [$box xMin] - $halo} {
+          continue
+        }
+        if {$best eq "" || abs($column - $x) < abs($best - $x)} {
+          set best $column
+        }
+      }
+      if {$best eq ""} {
+        error "sram_tap: no strap column beside [get_full_name $pin]"
+      }
       insert_buffer -buffer_cell $cell -load_pins $pin \
-        -location [list [expr {$x / double($dbu) + 3.0 * $side}] [expr {$y / double($dbu)}]] \
+        -location [list [expr {($best - $width / 2) / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name npm_sram_clock_$count -net_name npm_sram_clock_$count
       incr count
     }
