@@ -1018,6 +1018,17 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 0 (1,355,226 um)
      - not run
      - not measured
+   * - slice-r22
+     - ``npm_slice``
+     - the current slice RTL, flow of commit 0470a50 (memory clock buffers on strap columns) from the tree stage on run slice-r21's placement, scratch work area; 63,458 cells
+     - clock tree (9,490 hold buffers)
+     - 0.0 (after the tree stage's repair; -45.7 before it)
+     - 0
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
 Records
@@ -1042,4 +1053,4 @@ Records
 * Thirteenth pass, the defects at the ports and run slice-r18
 * Fourteenth pass, the slice's port clock tap, runs slice-r19 and top-r28
 * Fifteenth pass, wire-bound nets, the top's clock routes, memory clock buffers, runs slice-r20, top-r29 and slice-r21
-* Sixteenth pass, run slice-r21's sign-off, the slice's static drop, the top's port clock balance, runs top-r30 and top-r31
+* Sixteenth pass, run slice-r21's sign-off, the slice's static drop, the top's port clock balance, runs top-r30, top-r31 and slice-r22
