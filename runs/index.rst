@@ -1021,12 +1021,12 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
    * - slice-r22
      - ``npm_slice``
      - the current slice RTL, flow of commit 0470a50 (memory clock buffers on strap columns) from the tree stage on run slice-r21's placement, scratch work area; 63,458 cells
-     - clock tree (9,490 hold buffers)
-     - 0.0 (after the tree stage's repair; -45.7 before it)
+     - clock tree (9,490 hold buffers), global route with repair (664 hold buffers)
+     - -30.7 before the repair after global routing (366 endpoints), 0.0 after it
      - 0
      - not reported
-     - not reported
-     - not run
+     - +10.0 (last line of the hold repair after global routing)
+     - 0 (664,315 um)
      - not run
      - not measured
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.

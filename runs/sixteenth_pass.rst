@@ -73,11 +73,12 @@ Sign-off's drop map on VSS (``ir/VSS.voltage.csv`` of the second run) peaks at t
 
 An ECO step on the routed slice was written to move each memory clock buffer onto the nearest strap column outside its memory's halo and to route its two nets again (in the scratch work area, not merged). On run slice-r21 it moved six of the nine buffers by 1.1 to 4.0 um (legalization moved them at most 1.0 um more) and left the three that already stood within 0.6 um of a strap. Its first detailed routing, 9 minutes and 24.4 GB into its first pass, stopped on a pin without an access point on a net that the step had not touched (DRT-1231, the SE pin of ``u_command/g_queue[2].stored[130]``), as 'signoff help closing' warns for ECOs on routed blocks. A second attempt destroyed that net's wire on such a stop and started the router again: its first pass ended with some 3,900 markers (it had reached 30% with 1,326 when the first attempt stopped), and its second pass stood at 4,171 markers at 10% and 4,124 at 80%, twenty minutes later. Since a whole detailed routing of the slice takes 1 h 12 min at 13 threads, and this one did not converge at 8, it was stopped, and run slice-r21 keeps the drop miss. The tree stage, which places the buffers, is where the next run can set them on strap columns.
 
-The tree stage now sets each memory clock buffer on the strap column nearest its pin outside the memory's halo, level with the pin (``flow/npm_slice/sram_tap.tcl``, commit 0470a50). Run slice-r22 is that flow from run slice-r21's placement, which the stage hashes kept, in a scratch work area, as a trial of the tree stage:
+The tree stage now sets each memory clock buffer on the strap column nearest its pin outside the memory's halo, level with the pin (``flow/npm_slice/sram_tap.tcl``, commit 0470a50). Run slice-r22 is that flow from run slice-r21's placement, which the stage hashes kept, in a scratch work area, taken to global routing beside run top-r30's detailed routing:
 
 * the buffers of the lower reorder memory stand at 92.718 um, on the strap pair at 92.2 to 92.4 um, those of the match memories on the columns at 17.6 and 142.0 um, and the three that stood within 0.6 um of a strap are where they were;
 * port clock tap: 106 of the 1,246 port registers on 16 taps, every port register within 23.8 ps of the mean of 315.9 ps; 5 nets split with 17 buffers; setup repair from -45.7 ps (712 endpoints) to 0.0 ps; 9,490 hold buffers (run slice-r21: 9,446);
-* a static analysis of its tree-stage database in a session of its own (``analyze_power_grid`` on VSS at TT, the tool's default activity, placement parasitics, which is no sign-off figure) read 2.55 mV at the lower reorder memory's buffers, against 7.77 mV on run slice-r21's tree-stage database under the same analysis, where sign-off later read 6.26 mV; the worst spot of that analysis is now a tree buffer of a stream's configuration clock at (25.2, 19.4) um, 7.49 mV in both runs, which sign-off's workload activity did not put among its highest on run slice-r21.
+* a static analysis of its tree-stage database in a session of its own (``analyze_power_grid`` on VSS at TT, the tool's default activity, placement parasitics, which is no sign-off figure) read 2.55 mV at the lower reorder memory's buffers, against 7.77 mV on run slice-r21's tree-stage database under the same analysis, where sign-off later read 6.26 mV; the worst spot of that analysis is now a tree buffer of a stream's configuration clock at (25.2, 19.4) um, 7.49 mV in both runs, which sign-off's workload activity did not put among its highest on run slice-r21;
+* global routing: 664,315 um (run slice-r21: 663,950 um); setup repair from -30.7 ps (366 endpoints) to 0.0 ps; 664 hold buffers, hold +10.0 ps. On its database, in a session of its own (SS, global-routing parasitics, as for run slice-r21 in the fifteenth pass), the nine memory clock pins saw 24.7 to 28.4 ps of slew and were clocked at 294.0 to 313.3 ps (run slice-r21: 24.7 to 27.3 ps and 295.1 to 317.9 ps).
 
 The top's port registers
 ------------------------
@@ -121,5 +122,5 @@ Function checks
 Next steps
 ----------
 
-* The slice: a full run with the memory clock buffers on strap columns (run slice-r22 reached the tree stage) and its sign-off, since the ECO step on the routed slice did not converge; the next spots of the drop map, at tree buffers at the ends of rows beside memories (5.47 mV at (90.7, 143.1) um in run slice-r21's sign-off), are within the limit but close to it.
+* The slice: a full run with the memory clock buffers on strap columns (run slice-r22 reached global routing) and its sign-off, since the ECO step on the routed slice did not converge; the next spots of the drop map, at tree buffers at the ends of rows beside memories (5.47 mV at (90.7, 143.1) um in run slice-r21's sign-off), are within the limit but close to it.
 * The top: run top-r30's detailed routing, final stage and full sign-off on run slice-r21's views; the upper tree net behind the header skid buffer, whose far end global routing left 180 ps slow in slew; the hold miss at the scan input of ``u_control/command[6]`` that every repair after global routing leaves (-14.2 ps in run top-r30, -22.2 ps in run top-r31). On run top-r30's global-routing database, in a session with the fast corner alone and the flow's constraints, that path (from ``scan_in[8]``, captured on the control clock) meets hold by 119.7 ps behind seven hold buffers. The flow's sessions load both corners, in which the control clock takes the slow corner's latency up to its divider at the fast corner too ('signoff help closing'), so the miss and those buffers come from the flow's view alone; the flow's repair should see the control clock as sign-off does.

@@ -30,7 +30,7 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 
 Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (98.7% of lines and 96.4% of branches at the top, commit b4df40d), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap and memory clock buffers, routing with no marker and GDS, the slice's supply grid, the slice's timing, port register skew and clock slew in every mode and corner with threshold voltage swaps in its ECO stage (run slice-r21), the slice's full sign-off run, and the top's GDS and first full sign-off run (run top-r21).
 
-Open: the slice's static drop, the top's layout of the current RTL and its sign-off. Run slice-r21 (the current RTL) drops 0.895% on VSS against 0.8% at the two clock buffers of the lower reorder memory: the legalizer put them at the ends of their rows, beside the memory, where the nearest strap pair passes over the memory's halo with no rail below it; an ECO step that moved six of them onto strap columns was tried in a scratch work area, but its detailed routing did not converge (some 4,100 markers in its second pass) and was stopped. The tree stage now sets every memory clock buffer on a strap column (commit 0470a50), which a run has taken through the tree stage only (run slice-r22). The top was last laid out in run top-r21, whose sign-off fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short, and leaves 967 registers of the RTL unmatched. Runs top-r22 to top-r30 carry the fixes. Run top-r30 (the current RTL on run slice-r21's views, with the clock drivers of port registers balanced) ended the repair after global routing at -11.6 ps of setup on one scan input and -14.2 ps of hold on another, which only the flow's two-corner view of the control clock shows; after global routing its registers spread from 471.0 to 532.8 ps between the 10th and 90th percentiles, and 64 port registers of the header skid buffer were up to 55.1 ps after the mean, behind a tree net that global routing left slower than the tree stage estimated. Its detailed routing, which stopped at once on signal guides on M8 and now passes that point, was not run to the end. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Sixteenth pass, give causes and the next steps.
+Open: the slice's static drop, the top's layout of the current RTL and its sign-off. Run slice-r21 (the current RTL) drops 0.895% on VSS against 0.8% at the two clock buffers of the lower reorder memory: the legalizer put them at the ends of their rows, beside the memory, where the nearest strap pair passes over the memory's halo with no rail below it; an ECO step that moved six of them onto strap columns was tried in a scratch work area, but its detailed routing did not converge (some 4,100 markers in its second pass) and was stopped. The tree stage now sets every memory clock buffer on a strap column (commit 0470a50), which a run has taken through global routing only (run slice-r22, memory clock pins at 24.7 to 28.4 ps of slew at SS). The top was last laid out in run top-r21, whose sign-off fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short, and leaves 967 registers of the RTL unmatched. Runs top-r22 to top-r30 carry the fixes. Run top-r30 (the current RTL on run slice-r21's views, with the clock drivers of port registers balanced) ended the repair after global routing at -11.6 ps of setup on one scan input and -14.2 ps of hold on another, which only the flow's two-corner view of the control clock shows; after global routing its registers spread from 471.0 to 532.8 ps between the 10th and 90th percentiles, and 64 port registers of the header skid buffer were up to 55.1 ps after the mean, behind a tree net that global routing left slower than the tree stage estimated. Its detailed routing, which stopped at once on signal guides on M8 and now passes that point, was not run to the end. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Sixteenth pass, give causes and the next steps.
 
 ## Layout
 
