@@ -117,7 +117,7 @@ Setup met after global routing, but the repeaters spread the registers further t
 Function checks
 ---------------
 
-``make ci`` through ``.ci/run`` in a clean clone of commit 996cedb with an empty HOME passed (exit 0) in 19 minutes 20 seconds, beside the slice's ECO step. The commits after it change the top's detailed routing hook and the records.
+``make ci`` through ``.ci/run`` in a clean clone of commit 996cedb with an empty HOME passed (exit 0) in 19 minutes 20 seconds, beside the slice's ECO step, and in a clean clone of commit d87f52a, which adds the top's detailed routing hook and the memory clock buffers on strap columns, in 25 minutes 11 seconds, beside run top-r30's detailed routing (exit 0). Every bench, coverage and mutant check passed in both, and the placed slice of the early check passed the floorplan check at 55.0% utilization.
 
 Next steps
 ----------

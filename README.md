@@ -55,6 +55,6 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
     make ci
 
-This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`, the BIST controller's unit bench (`make bist_unit`, the two crossings that the block's zero-delay simulation cannot show), the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, the placed slice's abstract views (ideal clock), and `signoff run --early` on the top's netlist synthesized against them. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It took 19 minutes in a clean clone of commit 996cedb with an empty HOME, beside a detailed routing run, most of it the top's mutants. `make model` runs the Murphi models outside CI.
+This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`, the BIST controller's unit bench (`make bist_unit`, the two crossings that the block's zero-delay simulation cannot show), the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, the placed slice's abstract views (ideal clock), and `signoff run --early` on the top's netlist synthesized against them. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It took 25 minutes in a clean clone of commit d87f52a with an empty HOME, beside a detailed routing run, most of it the top's mutants. `make model` runs the Murphi models outside CI.
 
 `make signoff` rebuilds both levels from the RTL to GDS, the slice through its ECO stage on the routed database (`flow/npm_slice/eco.tcl` and the threshold voltage swaps of `flow/npm_slice/eco_vt.tcl`), and runs the sign-off command on each, then flat timing with clock insertion and skew over both levels in `sta` (`scripts/flat_timing.tcl`, for every mode at SS and FF), the scan chain check and shift simulation and the four-state simulation. It takes several hours and runs outside CI. The top's feed points for the drop analysis are generated from its power grid by `make bump_sources` into `signoff/npm_bumps.toml`.
