@@ -999,13 +999,13 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
    * - top-r30
      - ``npm``
      - the current RTL, from the RTL with the flow of commit 7aa48d4 (port clock balance) on run slice-r21's routed views, main work area
-     - clock tree (9,751 hold buffers), global route with repair (1,321 hold buffers); detailed routing stopped at once on signal guides on M8, started again with flow/npm/pre_detail_route.tcl and stopped by hand in its first pass
+     - clock tree (9,751 hold buffers), global route with repair (1,321 hold buffers); detailed routing stopped at once on signal guides on M8, started again with flow/npm/pre_detail_route.tcl, stopped by hand in its first pass, started again and killed out of memory (49 GB) in a stubborn-tiles pass with 30 markers left
      - -25.1 before the repair after global routing (44 endpoints), -11.6 after it (one scan input)
      - -11.6 (after the repair, endpoints)
      - not reported
      - -14.2 (last line of the hold repair after global routing, one endpoint)
      - 0 (1,353,560 um)
-     - not run
+     - 30 router markers when killed
      - not measured
    * - top-r31
      - ``npm``

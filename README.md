@@ -1,6 +1,6 @@
 # Buea-NPM: notified-put matcher
 
-The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. Nine defects seen at the ports were mended in the RTL (runs, Thirteenth pass), and two more in the BIST controller (runs, Fourteenth pass), after the top was last laid out. The slice was laid out again from the current RTL with a port clock tap of its own branch, a split of wire-bound nets, a clock buffer at each memory clock pin and the stacked match memories set apart (run slice-r21). Its sign-off run ended `SIGNOFF OPEN` with 26 checks passed: setup and hold in every mode and corner, port register skew, clock slew and skew, every electrical limit, routing with no marker, DRC, LVS and the netlist simulations. Its one miss is the static drop on VSS, 0.895% against the slice's 0.8%, at the two clock buffers of the lower reorder memory, which stand at the ends of their rows, 2.3 um from the next strap via (runs, Sixteenth pass). The top reached GDS in run top-r21 and its first full sign-off run ended `SIGNOFF FAIL` with 12 checks passed; its misses stand in `signoff/pending`. Its clock tree has since been rebuilt (runs top-r24 to top-r26). Registers on the paths that crossed the die in one cycle and resistance-aware global routing took its timing after global routing from -363.0 ps on 943 endpoints before repair (run top-r26) to -51.5 ps on 146 endpoints before repair and -13.2 ps on 18 after it (run top-r27). The current RTL was taken to global routing on run slice-r21's views in run top-r30 (-11.6 ps on one endpoint after repair); its detailed routing, about 3 h 20 min, has not been run to the end. The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe), the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17), the clock gate wrapper's ICGx4 SLVT cell in place of ICGx1 RVT (7cb985f, the slice's mean clock arrival at SS after its tree from 338.3 to 269.6 ps in runs slice-r12 and slice-r13, with SLVT tree buffers), and at the top the copies of the core reset's last synchronizer stage, the header buses' spare register for columns 2 and 3, the configuration sequencer's word and reply registers and the BIST status fields' register (af87e53, paths that missed setup by up to 784.4 ps after global routing in run top-r26), and the mends of the TAP's reset and update edge (4e57d2c, 052172f), the control clock's order in simulation (9198d73), the BIST controller's command hold, status word and start toggle (c78c0d0, 28e2abe, 80ed590) and its exit after an abort early in a run or in its flush (a08b4d7, 52e8a03) and the reorder tracker's skip, tag keys and stream write (87eef4d, 255f86a, cb3d748, f6b9d21), each for a defect seen at the ports.
+The notified-put matcher takes notified puts from a supercomputer network, writes each payload into host memory at the address that its window gives, and writes a 16-byte notification record for each put into a ring, in sequence order for each stream whatever order the fabric delivers them in. It is one block, `npm`, with eight hardened `npm_slice` partitions, built in ASAP7 at 1.0625 GHz with 56 SRAM macros, full scan and memory BIST. It is not signed off. Nine defects seen at the ports were mended in the RTL (runs, Thirteenth pass), and two more in the BIST controller (runs, Fourteenth pass), after the top was last laid out. The slice was laid out again from the current RTL with a port clock tap of its own branch, a split of wire-bound nets, a clock buffer at each memory clock pin and the stacked match memories set apart (run slice-r21). Its sign-off run ended `SIGNOFF OPEN` with 26 checks passed: setup and hold in every mode and corner, port register skew, clock slew and skew, every electrical limit, routing with no marker, DRC, LVS and the netlist simulations. Its one miss is the static drop on VSS, 0.895% against the slice's 0.8%, at the two clock buffers of the lower reorder memory, which stand at the ends of their rows, 2.3 um from the next strap via (runs, Sixteenth pass). The top reached GDS in run top-r21 and its first full sign-off run ended `SIGNOFF FAIL` with 12 checks passed; its misses stand in `signoff/pending`. Its clock tree has since been rebuilt (runs top-r24 to top-r26). Registers on the paths that crossed the die in one cycle and resistance-aware global routing took its timing after global routing from -363.0 ps on 943 endpoints before repair (run top-r26) to -51.5 ps on 146 endpoints before repair and -13.2 ps on 18 after it (run top-r27). The current RTL was taken to global routing on run slice-r21's views in run top-r30 (-11.6 ps on one endpoint after repair); its detailed routing came down to 30 markers and was killed out of memory before it ended. The RTL was frozen at commit 38936c2; the changes since then, each with its reason from a run, are the merge's slice crossing (7befb97, 1a3d355, b1a3828), the ingress's launch registers (c57f75e), the reorder buffer's constant record bits (3e32efe), the phase flop, which toggles on its own instead of sampling the divider flop across the clock tree's insertion delay (2c04d70, a hold miss of 235.7 ps in run top-r17), the clock gate wrapper's ICGx4 SLVT cell in place of ICGx1 RVT (7cb985f, the slice's mean clock arrival at SS after its tree from 338.3 to 269.6 ps in runs slice-r12 and slice-r13, with SLVT tree buffers), and at the top the copies of the core reset's last synchronizer stage, the header buses' spare register for columns 2 and 3, the configuration sequencer's word and reply registers and the BIST status fields' register (af87e53, paths that missed setup by up to 784.4 ps after global routing in run top-r26), and the mends of the TAP's reset and update edge (4e57d2c, 052172f), the control clock's order in simulation (9198d73), the BIST controller's command hold, status word and start toggle (c78c0d0, 28e2abe, 80ed590) and its exit after an abort early in a run or in its flush (a08b4d7, 52e8a03) and the reorder tracker's skip, tag keys and stream write (87eef4d, 255f86a, cb3d748, f6b9d21), each for a defect seen at the ports.
 
 ![Slice routed (run slice-r21, `make slice_picture`)](doc/images/npm_slice_routed.png)
 
@@ -30,7 +30,7 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 
 Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (98.7% of lines and 96.4% of branches at the top, commit b4df40d), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap and memory clock buffers, routing with no marker and GDS, the slice's supply grid, the slice's timing, port register skew and clock slew in every mode and corner with threshold voltage swaps in its ECO stage (run slice-r21), the slice's full sign-off run, and the top's GDS and first full sign-off run (run top-r21).
 
-Open: the slice's static drop, the top's layout of the current RTL and its sign-off. Run slice-r21 (the current RTL) drops 0.895% on VSS against 0.8% at the two clock buffers of the lower reorder memory: the legalizer put them at the ends of their rows, beside the memory, where the nearest strap pair passes over the memory's halo with no rail below it; an ECO step that moved six of them onto strap columns was tried in a scratch work area, but its detailed routing did not converge (some 4,100 markers in its second pass) and was stopped. The tree stage now sets every memory clock buffer on a strap column (commit 0470a50), which a run has taken through global routing only (run slice-r22, memory clock pins at 24.7 to 28.4 ps of slew at SS). The top was last laid out in run top-r21, whose sign-off fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short, and leaves 967 registers of the RTL unmatched. Runs top-r22 to top-r30 carry the fixes. Run top-r30 (the current RTL on run slice-r21's views, with the clock drivers of port registers balanced) ended the repair after global routing at -11.6 ps of setup on one scan input and -14.2 ps of hold on another, which only the flow's two-corner view of the control clock shows; after global routing its registers spread from 471.0 to 532.8 ps between the 10th and 90th percentiles, and 64 port registers of the header skid buffer were up to 55.1 ps after the mean, behind a tree net that global routing left slower than the tree stage estimated. Its detailed routing, which stopped at once on signal guides on M8 and now passes that point, was not run to the end. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Sixteenth pass, give causes and the next steps.
+Open: the slice's static drop, the top's layout of the current RTL and its sign-off. Run slice-r21 (the current RTL) drops 0.895% on VSS against 0.8% at the two clock buffers of the lower reorder memory: the legalizer put them at the ends of their rows, beside the memory, where the nearest strap pair passes over the memory's halo with no rail below it; an ECO step that moved six of them onto strap columns was tried in a scratch work area, but its detailed routing did not converge (some 4,100 markers in its second pass) and was stopped. The tree stage now sets every memory clock buffer on a strap column (commit 0470a50), which a run has taken through global routing only (run slice-r22, memory clock pins at 24.7 to 28.4 ps of slew at SS). The top was last laid out in run top-r21, whose sign-off fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short, and leaves 967 registers of the RTL unmatched. Runs top-r22 to top-r30 carry the fixes. Run top-r30 (the current RTL on run slice-r21's views, with the clock drivers of port registers balanced) ended the repair after global routing at -11.6 ps of setup on one scan input and -14.2 ps of hold on another, which only the flow's two-corner view of the control clock shows; after global routing its registers spread from 471.0 to 532.8 ps between the 10th and 90th percentiles, and 64 port registers of the header skid buffer were up to 55.1 ps after the mean, behind a tree net that global routing left slower than the tree stage estimated. Its detailed routing, which stopped at once on signal guides on M8 and now passes that point, came down to 30 markers and was then killed when its memory grew to 49 GB in a pass over stubborn tiles. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Sixteenth pass, give causes and the next steps.
 
 ## Layout
 
