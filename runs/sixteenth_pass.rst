@@ -101,7 +101,7 @@ Run top-r30 is the top's flow of commit 7aa48d4 from the current RTL (``make -o 
 * Tree stage: the gate balance added 80 delay cells over its 465 gates; the top's ``clk`` registers were then clocked at 526.5 ps on average (latest 561.2 ps) against the slices' clock pins at 266.8 ps plus the slice's own 264.1 ps. The port clock balance made 18 moves in two rounds, adding 29 delay cells and taking 3 away, leaving the 2,280 port registers from -12.5 to +34.8 ps about the mean. Timing repair began at -215.8 ps on 451 endpoints (the enable of a header skid gate) and ended at -40.2 ps on 3, with 9,751 hold buffers and hold at +3.7 ps (run top-r29: -32.9 ps on 17, 10,009 hold buffers, -4.3 ps).
 * Global routing, 49 min: no overflow, 1,353,560 um of wire, M8 at 0.87% of its resources. Its repair began at -25.1 ps on 44 endpoints (run top-r29: -21.2 ps on 108) and ended at -11.6 ps on one, a scan input that the flow's constraints time at the functional period; it placed 1,321 hold buffers and left -14.2 ps of hold at the scan input of ``u_control/command[6]``.
 * On its global-routing database, in a session of its own (SS, global-routing parasitics): ``clk`` registers at 509.9 ps on average, 471.0 ps (10th percentile), 515.7 ps (median), 532.8 ps (90th percentile), latest 586.8 ps; the slices' clock pins at 263.2 to 264.8 ps; 87 register clock pins over 60 ps of slew at SS, the worst 70.0 ps (run top-r29: 107, 68.5 ps). No ``clk`` port register was more than 18.8 ps early, but 64 were more than 47.1 ps late, up to +55.1 ps, all in the header skid buffer. One of them, ``u_ingress/u_header_skid/out_data[96]``, read 557.6 ps at the tree stage and 563.6 ps here, while the mean fell from 526.5 to 508.4 ps: its branch passes ``clknet_4_5_0_clk``, a net from (108.5, 196.3) to (33.3, 293.5) um whose far buffer saw 127 ps of slew at the tree stage and 180 ps after global routing, and global routing made the rest of the tree faster than estimated but not that branch. The control clock's 210 port registers lay within -16.8 and +21.1 ps of its mean.
-* Detailed routing stopped four minutes in, after pin access: 385 signal nets had guides on M8, although their range ends at M7, and the router refused the first of them (DRT-0155, ``cfg_rsp_data[35]``). Global routing, whose ``MAX_ROUTING_LAYER`` is M8 for the clock, put them there; which of its steps did so was not found. ``flow/npm/pre_detail_route.tcl`` now lets signals use M8 where the guides put them; started again with it, detailed routing passed pin access and began its first pass. It was stopped by hand eight minutes in, to leave the memory to the slice's ECO step: the top's router takes 21 to 25 GB and the slice's 24 GB, and the machine has 47. Started again alone once that step had been stopped, it left 47,958, 8,093, 5,858, 440 and 98 markers after passes 0 to 4 and 30 from its seventh pass on, at 22 to 23 GB. In its eighth pass over stubborn tiles its memory grew from 22 to 49 GB within twelve minutes, and the machine killed it (out of memory, 4 h 27 min after its start), with no other run beside it. The next detailed routing of the top needs a bound on those passes or on its threads.
+* Detailed routing stopped four minutes in, after pin access: 385 signal nets had guides on M8, although their range ends at M7, and the router refused the first of them (DRT-0155, ``cfg_rsp_data[35]``). Global routing, whose ``MAX_ROUTING_LAYER`` is M8 for the clock, put them there; which of its steps did so was not found. ``flow/npm/pre_detail_route.tcl`` now lets signals use M8 where the guides put them; started again with it, detailed routing passed pin access and began its first pass. It was stopped by hand eight minutes in, to leave the memory to the slice's ECO step: the top's router takes 21 to 25 GB and the slice's 24 GB, and the machine has 47. Started again alone once that step had been stopped, it left 47,958, 8,093, 5,858, 440, 98, 39, 30 and 30 markers after passes 0 to 7, at 22 to 23 GB. In the pass over stubborn tiles that followed, its memory grew from 22 to 49 GB within twelve minutes, and the machine killed it (out of memory, 4 h 27 min after its start), with no other run beside it. The next detailed routing of the top needs a bound on those passes or on its threads.
 
 Run top-r31 (trial)
 -------------------
