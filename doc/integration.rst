@@ -83,7 +83,7 @@ The block orders its host writes by the order in which the host accepts them. A 
 Power
 -----
 
-The block has one supply, ``VDD``, and ground, ``VSS``. It is fed from flip-chip bumps on a 50 um grid over the whole block, at (24.2 + 50i, 24.2 + 50j) um from its lower left corner, with ``VDD`` where i + j is even and ``VSS`` elsewhere, 15 by 8 sites on the current die. The block's pins are the M9 straps of its M8 and M9 mesh under those sites, and it uses M1 to M7 for signals and M8 as well for its clock, so no chip-level signal crosses it. The block holds its static drop, from the bumps to every cell, to 3% of the supply at 1.25 times its greater power (2.4% at the measured power). Drop ahead of the bumps belongs to the chip's budget.
+The block has one supply, ``VDD``, and ground, ``VSS``. It is fed from flip-chip bumps on a 50 um grid over the whole block, at (24.2 + 50i, 24.2 + 50j) um from its lower left corner, with ``VDD`` where i + j is even and ``VSS`` elsewhere, 15 by 8 sites on the current die. The block's pins are the M9 straps of its M8 and M9 mesh under those sites, and it uses M1 to M7 for its signals and its clock, with M8 and M9 for the supply alone, so no chip-level signal crosses it. The block holds its static drop, from the bumps to every cell, to 3% of the supply at 1.25 times its greater power (2.4% at the measured power). Drop ahead of the bumps belongs to the chip's budget.
 
 Hand-off views
 --------------

@@ -52,7 +52,7 @@ top_place: top_floorplan
 
 top_cts: top_place
 	$(call hashed_stage,$(top_work)/cts.hash,$(top_work)/cts.odb,\
-	  $(top_work)/place.hash $(addprefix $(flow_root)/flow/npm/,pre_cts.tcl post_cts.tcl clock_arrivals.tcl slice_clock.tcl clock_gate_span.tcl port_clock_tap.tcl rc.tcl) $(addprefix $(flow_root)/flow/,mean_arrival.tcl clock_gate_split.tcl npm_slice/port_clock_tap.tcl) \
+	  $(top_work)/place.hash $(addprefix $(flow_root)/flow/npm/,pre_cts.tcl post_cts.tcl clock_corridors.tcl clock_arrivals.tcl slice_clock.tcl clock_gate_span.tcl port_clock_tap.tcl rc.tcl) $(addprefix $(flow_root)/flow/,mean_arrival.tcl clock_gate_split.tcl npm_slice/port_clock_tap.tcl) \
 	  <($(call top_section,clock tree,routing)),$(top_settings),\
 	  $(top_orfs) do-cts && \
 	  cp $(top_results)/4_cts.odb $(top_work)/cts.odb)
@@ -70,7 +70,7 @@ top_grt: top_cts
 top_route_cores := NUM_CORES=13
 top_route: top_grt
 	$(call hashed_stage,$(top_work)/route.hash,$(top_work)/routed.odb,\
-	  $(top_work)/grt.hash $(flow_root)/flow/npm/pre_detail_route.tcl <($(call top_section,routing,GDS)),$(top_settings) $(top_route_cores),\
+	  $(top_work)/grt.hash <($(call top_section,routing,GDS)),$(top_settings) $(top_route_cores),\
 	  $(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(top_route_cores) && \
 	  cp $(top_results)/5_route.odb $(top_work)/routed.odb)
 

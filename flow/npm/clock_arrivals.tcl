@@ -211,39 +211,124 @@ proc npm_balance_gates {cell {rounds 3}} {
     }
   }
   puts [format "gate balance: %d clock gates of clk registers, target %.1f ps" [dict size $gates] $target]
+  npm_balance_drivers "gate balance" $gates $target $cell $rounds npm_gate_delay
+}
+
+# Delays each of the given clock drivers (a dict of name to {instance sinks 25.0 0 ""}) until the
+# registers under it are clocked, on average at SS, at the target, within half a delay cell. The
+# delay cells go in front of the driver's clock input; the step of one cell is learnt from the
+# previous round.
+proc npm_balance_drivers {label drivers target cell rounds prefix {min_step 0.0} {max_step 1e9}} {
   for {set round 0} {$round < $rounds} {incr round} {
     set added 0
     set worst 0.0
-    dict for {name entry} $gates {
+    dict for {name entry} $drivers {
       lassign $entry inst sinks step count previous
       set gap [expr {$target - [npm_mean_arrival $sinks]}]
       if {$previous ne "" && $count > 0 && abs($previous - $gap) > 1.0} {
         set step [expr {abs($previous - $gap) / $count}]
       }
+      # Others' delay cells move a driver's registers too, so a step learnt from one round can be
+      # far off; the leaf balance holds it to a plausible cell delay. Unbounded, it put six cells
+      # (+100 ps) in front of one leaf buffer on run top-r33's tree.
+      set step [expr {min(max($step, $min_step), $max_step)}]
       set worst [expr {max($worst, $gap)}]
       set count 0
       if {$gap > $step / 2.0} {
         set count [expr {max(1, int(round($gap / $step)))}]
         set clock_pin ""
         foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+              ([[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getNet] getSigType] eq "CLOCK")} {
             set clock_pin $iterm
           }
         }
         if {$clock_pin eq ""} {
-          error "gate balance: $name has no clock pin"
+          error "$label: $name has no clock pin"
         }
-        npm_delay_in_front [list $clock_pin] $count $cell npm_gate_delay_${round}_[incr ::npm_gate_delays]
+        npm_delay_in_front [list $clock_pin] $count $cell ${prefix}_${round}_[incr ::npm_driver_delays]
         incr added $count
       }
-      dict set gates $name [list $inst $sinks $step $count $gap]
+      dict set drivers $name [list $inst $sinks $step $count $gap]
     }
-    puts [format "gate balance: round %d, greatest gap %.1f ps, %d delay cells" $round $worst $added]
+    puts [format "%s: round %d, greatest gap %.1f ps, %d delay cells" $label $round $worst $added]
     if {$added == 0} {
       return
     }
     estimate_parasitics -placement
   }
+}
+
+# Delays each leaf buffer of the tree builder, one that drives registers or clock gates of the top's
+# clk registers alone, until the registers under it are clocked, on average at SS, as late as those
+# of the latest leaf buffer, within half a delay cell, but no later than the given cap (the slices'
+# registers, to which the tree balance then brings the top's). Moving the branch buffers into the
+# strips and channels (clock_corridors.tcl) lengthens some branches and shortens others, which the
+# tree builder had balanced where they stood: on run top-r32's tree database some 2,000 registers
+# were 40 to 80 ps ahead of the mean at SS, the earliest under free leaf buffers, and on run
+# top-r34's tree, balanced to the mean, the header skid buffer's port registers stayed 65 ps after
+# it. The tree balance puts the rest of the gap at the port, so the mean ends where it would.
+proc npm_balance_leaves {cell cap {rounds 3}} {
+  set block [ord::get_db_block]
+  set registers [npm_register_clock_pins]
+  set in_domain {}
+  foreach pin $registers {
+    dict set in_domain [get_full_name $pin] 1
+  }
+  foreach pin [npm_register_clock_pins ctl_clk] {
+    dict unset in_domain [get_full_name $pin]
+  }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match npm_* [$inst getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    # registers, through the clock gates below the buffer
+    set sinks {}
+    foreach pin [npm_gate_sinks $inst] {
+      set sink_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[string match ICG* [[$sink_inst getMaster] getName]]} {
+        set sinks [concat $sinks [npm_gate_sinks $sink_inst]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+    set outside 0
+    foreach pin $sinks {
+      if {![dict exists $in_domain [get_full_name $pin]]} {
+        incr outside
+      }
+    }
+    if {[llength $sinks] && $outside == 0} {
+      dict set leaves [$inst getName] [list $inst $sinks 25.0 0 ""]
+    }
+  }
+  set latest 0.0
+  dict for {name entry} $leaves {
+    set latest [expr {max($latest, [npm_mean_arrival [lindex $entry 1]])}]
+  }
+  set target [expr {min($latest, $cap)}]
+  puts [format "leaf balance: %d leaf buffers of clk registers, latest %.1f ps, cap %.1f ps, target %.1f ps" \
+    [dict size $leaves] $latest $cap $target]
+  npm_balance_drivers "leaf balance" $leaves $target $cell $rounds npm_leaf_delay 15.0 40.0
 }
 
 

@@ -106,6 +106,7 @@ export PRE_CTS_TCL     = $(NPM_FLOW)/pre_cts.tcl
 export POST_CTS_TCL    = $(NPM_FLOW)/post_cts.tcl
 export NPM_SLICE_CLOCK_CELL = BUFx24_ASAP7_75t_SL
 export NPM_PORT_CLOCK_CELL = BUFx16f_ASAP7_75t_SL
+export NPM_CLOCK_REPEATER_CELL = BUFx12f_ASAP7_75t_SL
 export NPM_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export NPM_TOP_REPAIR  = 1
 export LAYER_PARASITICS_FILE = $(NPM_FLOW)/rc.tcl
@@ -114,9 +115,10 @@ export NPM_TREE_DELAY_CELL = BUFx2_ASAP7_75t_L
 export NPM_SLICE_INSERTION_PS = $(shell cat $(SLICE_VIEWS)/npm_slice_insertion_slow.txt 2>/dev/null)
 export SKIP_REPORT_METRICS = 1
 
-# routing: signals on M2 to M7, the clock on M5 to M8 (slice_blockages.tcl); M9 carries supply only
+# routing: signals on M2 to M7, the clock on M5 to M7 (slice_blockages.tcl); M8 and M9 carry supply
+# only
 export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M8
+export MAX_ROUTING_LAYER     = M7
 # Global routing repairs slews and timing on its own parasitics: without that repair, run top-r21's
 # sign-off found 1,330 pins over the 320 ps slew limit at SS, up to 1.27 ns on select nets of 177
 # loads that placement had estimated within it.
@@ -136,7 +138,6 @@ export PRE_FINAL_REPORT_TCL  = $(NPM_FLOW)/layer_rc.tcl
 # Detailed routing stops after 30 passes: the slice's last markers stood from its eighth pass to
 # its 60th (run slice-r5), and the top's passes take longer.
 export DETAILED_ROUTE_END_ITERATION = 30
-export PRE_DETAIL_ROUTE_TCL = $(NPM_FLOW)/pre_detail_route.tcl
 
 # GDS: the slices' layout, with the memories' empty stubs inside it
 export SLICE_GDS      ?= $(NPM_ROOT)/build/npm_slice/final.gds

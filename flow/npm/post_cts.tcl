@@ -5,6 +5,13 @@ read_sdc $::env(NPM_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 source [file join [file dirname [info script]] slice_clock.tcl]
+source [file join [file dirname [info script]] clock_corridors.tcl]
+
+# branch buffers into the strips, the central channel and the channels between the slice columns,
+# and repeaters on the long branch nets that remain (clock_corridors.tcl)
+npm_tree_to_corridors
+npm_clock_repeaters 150 $::env(NPM_CLOCK_REPEATER_CELL)
+detailed_placement
 
 npm_clock_port_buffer $::env(NPM_PORT_CLOCK_CELL)
 set trunk [npm_slice_clock_branch $::env(NPM_SLICE_CLOCK_CELL)]
@@ -25,6 +32,13 @@ npm_collapse_gates 48 $::env(NPM_GATE_CELL)
 estimate_parasitics -placement
 npm_clock_arrivals
 # gated branches first, so that the balance against the slices counts the top's final mean
+npm_balance_gates $::env(NPM_TREE_DELAY_CELL)
+npm_clock_arrivals
+# then every leaf buffer to the latest, which the moves into the strips and channels leave uneven,
+# and the gates again to the new mean
+npm_balance_leaves $::env(NPM_TREE_DELAY_CELL) \
+  [expr {[npm_mean_arrival [npm_slice_clock_pins]] + $::env(NPM_SLICE_INSERTION_PS)}]
+npm_clock_arrivals
 npm_balance_gates $::env(NPM_TREE_DELAY_CELL)
 npm_clock_arrivals
 npm_balance_trees $::env(NPM_SLICE_INSERTION_PS) $::env(NPM_TREE_DELAY_CELL) $trunk

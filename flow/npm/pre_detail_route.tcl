@@ -1,3 +1,5 @@
+# Outside the flow: the top routes every signal and clock net on M7 and below, with M8 and M9 for the
+# supply. The flow of commit bce33bf runs it ahead of the top's detailed routing.
 # Signal wires may use M8 where global routing's guides put them. With signals held to M2 to M7
 # and the clock to M5 to M8 (slice_blockages.tcl), the resistance-aware global route of run top-r30
 # still gave 385 signal nets guides on M8, and detailed routing stopped at once on the first of

@@ -77,11 +77,9 @@ foreach region $logic_regions {
 }
 puts [format "strip and end reserves: M2 0.50, M3 0.40, M4 0.20 in %d regions" [llength $logic_regions]]
 
-# Clock nets on M5 to M8, signals on M2 to M7. Left free, the router took clock nets down to M2
-# (46 ohm/um against M5's 19): flat timing of run top-r21 found registers clocked up to 790.9 ps
-# after the port at SS. On M5 to M7 alone the horizontal runs go round the slices, where only M7,
-# a vertical layer, is free: clock nets alone, globally routed on run top-r28's tree, clocked the
-# top's registers from 473.5 ps (10th percentile) to 614.0 ps (90th) at SS, with up to 285 ps of
-# slew on upper nets. With M8 (horizontal, over the slices) as well: 449.4 to 514.2 ps, and
-# 202 ps of slew at the worst net.
-set_routing_layers -signal M2-M7 -clock M5-M8
+# Clock nets on M5 to M7, signals on M2 to M7; M8 and M9 carry the supply mesh. Left free, the
+# router took clock nets down to M2 (46 ohm/um against M5's 19): flat timing of run top-r21 found
+# registers clocked up to 790.9 ps after the port at SS. Over the slices only M7 is free, and it runs
+# north-south, so the clock's east-west runs keep to the strips and the central channel; the tree
+# stage places the branch buffers so that no clock net needs to cross a slice (clock_corridors.tcl).
+set_routing_layers -signal M2-M7 -clock M5-M7
