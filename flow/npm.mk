@@ -70,7 +70,7 @@ top_grt: top_cts
 top_route_cores := NUM_CORES=13
 top_route: top_grt
 	$(call hashed_stage,$(top_work)/route.hash,$(top_work)/routed.odb,\
-	  $(top_work)/grt.hash <($(call top_section,routing,GDS)),$(top_settings) $(top_route_cores),\
+	  $(top_work)/grt.hash $(flow_root)/flow/npm/post_detail_route.tcl <($(call top_section,routing,GDS)),$(top_settings) $(top_route_cores),\
 	  $(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(top_route_cores) && \
 	  cp $(top_results)/5_route.odb $(top_work)/routed.odb)
 

@@ -135,9 +135,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(NPM_FLOW)/slice_blockages.tcl
 # the depth of the slices' edge band, as in the slice's configuration
 export NPM_EDGE_BAND_UM      = 0.4
 export PRE_FINAL_REPORT_TCL  = $(NPM_FLOW)/layer_rc.tcl
-# Detailed routing stops after 30 passes: the slice's last markers stood from its eighth pass to
-# its 60th (run slice-r5), and the top's passes take longer.
-export DETAILED_ROUTE_END_ITERATION = 30
+# Detailed routing stops after 8 passes, and a second call at 4 threads repairs what is left
+# (post_detail_route.tcl): run top-r30's ninth pass, over stubborn tiles, was killed out of memory.
+export DETAILED_ROUTE_END_ITERATION = 8
+export POST_DETAIL_ROUTE_TCL = $(NPM_FLOW)/post_detail_route.tcl
+export NPM_DRT_REPAIR_THREADS = 4
 
 # GDS: the slices' layout, with the memories' empty stubs inside it
 export SLICE_GDS      ?= $(NPM_ROOT)/build/npm_slice/final.gds

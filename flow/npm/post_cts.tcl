@@ -68,5 +68,24 @@ if {$::env(NPM_TOP_REPAIR)} {
 detailed_placement
 check_placement -verbose
 
+# The tree builder gives its nets a non-default rule of double width and spacing, the leaf nets
+# under the clock gates too. Run top-r30's detailed routing ended its passes 5 to 7 on 39, 30 and 30
+# markers; 28 of the 39 were M2 spacing between a register and the leaf net that clocks it. Nets
+# that reach registers or clock gates go back to the default rule; branch nets keep theirs.
+set leaf_rules 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      $net setNonDefaultRule NULL
+      incr leaf_rules
+      break
+    }
+  }
+}
+puts "leaf clock nets: $leaf_rules non-default rules removed"
+
 # Cells added by insert_buffer and odb have no supply connections until the rules run again.
 global_connect
