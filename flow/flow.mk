@@ -85,8 +85,8 @@ slice_route: slice_grt
 	  cp $(slice_results)/5_route.odb $(slice_work)/routed.odb)
 
 # Fixes on the routed database: supply pins (eco.tcl), then threshold voltage swaps for hold in
-# the functional and capture modes and for setup in the functional and shift modes, and a report
-# of every mode (eco_vt.tcl, one session a step). Run slice-r17's shift mode missed setup by 9.7 ps
+# the functional and capture modes, for setup in the functional and shift modes and for slew, and
+# a report of every mode (eco_vt.tcl, one session a step). Run slice-r17's shift mode missed setup by 9.7 ps
 # on input paths from cmd_ready after the functional mode's swaps. It starts from the route
 # stage's copy, so that it can run again, and leaves its result where the final stage reads it.
 slice_eco_vt = NPM_ECO_STEP=$(1) NPM_ECO_MODE=$(2) $(slice_orfs) run \
@@ -99,6 +99,7 @@ slice_eco: slice_route
 	  $(call slice_eco_vt,extract,all) && \
 	  $(call slice_eco_vt,hold,func) && $(call slice_eco_vt,hold,capture) && \
 	  $(call slice_eco_vt,setup,func) && $(call slice_eco_vt,setup,shift) && \
+	  $(call slice_eco_vt,slew,func) && \
 	  $(foreach mode,func shift capture bist,$(call slice_eco_vt,check,$(mode)) && )\
 	  cp $(slice_results)/5_route.odb $(slice_work)/eco.odb)
 

@@ -4,6 +4,8 @@
 #   extract  extract parasitics once (5_4_eco.spef)
 #   hold     in one mode (NPM_ECO_MODE): launching registers of hold paths under the margin go one step slower
 #   setup    in one mode (NPM_ECO_MODE): data cells of setup paths under the margin go one step faster
+#   slew     in one mode (NPM_ECO_MODE): drivers of input pins within the margin of the cells'
+#            Liberty slew limit go one step faster
 #   check    report the worst slacks in one mode (NPM_ECO_MODE)
 # Swaps are chosen on the timing before them. After a swap the timer's incremental update gave
 # slacks hundreds of picoseconds off, so the parasitics are read again before the next round.
@@ -48,6 +50,7 @@ npm_eco_parasitics
 switch $step {
   hold -
   setup -
+  slew -
   check { set mode $::env(NPM_ECO_MODE) }
   default { error "eco_vt: unknown step $step" }
 }
@@ -177,6 +180,45 @@ if {$step eq "hold"} {
   }
   npm_eco_parasitics
   npm_eco_note "hold: [dict size $chosen] registers one step slower; setup [npm_worst max] ps, hold [npm_worst min] ps after"
+}
+
+if {$step eq "slew"} {
+  # The cells' Liberty holds every input to 320 ps of slew at SS, as sign-off does. Run slice-r22's
+  # routing left one buffer input in the tracker at 328.6 ps, on a net that a BUFx2 LVT drives to
+  # eight loads across the tracker, the descriptor unit and the match ways; one step faster, its
+  # driver took it to 295.6 ps.
+  set limit 320.0
+  set margin 10.0
+  set hold_margin 10.0
+  set chosen [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit - $margin} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      npm_eco_note "slew [format %.1f $slew] ps at [get_full_name $pin]: no single driving cell pin"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $driver]
+    set inst [$iterm getInst]
+    set twin [npm_vt_twin [[$inst getMaster] getName] 1]
+    if {$twin eq "" || [$inst isDoNotTouch] || [npm_output_pin_slack $driver min] < $hold_margin} {
+      npm_eco_note "slew [format %.1f $slew] ps at [get_full_name $pin]: driver [$inst getName] not swapped"
+      continue
+    }
+    npm_eco_note "slew [format %.1f $slew] ps at [get_full_name $pin], driver [$inst getName]"
+    dict set chosen [$inst getName] $twin
+  }
+  dict for {name twin} $chosen {
+    set inst [$block findInst $name]
+    npm_eco_note "faster $name [[$inst getMaster] getName] -> $twin"
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+  npm_eco_parasitics
+  npm_eco_note "slew: [dict size $chosen] drivers one step faster; setup [npm_worst max] ps, hold [npm_worst min] ps after"
 }
 
 if {$step eq "check"} {

@@ -5,12 +5,13 @@
 source [file join [file dirname [info script]] .. mean_arrival.tcl]
 
 # Registers on the ports' paths, through buffers and logic as sign-off counts them, as database
-# instance names. The clock and the scan ports, whose lockup latches have hold delay of their own,
-# are left out.
+# instance names. The clock, test_mode and scan_en are left out. The scan inputs and outputs count,
+# as sign-off counts them: run slice-r22's sign-off found the lockup latch of one scan input
+# 47.2 ps after the mean at SS, against 47.1 ps.
 proc npm_port_register_cells {clock_pins} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp {^(clk|test_mode|scan_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    if {[regexp {^(clk|test_mode|scan_en)$} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
       continue
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]
