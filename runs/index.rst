@@ -1020,16 +1020,60 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not measured
    * - slice-r22
      - ``npm_slice``
-     - the current slice RTL, flow of commit 0470a50 (memory clock buffers on strap columns) from the tree stage on run slice-r21's placement, scratch work area; 63,458 cells
-     - clock tree (9,490 hold buffers), global route with repair (664 hold buffers)
-     - -30.7 before the repair after global routing (366 endpoints), 0.0 after it
+     - the current slice RTL, flow of commit 0470a50 (memory clock buffers on strap columns) from the tree stage on run slice-r21's placement, scratch work area to global routing, then the main work area; 63,458 cells
+     - clock tree (9,490 hold buffers), global route with repair (664 hold buffers), detailed routing, ECO, GDS, views, full sign-off recorded (failed: electrical, clocks, and the stale drop row)
+     - 0.0 (sign-off, every mode and corner)
      - 0
-     - not reported
-     - +10.0 (last line of the hold repair after global routing)
+     - 0.0
+     - +5.2 (sign-off)
      - 0 (664,315 um)
+     - 0 router markers; DRC and LVS pass in sign-off
+     - 11,874.9 (sign-off)
+   * - top-r32
+     - ``npm``
+     - the current RTL on run slice-r21's views, flow of this pass with the first form of the clock corridor moves, scratch work area
+     - clock tree (port registers -17.1 to +57.2 ps about the mean at SS); global routing stopped by hand
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
      - not run
      - not measured
-The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
+   * - top-r33
+     - ``npm``
+     - run top-r32's placement, moves as in run top-r32, leaf balance to the mean (learnt step unbounded), scratch work area
+     - clock tree (port registers -14.6 to +66.3 ps)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
+   * - top-r34
+     - ``npm``
+     - run top-r32's placement, moves for unreachable drivers and loads only, leaf step 15 to 40 ps, scratch work area
+     - clock tree (port registers -14.8 to +64.9 ps)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
+   * - top-r35
+     - ``npm``
+     - run top-r32's placement, leaf balance to the latest leaf buffer and the gates again (the tree stage of commit 329c41b), scratch work area
+     - clock tree (port registers -17.1 to +30.7 ps; clock nets alone globally routed: -25.4 to +30.2 ps)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
+TOP_R36_ROWThe slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
 Records
 -------
@@ -1054,3 +1098,4 @@ Records
 * Fourteenth pass, the slice's port clock tap, runs slice-r19 and top-r28
 * Fifteenth pass, wire-bound nets, the top's clock routes, memory clock buffers, runs slice-r20, top-r29 and slice-r21
 * Sixteenth pass, run slice-r21's sign-off, the slice's static drop, the top's port clock balance, runs top-r30, top-r31 and slice-r22
+* Seventeenth pass, run slice-r22's sign-off, the top on M7 and below, the clock tree in the strips and channels, runs top-r32 to top-r36
