@@ -452,7 +452,7 @@ Clock tree
 
 ``clk`` and ``rst_n`` enter on the north edge at the centre of the column channel between slices 1 and 2, the centre of the slice array. A trunk runs south in that channel to the central channel, where an H-tree starts and reaches each slice's clock pin at the centre of its inner edge. The north and south slices of a column have their clock pins facing each other across the channel, so one branch serves both. The top's own flops in the strips and ends are balanced to the slice flops.
 
-The insertion budget is 250 ps for the top, from the pin to a slice clock pin, and 300 ps inside a slice, against the limit of 595 ps to every flop and SRAM clock pin. The slices' clock pins leave the clock net before the top's tree is built, and the trunk and H-tree are then placed as five buffers from the pin to each slice clock pin, with delay added at the start of whichever branch is early, so that the top's registers are clocked as late as the slices' registers on average. Before that, each clock gate of the top's ``clk`` registers gets delay cells in front of its clock pin until its registers are clocked, on average at SS, within half a delay cell of the mean of all the top's ``clk`` registers; the tree builder balances gated branches against free ones only coarsely (up to 54.7 ps ahead of the mean in run top-r14). Gates over control-clock registers are left to the control clock's own balance. Last, the clock drivers of the top's ``clk`` port registers are balanced on those registers alone, within 15 ps of the mean of the top's ``clk`` registers at SS, a third of the port skew limit: an early gate gets delay cells in front of its clock pin, the early port registers of a leaf buffer get delay cells of their own, and a late gate gives up a delay cell of the gate balance. Both levels miss this budget so far (runs, Second pass): the slice's registers are clocked 331.7 ps after its pin at SS on average, the H-tree reaches the slice pins at 346 ps before balancing, and the tree builder's own tree clocks the top's registers at up to 777 ps (run top-r6), so the block sits about 100 ps over the 595 ps limit. Skew is at most 100 ps over all of them. The top's clock routes on M5 to M7. Over a slice only M7 is free, north-south, and the global router does not route over a slice's interior at all, so a clock net between two pins at the slices' height in two corridors (the column channels and the ends), or between two pins over slice columns in two bands (the strips and the central channel), is routed round the slices. Right after the tree builder, each of its branch buffers with such a driver or load moves into the band or corridor that puts it nearest those pins, and a branch net that still reaches a load more than 150 um away gets a repeater halfway along its path, in a band or a corridor. The moves leave the builder's balance uneven, so after the gate balance every leaf buffer of the top's ``clk`` registers gets delay cells in front until its registers are clocked as late as those of the latest leaf buffer, and the gates are balanced again to the new mean; the tree balance then puts the rest of the delay at the port. The tree stage estimates the clock wires on M7. The control clock's divider flop and the bypass multiplexer's clock input leave the clock net before the tree is built and are fed from the port itself, so that the control clock starts at the port in test mode as well. A chain of delay cells between the bypass multiplexer and the control tree clocks the control registers as late as the top's ``clk`` registers on average at SS, within the same skew, and under 714 ps. The chain follows the multiplexer, where the control clock is generated, so that every corner times it as its own latency, and it serves the ``clk`` bypass in test mode alike. Ahead of the divider (run top-r7) it balanced the two domains at SS but left the control registers about 130 ps early at FF, where delay cells speed up more than the wired tree, and a two-corner session took the slow corner's latency up to the divider at FF as well and hid the hold misses that followed.
+The insertion budget is 250 ps for the top, from the pin to a slice clock pin, and 300 ps inside a slice, against the limit of 595 ps to every flop and SRAM clock pin. The slices' clock pins leave the clock net before the top's tree is built, and the trunk and H-tree are then placed as five buffers from the pin to each slice clock pin, with delay added at the start of whichever branch is early, so that the top's registers are clocked as late as the slices' registers on average. Before that, each clock gate of the top's ``clk`` registers gets delay cells in front of its clock pin until its registers are clocked, on average at SS, within half a delay cell of the mean of all the top's ``clk`` registers; the tree builder balances gated branches against free ones only coarsely (up to 54.7 ps ahead of the mean in run top-r14). Gates over control-clock registers are left to the control clock's own balance. Last, the clock drivers of the top's ``clk`` port registers are balanced on those registers alone, within 15 ps of the mean of the top's ``clk`` registers at SS, a third of the port skew limit: an early gate gets delay cells in front of its clock pin, the early port registers of a leaf buffer get delay cells of their own, and a late gate gives up a delay cell of the gate balance. Both levels miss this budget so far (runs, Second pass): the slice's registers are clocked 331.7 ps after its pin at SS on average, the H-tree reaches the slice pins at 346 ps before balancing, and the tree builder's own tree clocks the top's registers at up to 777 ps (run top-r6), so the block sits about 100 ps over the 595 ps limit. Skew is at most 100 ps over all of them. The top's clock routes on M5 to M7. Over a slice only M7 is free, north-south, and the global router does not route over a slice's interior at all, so a clock net between two pins at the slices' height in two corridors (the column channels and the ends), or between two pins over slice columns in two bands (the strips and the central channel), is routed round the slices. Right after the tree builder, each of its branch buffers with such a driver or load moves into the band or corridor that puts it nearest those pins, and a branch net that still reaches a load more than 150 um away gets a repeater halfway along its path, in a band or a corridor. The moves leave the builder's balance uneven, so after the gate balance every leaf buffer of the top's ``clk`` registers gets delay cells in front until its registers are clocked as late as those of the latest leaf buffer, and the gates are balanced again to the new mean; the tree balance then puts the rest of the delay at the port. The tree stage estimates the clock wires on M7. On the tree of run top-r35, the clock nets alone, globally routed on M5 to M7, clocked the top's ``clk`` registers from 536.8 to 561.3 ps (10th to 90th percentile at SS) against 532.3 to 554.0 ps estimated, and its port registers from 25.4 ps before to 30.2 ps after their mean (runs, Seventeenth pass). The control clock's divider flop and the bypass multiplexer's clock input leave the clock net before the tree is built and are fed from the port itself, so that the control clock starts at the port in test mode as well. A chain of delay cells between the bypass multiplexer and the control tree clocks the control registers as late as the top's ``clk`` registers on average at SS, within the same skew, and under 714 ps. The chain follows the multiplexer, where the control clock is generated, so that every corner times it as its own latency, and it serves the ``clk`` bypass in test mode alike. Ahead of the divider (run top-r7) it balanced the two domains at SS but left the control registers about 130 ps early at FF, where delay cells speed up more than the wired tree, and a two-corner session took the slow corner's latency up to the divider at FF as well and hid the hold misses that followed.
 
 The SRAM clock pins hang on the slice's register tree at a tap about 40 ps ahead of their input registers. The macros' views are typical only, so their 50 ps hold becomes 55 ps with the 10% derate and 63 ps with the 8 ps hold uncertainty. An LVT scan flop at FF gives about 35 ps clock to output at an SRAM pin's load (about 45 ps for RVT), so without the tap every macro input would miss hold by about 28 ps. Run slice-p5, at ideal clocks, misses hold by 16.8 ps at the memory inputs. With the tap, 40 + 35 - 63 leaves 12 ps before on-chip variation on the short, unshared end of the tree, and hold repair at FF adds buffers where needed. The flow takes each memory clock pin off the clock before the tree is built and hangs it on the net two buffers above its nearest leaf whose branch reaches the clock port through buffers alone, so that no memory is clocked through a stream clock gate, behind a buffer of its own beside the pin, since a memory clock pin loads 25 fF at the end of an upper tree net. The same 40 ps go to the read path in S2: read data arrive 218 x 1.1 - 40 = 200 ps after the register clock, and the compare and way select have the rest of the 941.1 ps period less the 28 ps setup uncertainty and the capture flop's setup. The tap uses 40 ps of the 100 ps skew.
 

@@ -1073,7 +1073,51 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not run
      - not run
      - not measured
-TOP_R36_ROWThe slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
+   * - top-r36
+     - ``npm``
+     - the current RTL, from the RTL with the flow of commit f6193c0 (M7 and below, clock corridors, leaf balance) on run slice-r22's routed views, main work area
+     - clock tree (10,716 hold buffers; port registers -14.5 to +29.6 ps), global route with repair (1,042 hold buffers; port registers -18.5 to +31.1 ps)
+     - -7.8 after the tree stage's repair (one endpoint), +0.039 after the repair after global routing
+     - 0.0 (after the repair, endpoints)
+     - not reported
+     - -16.7 (last line of the hold repair after global routing, one scan input; +109.0 with the fast corner alone)
+     - 0 (1,377,129 um)
+     - not run
+     - not measured
+   * - slice-r23
+     - ``npm_slice``
+     - the current slice RTL, flow of commit 3e78e0b (scan ports in the port clock tap, slew swaps) from the tree stage on run slice-r21's placement, main work area
+     - clock tree (the same as run slice-r22's); stopped in global routing
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - 0 (664,315 um)
+     - not run
+     - not measured
+   * - slice-r24
+     - ``npm_slice``
+     - the current slice RTL, flow of commit 31c38aa (port clock tap within 20 ps) from the tree stage on run slice-r21's placement, main work area
+     - clock tree (9,717 hold buffers; hold -63.0 at scan_lockup_in_7/D); stopped in global routing
+     - 0.0 after the tree stage's repair
+     - 0
+     - not reported
+     - -63.0 (tree stage, last line of its hold repair)
+     - not run
+     - not run
+     - not measured
+   * - slice-r25
+     - ``npm_slice``
+     - the current slice RTL, flow of commit ec84892 (the slice flow of commit 3e78e0b) from the tree stage on run slice-r21's placement, main work area
+     - clock tree, global route, detailed routing under way
+     - not reported
+     - not reported
+     - not reportedB
+     - not reported
+     - not reported
+     - not run
+     - not measured
+The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
 Records
 -------
@@ -1098,4 +1142,4 @@ Records
 * Fourteenth pass, the slice's port clock tap, runs slice-r19 and top-r28
 * Fifteenth pass, wire-bound nets, the top's clock routes, memory clock buffers, runs slice-r20, top-r29 and slice-r21
 * Sixteenth pass, run slice-r21's sign-off, the slice's static drop, the top's port clock balance, runs top-r30, top-r31 and slice-r22
-* Seventeenth pass, run slice-r22's sign-off, the top on M7 and below, the clock tree in the strips and channels, runs top-r32 to top-r36
+* Seventeenth pass, run slice-r22's sign-off, the top on M7 and below, the clock tree in the strips and channels, runs top-r32 to top-r36 and slice-r23 to slice-r25

@@ -14,23 +14,24 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 | March C- on all 56 memories through the TAP | under 50,000 cycles | 3,291 | testbench bist, commit b1a3828 |
 | Mutants caught, slice and top | 85% of 30, 70% of 20 in control logic | slice 29 and 17, top 27 and 20 | function checks of commit b4df40d (`make ci`) |
 | Unaligned rate, 1, 2 and 4 flits | N/(N+1), listed | 0.500, 0.667, 0.800 | testbench unaligned, commit b1a3828 |
-| Slice setup and hold slack, every mode and corner | 0 | setup 0.0 ps, hold +5.2 ps | slice-r21 sign-off |
-| Slice clock insertion at SS, pin to registers | 595 ps overall, 300 ps planned inside a slice | 278.1 ps mean at SS in sign-off, skew 75.1 ps, port registers up to 46.3 ps from the mean against 47.1 ps, clock slew 32.4 ps at register pins (ideal pin); memory clock pins 24.7 to 27.3 ps of slew at SS after global routing (own measurement); 300.5 ps with the pin driven by a BUFx4 RVT, latest 383.2 ps, placement parasitics | slice-r21 sign-off and global-routing database, slice-r14 scratch measurement |
-| Clock insertion and skew at SS | 595 ps (714 ps through the divider), 100 ps | flat over both levels, registers at 461.6 to 790.9 ps, skew 329.3 ps (missed); top `clk` registers at 509.9 ps on average, 471.0 to 532.8 ps from the 10th to the 90th percentile and up to 586.8 ps, slice clock pins at 263.2 to 264.8 ps, 64 port registers of the header skid buffer up to 55.1 ps after the mean (missed), global-routing parasitics | flat timing of top-r21 with slice-r14e, top-r30 global routing |
-| Slice static IR drop | 0.8% share of 3% | 0.895% on VSS at two memory clock buffers (missed) | slice-r21 sign-off |
-| Slice DRC and LVS | clean, no class beyond a stock block's | DRC and LVS pass, no router marker | slice-r21 sign-off |
-| Slice netlist simulation | every run passes | 24 of 24 | slice-r21 sign-off |
+| Slice setup and hold slack, every mode and corner | 0 | setup 0.0 ps, hold +5.2 ps | slice-r22 sign-off |
+| Slice clock insertion at SS, pin to registers | 595 ps overall, 300 ps planned inside a slice | 276.5 ps mean at SS in sign-off, skew 77.2 ps, clock slew 36.4 ps at register pins (ideal pin); port registers within 47.1 ps of the mean but for the lockup latch of scan input 7 at 47.2 ps (missed); memory clock pins 24.7 to 28.4 ps of slew at SS after global routing (own measurement); 300.5 ps with the pin driven by a BUFx4 RVT, latest 383.2 ps, placement parasitics | slice-r22 sign-off and global-routing database, slice-r14 scratch measurement |
+| Clock insertion and skew at SS | 595 ps (714 ps through the divider), 100 ps | flat over both levels, registers at 461.6 to 790.9 ps, skew 329.3 ps (missed); after the top's global routing on M7 and below, top `clk` registers at 536.2 ps on average, 523.9 to 547.9 ps from the 10th to the 90th percentile and up to 567.3 ps, port registers from 18.5 ps before to 31.1 ps after their mean, slice clock pins at 277.7 to 279.4 ps with the slices' registers 262.9 ps further on, control clock registers at 545.9 to 589.3 ps, global-routing parasitics (not signed off) | flat timing of top-r21 with slice-r14e, top-r36 global routing |
+| Slice static IR drop | 0.8% share of 3% | 0.778% (5.44 mV) | slice-r22 sign-off |
+| Slice DRC and LVS | clean, no class beyond a stock block's | DRC and LVS pass, no router marker | slice-r22 sign-off |
+| Slice netlist simulation | every run passes | 24 of 24 | slice-r22 sign-off |
 | Slice utilization | 52% | 54% placed; 62.0% routed, 11,874.5 um2 of cells and 2,764.3 um2 of memories in a 23,743.2 um2 core, which at 52% would need 28,152 um2 (missed) | slice-r21 placement and sign-off |
 | SLVT share | at most 32% | 14.1% slice, 16.6% top, 14.3% over the eight slices and the top | slice-r17 and top-r21 routed netlists, `make slvt_share` |
 | Cells, eight slices and the top | about 222,000 | 550,473 synthesized (63,458 a slice, 42,809 at the top) and 682,480 placed (76,827 a slice, 67,864 at the top) (missed) | slice-r21 and top-r21 sign-off |
 | Top's own cells | 28,000 planned, 42,000 at sign-off | 42,809 mapped, buffers included (missed) | top-r16 synthesis |
 | Top routing, GDS, sign-off | see the specification | GDS with 3 router markers; `SIGNOFF FAIL`, 12 checks passed: setup -896.8 ps, hold -140.1 ps, 1,330 slews over 320 ps, port register skew 174.0 ps, DRC and LVS fail (missed) | top-r21 sign-off |
+| Top routing layers | signals and clock on M1 to M7, M8 and M9 for the supply | signals on M2 to M7 and the clock on M5 to M7 since commit 329c41b; global routing with no overflow (M7 at 2.6% of its tracks); detailed routing and sign-off not yet run on it | top-r36 global routing |
 
 ## Status
 
-Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (98.7% of lines and 96.4% of branches at the top, commit b4df40d), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap and memory clock buffers, routing with no marker and GDS, the slice's supply grid, the slice's timing, port register skew and clock slew in every mode and corner with threshold voltage swaps in its ECO stage (run slice-r21), the slice's full sign-off run, and the top's GDS and first full sign-off run (run top-r21).
+Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (98.7% of lines and 96.4% of branches at the top, commit b4df40d), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap and memory clock buffers, routing with no marker and GDS, the slice's supply grid, the slice's timing and clock slew in every mode and corner with threshold voltage swaps in its ECO stage (runs slice-r21 and slice-r22), its port register skew in run slice-r21, the slice's static drop (run slice-r22), the slice's full sign-off run, and the top's GDS and first full sign-off run (run top-r21).
 
-Open: the slice's static drop, the top's layout of the current RTL and its sign-off. Run slice-r21 (the current RTL) drops 0.895% on VSS against 0.8% at the two clock buffers of the lower reorder memory: the legalizer put them at the ends of their rows, beside the memory, where the nearest strap pair passes over the memory's halo with no rail below it; an ECO step that moved six of them onto strap columns was tried in a scratch work area, but its detailed routing did not converge (some 4,100 markers in its second pass) and was stopped. The tree stage now sets every memory clock buffer on a strap column (commit 0470a50), which a run has taken through global routing only (run slice-r22, memory clock pins at 24.7 to 28.4 ps of slew at SS). The top was last laid out in run top-r21, whose sign-off fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short, and leaves 967 registers of the RTL unmatched. Runs top-r22 to top-r30 carry the fixes. Run top-r30 (the current RTL on run slice-r21's views, with the clock drivers of port registers balanced) ended the repair after global routing at -11.6 ps of setup on one scan input and -14.2 ps of hold on another, which only the flow's two-corner view of the control clock shows; after global routing its registers spread from 471.0 to 532.8 ps between the 10th and 90th percentiles, and 64 port registers of the header skid buffer were up to 55.1 ps after the mean, behind a tree net that global routing left slower than the tree stage estimated. Its detailed routing, which stopped at once on signal guides on M8 and now passes that point, came down to 30 markers and was then killed when its memory grew to 49 GB in a pass over stubborn tiles. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Sixteenth pass, give causes and the next steps.
+Open: the slice's sign-off, the top's layout of the current RTL and its sign-off. Run slice-r22 (the current RTL, memory clock buffers on strap columns) met the static drop at 0.778% and failed two items of its sign-off: one buffer input at 328.6 ps of slew against 320 ps, and the lockup latch of scan input 7 clocked 47.2 ps after the mean at SS against 47.1 ps. The ECO stage now takes the driver of such a pin one threshold voltage step faster, which took that pin to 295.6 ps on run slice-r22's final database; run slice-r25 lays the slice out again with it. The latch's miss is not mended: the port clock tap left the latch 22.8 ps after the mean on the tree stage's estimate, and routing added 24.4 ps; a tap held to 20 ps (run slice-r24) left it at 22.4 ps and its input 63 ps short of hold, and was reverted. The top now routes every signal and clock net on M7 and below, with M8 and M9 for the supply. With the clock held to M7, the tree stage moves the tree builder's branch buffers into the strips and channels, puts repeaters on long branch nets and balances every leaf buffer to the latest (`flow/npm/clock_corridors.tcl`). Run top-r36 (the current RTL on run slice-r22's views) routed globally with no overflow, met setup after its repair (+0.039 ps) and ended its hold repair at -16.7 ps on one scan input in the flow's two-corner session (+109.0 ps with the fast corner alone), with its port registers within 31.1 ps of their mean. The slice's fixes replace its views, and its detailed routing was not run. The top was last laid out to GDS in run top-r21, whose sign-off fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short, and leaves 967 registers of the RTL unmatched; runs top-r22 to top-r36 carry the fixes. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Seventeenth pass, give causes and the next steps. `flow/npm/pre_detail_route.tcl`, which let the top's signals onto M8, is no longer in the flow; the flow of commit bce33bf runs it.
 
 ## Layout
 
@@ -55,6 +56,6 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
     make ci
 
-This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`, the BIST controller's unit bench (`make bist_unit`, the two crossings that the block's zero-delay simulation cannot show), the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, the placed slice's abstract views (ideal clock), and `signoff run --early` on the top's netlist synthesized against them. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It took 25 minutes in a clean clone of commit d87f52a with an empty HOME, beside a detailed routing run, most of it the top's mutants. `make model` runs the Murphi models outside CI.
+This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`, the BIST controller's unit bench (`make bist_unit`, the two crossings that the block's zero-delay simulation cannot show), the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, the placed slice's abstract views (ideal clock), and `signoff run --early` on the top's netlist synthesized against them. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It took 18 minutes in a clean clone of commit 31c38aa with an empty HOME, beside the slice's tree stage and global routing, most of it the top's mutants. `make model` runs the Murphi models outside CI.
 
 `make signoff` rebuilds both levels from the RTL to GDS, the slice through its ECO stage on the routed database (`flow/npm_slice/eco.tcl` and the threshold voltage swaps of `flow/npm_slice/eco_vt.tcl`), and runs the sign-off command on each, then flat timing with clock insertion and skew over both levels in `sta` (`scripts/flat_timing.tcl`, for every mode at SS and FF), the scan chain check and shift simulation and the four-state simulation. It takes several hours and runs outside CI. The top's feed points for the drop analysis are generated from its power grid by `make bump_sources` into `signoff/npm_bumps.toml`.
