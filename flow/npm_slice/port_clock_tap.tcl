@@ -87,6 +87,42 @@ proc npm_centroid {insts} {
   return [list [expr {double($sum_x) / [llength $insts] / $dbu}] [expr {double($sum_y) / [llength $insts] / $dbu}]]
 }
 
+# Each register's clock latency as sign-off takes it for the port budgets: at its active edge,
+# midway between early and late, at the slow corner, with the constraints' own library (the SDC
+# sources it), in ps by clock pin name, and their mean. The rising edge's late arrival had left run
+# slice-r22's lockup latch of scan input 7, a latch open while the clock is low, 22.8 ps after the
+# mean here and 47.2 ps after it at sign-off, against 47.1 ps: its falling edge ran 27 ps behind.
+proc npm_refresh_latencies {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set corner ""
+  dict for {key value} $means {
+    if {$corner eq "" || $value > [dict get $means $corner]} {
+      set corner $key
+    }
+  }
+  set ::npm_latency [dict create]
+  dict for {pin corners} $pins {
+    dict set ::npm_latency [sta::get_full_name $pin] [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set ::npm_latency_mean [expr {[dict get $means $corner] * 1e12}]
+}
+
+proc npm_latency {pin} {
+  set name [get_full_name $pin]
+  if {![dict exists $::npm_latency $name]} {
+    return $::npm_latency_mean
+  }
+  return [dict get $::npm_latency $name]
+}
+
+proc npm_tap_group_offset {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [npm_latency $pin]}]
+  }
+  return [expr {$sum / [llength $pins] - $::npm_latency_mean}]
+}
+
 # Late port registers get a branch of their own from the root of the register tree: groups of at
 # most eight behind a tap buffer, taps of one region behind a branch buffer, and delay cells in
 # front of each tap until its group sits at the mean. Taps hung on the tree's own upper nets
@@ -106,10 +142,11 @@ proc npm_port_clock_tap {limit delay_cell tap_cell root_net} {
   }
 
   estimate_parasitics -placement
-  set mean [npm_mean_arrival [all_registers -clock_pins]]
+  npm_refresh_latencies
+  set mean $::npm_latency_mean
   set late {}
   foreach cell $registers {
-    if {[get_property [dict get $clock_pins $cell] arrival_max_rise] - $mean > $limit / 2} {
+    if {[npm_latency [dict get $clock_pins $cell]] - $mean > $limit / 2} {
       lappend late $cell
     }
   }
@@ -148,11 +185,11 @@ proc npm_port_clock_tap {limit delay_cell tap_cell root_net} {
   set padded 0
   for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
-    set mean [npm_mean_arrival [all_registers -clock_pins]]
+    npm_refresh_latencies
     set early {}
     set late_taps 0
     dict for {tap pins} $tap_groups {
-      set offset [npm_group_offset $pins $mean]
+      set offset [npm_tap_group_offset $pins]
       if {$offset < -$limit / 4} {
         lappend early $tap
       } elseif {$offset > $limit / 2} {
@@ -173,14 +210,17 @@ proc npm_port_clock_tap {limit delay_cell tap_cell root_net} {
 
   # early registers get delay cells of their own
   estimate_parasitics -placement
-  set mean [npm_mean_arrival [all_registers -clock_pins]]
+  npm_refresh_latencies
+  set mean $::npm_latency_mean
   set delayed 0
   foreach cell $registers {
     set pin [dict get $clock_pins $cell]
-    if {[lsearch -exact $late $cell] >= 0 || $mean - [get_property $pin arrival_max_rise] <= $limit} {
+    if {[lsearch -exact $late $cell] >= 0 || $mean - [npm_latency $pin] <= $limit} {
       continue
     }
-    for {set k 0} {$k < 4 && $mean - [get_property $pin arrival_max_rise] > $limit} {incr k} {
+    # the latency moves with the rising edge's arrival as delay cells go in
+    set base [expr {[npm_latency $pin] - [get_property $pin arrival_max_rise]}]
+    for {set k 0} {$k < 4 && $mean - ($base + [get_property $pin arrival_max_rise]) > $limit} {incr k} {
       insert_buffer -buffer_cell $delay_cell -load_pins $pin \
         -location [npm_centroid [list [$block findInst $cell]]] \
         -buffer_name npm_port_clock_delay_${delayed}_ -net_name npm_port_clock_delay_${delayed}_
@@ -189,14 +229,15 @@ proc npm_port_clock_tap {limit delay_cell tap_cell root_net} {
   }
 
   estimate_parasitics -placement
-  set mean [npm_mean_arrival [all_registers -clock_pins]]
+  npm_refresh_latencies
+  set mean $::npm_latency_mean
   set worst 0.0
   set over 0
   set slew 0.0
   set outliers {}
   foreach cell $registers {
     set pin [dict get $clock_pins $cell]
-    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set offset [expr {[npm_latency $pin] - $mean}]
     set worst [expr {max($worst, abs($offset))}]
     if {abs($offset) > $limit} {
       incr over
