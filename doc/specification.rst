@@ -456,7 +456,7 @@ The insertion budget is 250 ps for the top, from the pin to a slice clock pin, a
 
 The SRAM clock pins hang on the slice's register tree at a tap about 40 ps ahead of their input registers. The macros' views are typical only, so their 50 ps hold becomes 55 ps with the 10% derate and 63 ps with the 8 ps hold uncertainty. An LVT scan flop at FF gives about 35 ps clock to output at an SRAM pin's load (about 45 ps for RVT), so without the tap every macro input would miss hold by about 28 ps. Run slice-p5, at ideal clocks, misses hold by 16.8 ps at the memory inputs. With the tap, 40 + 35 - 63 leaves 12 ps before on-chip variation on the short, unshared end of the tree, and hold repair at FF adds buffers where needed. The flow takes each memory clock pin off the clock before the tree is built and hangs it on the net two buffers above its nearest leaf whose branch reaches the clock port through buffers alone, so that no memory is clocked through a stream clock gate, behind a buffer of its own beside the pin, since a memory clock pin loads 25 fF at the end of an upper tree net. The same 40 ps go to the read path in S2: read data arrive 218 x 1.1 - 40 = 200 ps after the register clock, and the compare and way select have the rest of the 941.1 ps period less the 28 ps setup uncertainty and the capture flop's setup. The tap uses 40 ps of the 100 ps skew.
 
-The slice's port budgets count from the mean clock arrival of its registers, and its port registers must be clocked within 47.1 ps of that mean at every corner. The tree builder leaves the free registers, most port registers among them, behind the delay buffers that match its gated branches, up to 81.7 ps after the mean at SS in run slice-r12. Before timing repair the tree stage therefore takes the port registers, every register reached from a port through buffers or logic, that are clocked more than 20 ps after the mean at SS off their leaves in groups of at most eight that lie together, each group behind a tap buffer of its own. The taps of a region hang behind a branch buffer on the register tree's root net, and delay cells in front of each tap bring its group within 10 ps of the mean; a register more than 40 ps early gets delay buffers in front of its clock pin. Registers behind a clock gate cannot move above their gate.
+The slice's port budgets count from the mean clock arrival of its registers, and its port registers must be clocked within 47.1 ps of that mean at every corner. The tree builder leaves the free registers, most port registers among them, behind the delay buffers that match its gated branches, up to 81.7 ps after the mean at SS in run slice-r12. Each register's clock latency is taken as sign-off takes it for the port budgets: at its active edge, midway between the early and late arrivals. The scan input lockup latches are open while the clock is low, and their falling edge runs about 27 ps behind their rising one. Before timing repair the tree stage therefore takes the port registers, every register reached from a port through buffers or logic, the scan ports included, that are clocked more than 20 ps after the mean at SS off their leaves in groups of at most eight that lie together, each group behind a tap buffer of its own. The taps of a region hang behind a branch buffer on the register tree's root net, and delay cells in front of each tap bring its group within 10 ps of the mean; a register more than 40 ps early gets delay buffers in front of its clock pin. Registers behind a clock gate cannot move above their gate.
 
 Power grid
 ~~~~~~~~~~

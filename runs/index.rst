@@ -1109,10 +1109,21 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
    * - slice-r25
      - ``npm_slice``
      - the current slice RTL, flow of commit ec84892 (the slice flow of commit 3e78e0b) from the tree stage on run slice-r21's placement, main work area
-     - clock tree, global route, detailed routing under way
+     - clock tree and global route (the same as run slice-r22's); detailed routing stopped after its first pass (22,517 markers, as run slice-r22)
      - not reported
      - not reported
-     - not reportedB
+     - not reported
+     - not reported
+     - 0 (664,315 um)
+     - not run
+     - not measured
+   * - slice-r26
+     - ``npm_slice``
+     - the current slice RTL, flow of commit 9886958 (port clock tap on sign-off's latency) from the tree stage on run slice-r21's placement; tree stage in a scratch work area, then the main work area
+     - clock tree (port registers -20.8 to +23.7 ps about the mean, sign-off's measure); global routing and later stages under way
+     - not reported
+     - not reported
+     - not reported
      - not reported
      - not reported
      - not run
@@ -1142,4 +1153,4 @@ Records
 * Fourteenth pass, the slice's port clock tap, runs slice-r19 and top-r28
 * Fifteenth pass, wire-bound nets, the top's clock routes, memory clock buffers, runs slice-r20, top-r29 and slice-r21
 * Sixteenth pass, run slice-r21's sign-off, the slice's static drop, the top's port clock balance, runs top-r30, top-r31 and slice-r22
-* Seventeenth pass, run slice-r22's sign-off, the top on M7 and below, the clock tree in the strips and channels, runs top-r32 to top-r36 and slice-r23 to slice-r25
+* Seventeenth pass, run slice-r22's sign-off, the top on M7 and below, the clock tree in the strips and channels, runs top-r32 to top-r36 and slice-r23 to slice-r26

@@ -129,11 +129,22 @@ Runs slice-r23 to slice-r25
 * Run slice-r24 (commit 31c38aa) held the tap to 20 ps (late threshold 10 ps). It put 361 port registers on 64 taps behind 8 branch buffers with 228 delay cells and 157 delay buffers, and ended with 66 of them beyond 20 ps, up to 27.7 ps. Latch 7 went onto a tap behind four delay cells and stayed at +22.4 ps, while the other latches came within 5 ps of the mean. Its D input was left 63.0 ps short of hold at FF after 9,717 hold buffers in the tree stage's repair. The run was stopped in its global routing, and commit ec84892 reverted the limit.
 * Run slice-r25 (commit ec84892: the slice flow of commit 3e78e0b) started again from the tree stage. A run repeats exactly at its thread counts, so it is expected to lay out run slice-r22's slice again, with the slew step in its ECO stage.
 
-Run slice-r25 was in its detailed routing when these records were written.
+The lockup latch and the sign-off's latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes each register's clock latency for the port budgets at its active edge, midway between the early and late arrivals (the library that the constraints source), and the port skew against the mean of those. The tree stage's tap and the flow's reports take the rising edge's late arrival. The lockup latches are open while the clock is low, so their active edge is the falling one. A scratch session on run slice-r22's routed database with extracted parasitics at SS, measured both ways: sign-off's measure gave the mean 276.5 ps and latch 7 at +47.2 ps, as the sign-off run did, with 12 of the 16 lockup latches between +45.3 and +47.2 ps; the rising edge's late arrival gave the mean 296.9 ps and no port register beyond +23.9 ps. The routing had not moved the latches by 24 ps; the tap had measured the wrong edge.
+
+* An ECO step that moved those 12 latches' clock pins one level up the tree (their leaf buffers' input net, 41.9 to 45.1 ps earlier) and routed the two kinds of net again was tried on a copy of run slice-r22's routed database (4 threads). Its incremental detailed routing rebuilt the whole slice: 24.7 GB at a fifth of its first pass, and 1,026,738 markers at 30%. It was stopped and not kept.
+* Run slice-r25 repeated run slice-r22's layout as far as it went: 22,517 markers after its first detailed routing pass, as run slice-r22. It was stopped there for the next run.
+* The tap now takes the sign-off's measure (``npm_refresh_latencies`` in ``flow/npm_slice/port_clock_tap.tcl``, commit 9886958). Run slice-r26's tree stage, in a scratch work area on the same placement, put 76 port registers on 16 taps (106 before) with 69 delay cells. On that stage's estimate, measured as sign-off measures, its port registers lay from 20.8 ps before to 23.7 ps after the mean of 295.0 ps and every lockup latch within 2.1 ps of it; run slice-r22's tree, measured the same way, had them up to 45.4 ps after the mean (scan_lockup_in_4), latch 7 at 45.1 ps.
+* The tree database of run slice-r26 was copied into the main work area (its stage hash matched commit 9886958), and the run went on from global routing.
+
+Run slice-r26 was in its global routing when these records were written.
 
 Next steps
 ----------
 
 * Sign off the slice with the fixes of this pass, or list what it misses.
+* The top's port clock balance and its reports still take each register's rising edge late (``npm_mean_arrival``); they should take sign-off's measure as the slice's tap now does.
 * Lay the top out on the signed-off slice's views: the tree stage, global routing and its checks as in run top-r36, then detailed routing alone on the machine (run top-r30's took 4 h 15 min for 8 passes at 13 threads), the final stage and sign-off.
 
