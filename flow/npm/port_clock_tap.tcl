@@ -8,6 +8,8 @@
 # front of its clock input, the early port registers of a buffer get delay cells of their own,
 # and a late gate loses a delay cell of the gate balance (npm_port_clock_earlier). The control
 # clock's registers are balanced to their own mean (npm_balance_divider) and are left alone.
+# Latencies are taken as sign-off takes them for the port budgets (npm_refresh_latencies, the
+# slice's tap): at each register's active edge, midway between early and late.
 source [file join [file dirname [info script]] .. npm_slice port_clock_tap.tcl]
 
 # clk register clock pins of the top itself, by database instance name, without the control
@@ -88,11 +90,12 @@ proc npm_top_port_clock_balance {limit cell} {
   set removed 0
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
-    set mean [npm_mean_arrival [dict values $clock_pins]]
+    npm_refresh_latencies
+    set mean $::npm_latency_mean
     set moved 0
     dict for {name pins} $drivers {
       set inst [$block findInst $name]
-      set offset [expr {[npm_mean_arrival $pins] - $mean}]
+      set offset [npm_tap_group_offset $pins]
       if {[dict exists $last $name]} {
         lassign [dict get $last $name] previous count
         if {abs($previous - $offset) > 1.0} {
@@ -132,8 +135,9 @@ proc npm_top_port_clock_balance {limit cell} {
     }
   }
   estimate_parasitics -placement
-  set mean [npm_mean_arrival [dict values $clock_pins]]
-  set offsets [lmap pin [concat {*}[dict values $drivers]] {expr {[get_property $pin arrival_max_rise] - $mean}}]
+  npm_refresh_latencies
+  set mean $::npm_latency_mean
+  set offsets [lmap pin [concat {*}[dict values $drivers]] {expr {[npm_latency $pin] - $mean}}]
   set over [llength [lmap offset $offsets {expr {abs($offset) > $limit ? 1 : [continue]}}]]
   puts [format "port clock balance: %d port registers on %d clock drivers, mean %.1f ps, from %+.1f to %+.1f ps about it, %d beyond %.1f ps" \
     [llength $offsets] [dict size $drivers] $mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $over $limit]
