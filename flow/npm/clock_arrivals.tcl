@@ -170,6 +170,55 @@ proc npm_clock_subtree {inst} {
   return [list $sinks $through]
 }
 
+# The tree builder's clock buffers, not the project's own npm_* cells, as a list of {instance kind}:
+# kind "branch" where every load is a buffer, "leaf" where some load is not.
+proc npm_tree_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match npm_* [$inst getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    set kind branch
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set kind leaf
+        }
+      }
+    }
+    if {$loads > 0} {
+      lappend found [list $inst $kind]
+    }
+  }
+  return $found
+}
+
+# The top's clk register clock pins by full name, without those behind the bypass multiplexer,
+# which are timed on clk too but are balanced as the control clock's (npm_balance_divider).
+# Without this, run top-r13 delayed control registers by up to 320 ps and spread the control
+# clock's arrivals over 335 ps.
+proc npm_clk_domain {} {
+  set in_domain [dict create]
+  foreach pin [npm_register_clock_pins] {
+    dict set in_domain [get_full_name $pin] 1
+  }
+  foreach pin [npm_register_clock_pins ctl_clk] {
+    dict unset in_domain [get_full_name $pin]
+  }
+  return $in_domain
+}
+
 # Delays each clock gate of the top's clk registers until the registers under it are clocked, on
 # average at SS, as late as the top's clk registers as a whole, within half a delay cell. The tree
 # builder balances gated branches against free ones only coarsely: in run top-r10 a gated branch
@@ -178,18 +227,8 @@ proc npm_clock_subtree {inst} {
 # clock pin, so the gate's enable latch moves with its registers.
 proc npm_balance_gates {cell {rounds 3}} {
   set block [ord::get_db_block]
-  set registers [npm_register_clock_pins]
-  set target [npm_mean_arrival $registers]
-  set in_domain {}
-  foreach pin $registers {
-    dict set in_domain [get_full_name $pin] 1
-  }
-  # Registers behind the bypass multiplexer are timed on clk too, but are balanced as the control
-  # clock's (npm_balance_divider): a gate over any of them is left alone. Without this, run top-r13
-  # delayed control registers by up to 320 ps and spread the control clock's arrivals over 335 ps.
-  foreach pin [npm_register_clock_pins ctl_clk] {
-    dict unset in_domain [get_full_name $pin]
-  }
+  set target [npm_mean_arrival [npm_register_clock_pins]]
+  set in_domain [npm_clk_domain]
   # the gates whose registers are all clk registers of the top and none the control clock's
   set gates {}
   foreach inst [$block getInsts] {
@@ -269,36 +308,11 @@ proc npm_balance_drivers {label drivers target cell rounds prefix {min_step 0.0}
 # top-r34's tree, balanced to the mean, the header skid buffer's port registers stayed 65 ps after
 # it. The tree balance puts the rest of the gap at the port, so the mean ends where it would.
 proc npm_balance_leaves {cell cap {rounds 3}} {
-  set block [ord::get_db_block]
-  set registers [npm_register_clock_pins]
-  set in_domain {}
-  foreach pin $registers {
-    dict set in_domain [get_full_name $pin] 1
-  }
-  foreach pin [npm_register_clock_pins ctl_clk] {
-    dict unset in_domain [get_full_name $pin]
-  }
+  set in_domain [npm_clk_domain]
   set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match npm_* [$inst getName]]} {
-      continue
-    }
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [$iterm getNet]
-      }
-    }
-    if {$output eq "" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-      continue
-    }
-    set leaf 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 1
-      }
-    }
-    if {!$leaf} {
+  foreach entry [npm_tree_buffers] {
+    lassign $entry inst kind
+    if {$kind ne "leaf"} {
       continue
     }
     # registers, through the clock gates below the buffer

@@ -72,42 +72,20 @@ proc npm_inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# the clock buffers that drive only buffers, slice clock pins apart from the slices' own branch
+# the tree builder's branch buffers (npm_tree_buffers, clock_arrivals.tcl)
 proc npm_branch_buffers {} {
   set buffers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]] || [string match npm_* [$inst getName]]} {
-      continue
-    }
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [$iterm getNet]
-      }
-    }
-    if {$output eq "" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-      continue
-    }
-    set branch 1
-    set loads 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set branch 0
-          break
-        }
-      }
-    }
-    if {$branch && $loads > 0} {
+  foreach entry [npm_tree_buffers] {
+    lassign $entry inst kind
+    if {$kind eq "branch"} {
       lappend buffers $inst
     }
   }
   return $buffers
 }
 
-proc npm_tree_to_corridors {} {
+# the corridors' and the bands' spans, from the slices' outlines within the core
+proc npm_slice_spans {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set xs {}
@@ -122,8 +100,12 @@ proc npm_tree_to_corridors {} {
   if {[llength $xs] == 0} {
     error "clock corridors: no slice instance"
   }
-  set corridors [npm_free_spans [$core xMin] [$core xMax] $xs]
-  set bands [npm_free_spans [$core yMin] [$core yMax] $ys]
+  return [list [npm_free_spans [$core xMin] [$core xMax] $xs] [npm_free_spans [$core yMin] [$core yMax] $ys]]
+}
+
+proc npm_tree_to_corridors {} {
+  set block [ord::get_db_block]
+  lassign [npm_slice_spans] corridors bands
   # two microns inside a corridor or band, where it is that wide
   set margin [expr {2 * [$block getDbUnitsPerMicron]}]
   set moved 0
@@ -205,18 +187,7 @@ proc npm_clock_repeaters {max_span master_name} {
   set master [npm_find_master $master_name "clock repeaters"]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$max_span * $dbu}]
-  set core [$block getCoreArea]
-  set xs {}
-  set ys {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "npm_slice"} {
-      set box [$inst getBBox]
-      lappend xs [list [$box xMin] [$box xMax]]
-      lappend ys [list [$box yMin] [$box yMax]]
-    }
-  }
-  set corridors [npm_free_spans [$core xMin] [$core xMax] $xs]
-  set bands [npm_free_spans [$core yMin] [$core yMax] $ys]
+  lassign [npm_slice_spans] corridors bands
   set added 0
   foreach driver [npm_branch_buffers] {
     lassign [npm_inst_centre $driver] dx dy
