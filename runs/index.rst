@@ -1084,6 +1084,17 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 0 (1,377,129 um)
      - not run
      - not measured
+   * - top-r37
+     - ``npm``
+     - run top-r32's placement, the tree stage of commit 5cd07cd (port clock balance on sign-off's latency), scratch work area
+     - clock tree (port registers -15.6 to +29.7 ps about the mean, sign-off's measure)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
    * - slice-r23
      - ``npm_slice``
      - the current slice RTL, flow of commit 3e78e0b (scan ports in the port clock tap, slew swaps) from the tree stage on run slice-r21's placement, main work area
@@ -1153,4 +1164,4 @@ Records
 * Fourteenth pass, the slice's port clock tap, runs slice-r19 and top-r28
 * Fifteenth pass, wire-bound nets, the top's clock routes, memory clock buffers, runs slice-r20, top-r29 and slice-r21
 * Sixteenth pass, run slice-r21's sign-off, the slice's static drop, the top's port clock balance, runs top-r30, top-r31 and slice-r22
-* Seventeenth pass, run slice-r22's sign-off, the top on M7 and below, the clock tree in the strips and channels, runs top-r32 to top-r36 and slice-r23 to slice-r26
+* Seventeenth pass, run slice-r22's sign-off, the top on M7 and below, the clock tree in the strips and channels, runs top-r32 to top-r37 and slice-r23 to slice-r26

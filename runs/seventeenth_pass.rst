@@ -141,10 +141,12 @@ Sign-off takes each register's clock latency for the port budgets at its active 
 
 Run slice-r26 was in its global routing when these records were written.
 
+The top's port clock balance took the same late rising edge. It now takes sign-off's measure too (commit 5cd07cd). Run top-r37, the tree stage again on run top-r32's placement in the scratch work area (run slice-r21's views), left the 2,294 port registers, the scan ports' included, from 15.6 ps before to 29.7 ps after their mean of 503.5 ps, measured as sign-off measures, on the stage's estimate.
+
 Next steps
 ----------
 
 * Sign off the slice with the fixes of this pass, or list what it misses.
-* The top's port clock balance and its reports still take each register's rising edge late (``npm_mean_arrival``); they should take sign-off's measure as the slice's tap now does.
+* The top's own clock reports (``npm_clock_arrivals``, the gate, leaf and tree balances) still take each register's rising edge late.
 * Lay the top out on the signed-off slice's views: the tree stage, global routing and its checks as in run top-r36, then detailed routing alone on the machine (run top-r30's took 4 h 15 min for 8 passes at 13 threads), the final stage and sign-off.
 
