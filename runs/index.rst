@@ -1095,6 +1095,17 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not run
      - not run
      - not measured
+   * - top-r37b
+     - ``npm``
+     - run top-r32's placement, the tree stage of commit 3e67235 (the same balances, one finder for the tree builder's buffers), scratch work area
+     - clock tree (the same moves, leaf balance and port registers as run top-r37)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
    * - slice-r23
      - ``npm_slice``
      - the current slice RTL, flow of commit 3e78e0b (scan ports in the port clock tap, slew swaps) from the tree stage on run slice-r21's placement, main work area

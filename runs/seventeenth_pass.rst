@@ -141,7 +141,12 @@ Sign-off takes each register's clock latency for the port budgets at its active 
 
 Run slice-r26 was in its global routing when these records were written.
 
-The top's port clock balance took the same late rising edge. It now takes sign-off's measure too (commit 5cd07cd). Run top-r37, the tree stage again on run top-r32's placement in the scratch work area (run slice-r21's views), left the 2,294 port registers, the scan ports' included, from 15.6 ps before to 29.7 ps after their mean of 503.5 ps, measured as sign-off measures, on the stage's estimate.
+The top's port clock balance took the same late rising edge. It now takes sign-off's measure too (commit 5cd07cd). Run top-r37, the tree stage again on run top-r32's placement in the scratch work area (run slice-r21's views), left the 2,294 port registers, the scan ports' included, from 15.6 ps before to 29.7 ps after their mean of 503.5 ps, measured as sign-off measures, on the stage's estimate. After commit 3e67235, which gave the tree stage's balances one finder for the tree builder's buffers, the same stage again (run top-r37b) moved the same 3 branch buffers, balanced the same 284 leaf buffers to the same 513.0 ps, and left the port registers at the same -15.6 to +29.7 ps.
+
+CI
+--
+
+``make ci`` through ``.ci/run`` in clean clones with an empty HOME passed, exit 0, twice: at commit 31c38aa in 18 min 11 s beside run slice-r24's tree stage, and at commit 9886958 in 20 min 30 s beside run slice-r26's global routing. The commits after it change the top's tree stage, which CI does not run, and the records.
 
 Next steps
 ----------
