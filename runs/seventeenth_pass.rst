@@ -139,14 +139,14 @@ Sign-off takes each register's clock latency for the port budgets at its active 
 * The tap now takes the sign-off's measure (``npm_refresh_latencies`` in ``flow/npm_slice/port_clock_tap.tcl``, commit 9886958). Run slice-r26's tree stage, in a scratch work area on the same placement, put 76 port registers on 16 taps (106 before) with 69 delay cells. On that stage's estimate, measured as sign-off measures, its port registers lay from 20.8 ps before to 23.7 ps after the mean of 295.0 ps and every lockup latch within 2.1 ps of it; run slice-r22's tree, measured the same way, had them up to 45.4 ps after the mean (scan_lockup_in_4), latch 7 at 45.1 ps.
 * The tree database of run slice-r26 was copied into the main work area (its stage hash matched commit 9886958), and the run went on from global routing.
 
-Run slice-r26 was in its global routing when these records were written.
+Run slice-r26's global routing (main work area) gave 665,398 um; its repair took setup to 0.0 ps (389 endpoints) and hold to +10.0 ps with 652 buffers. It was in its detailed routing when these records were written.
 
 The top's port clock balance took the same late rising edge. It now takes sign-off's measure too (commit 5cd07cd). Run top-r37, the tree stage again on run top-r32's placement in the scratch work area (run slice-r21's views), left the 2,294 port registers, the scan ports' included, from 15.6 ps before to 29.7 ps after their mean of 503.5 ps, measured as sign-off measures, on the stage's estimate. After commit 3e67235, which gave the tree stage's balances one finder for the tree builder's buffers, the same stage again (run top-r37b) moved the same 3 branch buffers, balanced the same 284 leaf buffers to the same 513.0 ps, and left the port registers at the same -15.6 to +29.7 ps.
 
 CI
 --
 
-``make ci`` through ``.ci/run`` in clean clones with an empty HOME passed, exit 0, twice: at commit 31c38aa in 18 min 11 s beside run slice-r24's tree stage, and at commit 9886958 in 20 min 30 s beside run slice-r26's global routing. The commits after it change the top's tree stage, which CI does not run, and the records.
+``make ci`` through ``.ci/run`` in clean clones with an empty HOME passed, exit 0, three times: at commit 31c38aa in 18 min 11 s beside run slice-r24's tree stage, at commit 9886958 in 20 min 30 s beside run slice-r26's global routing, and at commit 8a26ba1 in 24 min 41 s beside the end of run slice-r26's global routing and the start of its detailed routing. The commits after it touch the records only.
 
 Next steps
 ----------

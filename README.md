@@ -31,7 +31,7 @@ The notified-put matcher takes notified puts from a supercomputer network, write
 
 Closed: the interface and specification, all twelve testbench runs on both levels, the mutant bars of both levels, coverage (98.7% of lines and 96.4% of branches at the top, commit b4df40d), the Murphi models of the ordering protocol (`make model`), the full RTL of both levels with the control reset at power-on (design review R27), the netlist simulations of the routed slice, the testbench with its reference model and planted memory faults, the constraints of all four modes at both levels, scan stitching inside both placement flows with its chain check and shift simulation, the four-state simulation, the slice's memory clock tap and memory clock buffers, routing with no marker and GDS, the slice's supply grid, the slice's timing and clock slew in every mode and corner with threshold voltage swaps in its ECO stage (runs slice-r21 and slice-r22), its port register skew in run slice-r21, the slice's static drop (run slice-r22), the slice's full sign-off run, and the top's GDS and first full sign-off run (run top-r21).
 
-Open: the slice's sign-off, the top's layout of the current RTL and its sign-off. Run slice-r22 (the current RTL, memory clock buffers on strap columns) met the static drop at 0.778% and failed two items of its sign-off: one buffer input at 328.6 ps of slew against 320 ps, and the lockup latch of scan input 7 clocked 47.2 ps after the mean at SS against 47.1 ps. The ECO stage now takes the driver of such a pin one threshold voltage step faster, which took that pin to 295.6 ps on run slice-r22's final database. The latch's miss came from the slice's port clock tap, which measured each register's rising edge late, where sign-off takes the active edge (the falling one for these latches) midway between early and late: measured as sign-off measures, 12 of the 16 scan input lockup latches sat 45 to 47 ps after the mean. The tap now takes sign-off's measure (commit 9886958), which on the same placement brought every port register within 23.7 ps of the mean and every lockup latch within 2.1 ps on the tree stage's estimate. Run slice-r26 lays the slice out with both fixes; it was in its global routing at this commit. The top now routes every signal and clock net on M7 and below, with M8 and M9 for the supply. With the clock held to M7, the tree stage moves the tree builder's branch buffers into the strips and channels, puts repeaters on long branch nets and balances every leaf buffer to the latest (`flow/npm/clock_corridors.tcl`). Run top-r36 (the current RTL on run slice-r22's views) routed globally with no overflow, met setup after its repair (+0.039 ps) and ended its hold repair at -16.7 ps on one scan input in the flow's two-corner session (+109.0 ps with the fast corner alone), with its port registers within 31.1 ps of their mean. The slice's fixes replace its views, and its detailed routing was not run. The top was last laid out to GDS in run top-r21, whose sign-off fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short, and leaves 967 registers of the RTL unmatched; runs top-r22 to top-r37 carry the fixes. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Seventeenth pass, give causes and the next steps. `flow/npm/pre_detail_route.tcl`, which let the top's signals onto M8, is no longer in the flow; the flow of commit bce33bf runs it.
+Open: the slice's sign-off, the top's layout of the current RTL and its sign-off. Run slice-r22 (the current RTL, memory clock buffers on strap columns) met the static drop at 0.778% and failed two items of its sign-off: one buffer input at 328.6 ps of slew against 320 ps, and the lockup latch of scan input 7 clocked 47.2 ps after the mean at SS against 47.1 ps. The ECO stage now takes the driver of such a pin one threshold voltage step faster, which took that pin to 295.6 ps on run slice-r22's final database. The latch's miss came from the slice's port clock tap, which measured each register's rising edge late, where sign-off takes the active edge (the falling one for these latches) midway between early and late: measured as sign-off measures, 12 of the 16 scan input lockup latches sat 45 to 47 ps after the mean. The tap now takes sign-off's measure (commit 9886958), which on the same placement brought every port register within 23.7 ps of the mean and every lockup latch within 2.1 ps on the tree stage's estimate. Run slice-r26 lays the slice out with both fixes; it was in its detailed routing at this commit. The top now routes every signal and clock net on M7 and below, with M8 and M9 for the supply. With the clock held to M7, the tree stage moves the tree builder's branch buffers into the strips and channels, puts repeaters on long branch nets and balances every leaf buffer to the latest (`flow/npm/clock_corridors.tcl`). Run top-r36 (the current RTL on run slice-r22's views) routed globally with no overflow, met setup after its repair (+0.039 ps) and ended its hold repair at -16.7 ps on one scan input in the flow's two-corner session (+109.0 ps with the fast corner alone), with its port registers within 31.1 ps of their mean. The slice's fixes replace its views, and its detailed routing was not run. The top was last laid out to GDS in run top-r21, whose sign-off fails setup by 896.8 ps and hold by 140.1 ps, has 1,330 slews over 320 ps, 174.0 ps of port register skew, loops at its scan outputs that stop its netlist simulations, DRC markers on M5 and M6 and one short, and leaves 967 registers of the RTL unmatched; runs top-r22 to top-r37 carry the fixes. Also open: the clock insertion over both levels against 595 ps, the cell counts and flat timing. Each miss stands in `signoff/pending` with its figure, and runs, Fourth pass to Seventeenth pass, give causes and the next steps. `flow/npm/pre_detail_route.tcl`, which let the top's signals onto M8, is no longer in the flow; the flow of commit bce33bf runs it.
 
 ## Layout
 
@@ -56,6 +56,6 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
     make ci
 
-This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`, the BIST controller's unit bench (`make bist_unit`, the two crossings that the block's zero-delay simulation cannot show), the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, the placed slice's abstract views (ideal clock), and `signoff run --early` on the top's netlist synthesized against them. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It took 18 minutes in a clean clone of commit 31c38aa with an empty HOME, beside the slice's tree stage and global routing, most of it the top's mutants. `make model` runs the Murphi models outside CI.
+This runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`, the BIST controller's unit bench (`make bist_unit`, the two crossings that the block's zero-delay simulation cannot show), the slice's flow through placement with `signoff run --early` on the placed database and the floorplan check, the placed slice's abstract views (ideal clock), and `signoff run --early` on the top's netlist synthesized against them. `.ci/run` calls it as `make -k -j 3 ci`, so the function checks and the slice flow run side by side and every check reports. It took 25 minutes in a clean clone of commit 8a26ba1 with an empty HOME, beside the slice's global and detailed routing, most of it the top's mutants. `make model` runs the Murphi models outside CI.
 
 `make signoff` rebuilds both levels from the RTL to GDS, the slice through its ECO stage on the routed database (`flow/npm_slice/eco.tcl` and the threshold voltage swaps of `flow/npm_slice/eco_vt.tcl`), and runs the sign-off command on each, then flat timing with clock insertion and skew over both levels in `sta` (`scripts/flat_timing.tcl`, for every mode at SS and FF), the scan chain check and shift simulation and the four-state simulation. It takes several hours and runs outside CI. The top's feed points for the drop analysis are generated from its power grid by `make bump_sources` into `signoff/npm_bumps.toml`.
