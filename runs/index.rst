@@ -1142,14 +1142,14 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
    * - slice-r26
      - ``npm_slice``
      - the current slice RTL, flow of commit 9886958 (port clock tap on sign-off's latency) from the tree stage on run slice-r21's placement; tree stage in a scratch work area, then the main work area
-     - clock tree (port registers -20.8 to +23.7 ps about the mean, sign-off's measure), global route with repair (652 hold buffers); detailed routing under way
-     - 0.0 after the repair after global routing
+     - clock tree (port registers -20.8 to +23.7 ps about the mean, sign-off's measure), global route with repair (652 hold buffers), detailed routing, ECO, GDS, views, full sign-off recorded (open: electrical, one pin at 328.4 ps of slew)
+     - 0.0 (sign-off, every mode and corner)
      - 0
-     - not reported
-     - +10.0 (last line of the hold repair after global routing)
+     - 0.0
+     - +5.4 (sign-off)
      - 0 (665,398 um)
-     - not run
-     - not measured
+     - 0 router markers; DRC and LVS pass in sign-off
+     - 11,880.4 (76,906 placed cells)
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
 Records

@@ -139,7 +139,23 @@ Sign-off takes each register's clock latency for the port budgets at its active 
 * The tap now takes the sign-off's measure (``npm_refresh_latencies`` in ``flow/npm_slice/port_clock_tap.tcl``, commit 9886958). Run slice-r26's tree stage, in a scratch work area on the same placement, put 76 port registers on 16 taps (106 before) with 69 delay cells. On that stage's estimate, measured as sign-off measures, its port registers lay from 20.8 ps before to 23.7 ps after the mean of 295.0 ps and every lockup latch within 2.1 ps of it; run slice-r22's tree, measured the same way, had them up to 45.4 ps after the mean (scan_lockup_in_4), latch 7 at 45.1 ps.
 * The tree database of run slice-r26 was copied into the main work area (its stage hash matched commit 9886958), and the run went on from global routing.
 
-Run slice-r26's global routing (main work area) gave 665,398 um; its repair took setup to 0.0 ps (389 endpoints) and hold to +10.0 ps with 652 buffers. It was in its detailed routing when these records were written.
+Run slice-r26's global routing (main work area) gave 665,398 um; its repair took setup to 0.0 ps (389 endpoints) and hold to +10.0 ps with 652 buffers.
+
+* Detailed routing, 13 threads: 22,767 markers after the first pass, 3,121, 1,985, 32, 5 and 5, none after the seventh; 1 h 13 min 39 s, 29.2 GB at the peak.
+* ECO stage: the hold swaps took the functional mode from +4.8 ps to +5.4 ps (1 register one step slower), the setup swaps took it from -14.7 ps to 0.0 ps (642 cells one step faster); the shift mode read -7.3 ps in the flow's own check with the test pins free. The slew step found the same net as run slice-r22's, worse: 364.1 ps at u_tracker/place11628/A, and four more loads of it at 315.2 to 330.5 ps. Its driver place11629 went to SLVT, which left that pin at 328.4 ps in the flow's own extraction: one threshold voltage step does not mend it here.
+* Views: mean register clock arrival 263.1 ps at SS, 214.6 ps at TT and 190.5 ps at FF.
+
+The sign-off run (``signoff run signoff/npm_slice.toml --record``, 8 threads, 24 minutes), with the drop and port skew rows gone from ``signoff/pending`` and the slew row kept, ended:
+
+.. code-block:: text
+
+   OPEN  electrical   21 of 25 items passed
+           fail slew/func/SS: 1 pins over; worst u_tracker/place11628/A 0.3284 ns (at most 0.32)
+   PASS  clocks       20 of 20 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF OPEN npm_slice (not signed off): 26 passed; open: electrical
+
+(the slew line repeats for the shift, capture and BIST modes). Port register skew 24.4 ps against 47.1 ps (run slice-r22: 47.2 ps), so the tap's new measure mended that miss. Setup 0.0 ps in every mode and corner, hold +5.4 ps; mean clock latency 276.8 ps at SS, skew 61.9 ps, clock slew 36.5 ps; static drop 0.778% (5.45 mV); no router marker, DRC, LVS, the 24 netlist simulations, equiv, rtl and mutants passed; 11,880.4 um2 of cells, 76,906 placed cells, 526,359 um of wire, 78.0 mW.
 
 The top's port clock balance took the same late rising edge. It now takes sign-off's measure too (commit 5cd07cd). Run top-r37, the tree stage again on run top-r32's placement in the scratch work area (run slice-r21's views), left the 2,294 port registers, the scan ports' included, from 15.6 ps before to 29.7 ps after their mean of 503.5 ps, measured as sign-off measures, on the stage's estimate. After commit 3e67235, which gave the tree stage's balances one finder for the tree builder's buffers, the same stage again (run top-r37b) moved the same 3 branch buffers, balanced the same 284 leaf buffers to the same 513.0 ps, and left the port registers at the same -15.6 to +29.7 ps.
 
@@ -151,7 +167,7 @@ CI
 Next steps
 ----------
 
-* Sign off the slice with the fixes of this pass, or list what it misses.
+* The slice's slew miss: the net from place11629 needs a stronger driver or a split, which means routing; the ECO stage cannot route (its incremental detailed routing rebuilt the whole slice), so the repair belongs before detailed routing, in global routing's repair (its slew margin) or a split of the net at the tree stage.
 * The top's own clock reports (``npm_clock_arrivals``, the gate, leaf and tree balances) still take each register's rising edge late.
 * Lay the top out on the signed-off slice's views: the tree stage, global routing and its checks as in run top-r36, then detailed routing alone on the machine (run top-r30's took 4 h 15 min for 8 passes at 13 threads), the final stage and sign-off.
 
