@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M6 0.15
 
-# Run slice-r5's sign-off found 36 scan enable pins at up to 326.4 ps of slew against 320 ps,
-# which the repair after global routing had taken as met. Its repair aims 10% under the limits.
-set ::env(SLEW_MARGIN) 10
+# The repair after global routing aims 30% under the slew limit, since global routing's parasitics
+# read long nets' slew low: 268.0 ps against 364.1 ps once routed and extracted, 1.36 times as
+# much, on a BUFx2 net of eight loads over 105 um (run slice-r26), and 320 ps / 1.36 is 235 ps.
+set ::env(SLEW_MARGIN) 30
