@@ -27,7 +27,7 @@ top_orfs = $(MAKE) -j1 --no-print-directory -C $(ORFS_HOME) DESIGN_CONFIG=$(top_
 # the slices are black boxes, timed by their abstract
 top_synth: $(if $(filter final,$(TOP_SLICE_VIEWS)),slice_abstract,slice_$(TOP_SLICE_VIEWS)_abstract)
 	$(call hashed_stage,$(top_work)/synth.hash,$(top_work)/synth.odb,\
-	  $(top_rtl) $(flow_root)/sdc/npm.sdc $(top_slice_views) <(sed '/^# floorplan/,$$d' $(top_config)),$(top_settings),\
+	  $(top_rtl) $(flow_root)/sdc/npm.sdc $(flow_root)/flow/npm/synth_memories.tcl $(top_slice_views) <(sed '/^# floorplan/,$$d' $(top_config)),$(top_settings),\
 	  $(top_orfs) do-yosys-canonicalize do-yosys do-1_synth && \
 	  cp $(top_results)/1_synth.odb $(top_work)/synth.odb && \
 	  cp $(top_results)/1_2_yosys.v $(top_work)/synth.v)
@@ -43,7 +43,7 @@ top_floorplan: top_synth
 top_place: top_floorplan
 	$(call hashed_stage,$(top_work)/place.hash,$(top_work)/placed.odb,\
 	  $(top_work)/floorplan.hash $(slice_work)/npm_slice.chains \
-	  $(addprefix $(flow_root)/flow/npm/,repair_setup.tcl pins.tcl rc.tcl layer_rc.tcl) $(flow_root)/flow/npm_slice/scan_enable_split.tcl \
+	  $(addprefix $(flow_root)/flow/npm/,repair_setup.tcl pins.tcl rc.tcl layer_rc.tcl stitch_hook.tcl scan_in_gates.tcl) $(flow_root)/flow/npm_slice/scan_enable_split.tcl \
 	  $(sort $(wildcard $(flow_root)/flow/scan/*.tcl)) <($(call top_section,placement,clock tree)),$(top_settings),\
 	  $(top_orfs) do-place && \
 	  cp $(top_results)/3_place.odb $(top_work)/placed.odb && \

@@ -25,6 +25,8 @@ export CORNER                  = WC
 export ABC_CLOCK_PERIOD_IN_PS  = 941
 # the payload buffer (16 flits of 256 bits) and the command table are flops
 export SYNTH_MEMORY_MAX_BITS   = 16384
+# each array becomes flops word by word, as written (synth_memories.tcl)
+export SYNTH_CANONICALIZE_TCL = $(NPM_FLOW)/synth_memories.tcl
 
 export SDC_FILE        = $(NPM_ROOT)/sdc/npm.sdc
 export NPM_SDC         = $(SDC_FILE)
@@ -69,7 +71,7 @@ export POST_DETAIL_PLACE_TCL = $(NPM_FLOW)/repair_setup.tcl
 
 
 # scan: 16 chains stitched by placement after global placement, through the slices' own chains
-export POST_GLOBAL_PLACE_TCL = $(NPM_ROOT)/flow/scan/stitch_hook.tcl
+export POST_GLOBAL_PLACE_TCL = $(NPM_FLOW)/stitch_hook.tcl
 export SCAN_CHAINS           = 16
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/npm.chains
 export SCAN_PARTITION_CHAINS ?= $(NPM_ROOT)/build/npm_slice/npm_slice.chains
