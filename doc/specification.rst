@@ -336,7 +336,7 @@ Decisions taken in writing the model are part of this specification: on a miss t
 Test structures
 ---------------
 
-The block has full scan with 16 chains at the top. Top chain i runs through segment i of the top's own flops and then through chain i of each slice in placement order (slices 0 to 3, then 7 to 4). At each level the flops are cut by placement into 16 sectors of equal flop count, one for each chain. A lockup latch sits at each slice's scan input and wherever a top segment changes from the control clock to ``clk``, since the control-clock flops come first in each top segment. The TAP, the synchronizers, the reset synchronizers and the clock divider's two flops are not scanned. The divider flop is clocked from the clock port ahead of the tree, and ``test_mode`` bypasses its output. Every clock gate takes ``scan_en`` on its test enable. Test gives the chains, the BIST procedure and the capture mode as the test engineers use them.
+The block has full scan with 16 chains at the top. Top chain i runs through segment i of the top's own flops and then through chain i of each slice in placement order (slices 0 to 3, then 7 to 4). At each level the flops are cut by placement into 16 sectors of equal flop count, one for each chain. A lockup latch sits at each slice's scan input and wherever a top segment changes from the control clock to ``clk``, since the control-clock flops come first in each top segment. At the top each slice scan input is the AND of its chain and ``scan_en``, so that the slices' scan inputs stay low unless the chains shift, as the RTL ties them. The TAP, the synchronizers, the reset synchronizers and the clock divider's two flops are not scanned. The divider flop is clocked from the clock port ahead of the tree, and ``test_mode`` bypasses its output. Every clock gate takes ``scan_en`` on its test enable. Test gives the chains, the BIST procedure and the capture mode as the test engineers use them.
 
 Floorplan
 ---------

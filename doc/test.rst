@@ -29,7 +29,7 @@ There are 16 chains at the top, from ``scan_in[i]`` to ``scan_out[i]``. Chain i 
 
 The scan flop, ``SDFHx1``, has only a QN output, so every stage inverts. The chain description records for each chain whether it inverts overall.
 
-Each lockup latch is a ``DLLx1`` of the neighbouring flop's threshold voltage. A latch sits at every slice's scan input, inside the slice and clocked by the slice's own tree. A slice chain ends on its last flop, which drives ``scan_out`` directly: a latch there would launch on the falling edge, which leaves nothing of the port's half-period budget. Hold across a slice edge in shift is closed like that of every functional crossing, by the top's clock tree balance and hold repair, and sign-off checks it in the shift mode. At the top the control-clock flops come first in each segment, and a latch sits wherever a chain changes from them to ``clk``. In test the control clock is ``clk`` through the bypass multiplexer, on a branch of its own.
+Each lockup latch is a ``DLLx1`` of the neighbouring flop's threshold voltage. At the top, each slice scan input is gated by an ``AND2x2`` with ``scan_en``: the chains shift through it, and in the other modes the slices' scan inputs are low, as the RTL ties them. A latch sits at every slice's scan input, inside the slice and clocked by the slice's own tree. A slice chain ends on its last flop, which drives ``scan_out`` directly: a latch there would launch on the falling edge, which leaves nothing of the port's half-period budget. Hold across a slice edge in shift is closed like that of every functional crossing, by the top's clock tree balance and hold repair, and sign-off checks it in the shift mode. At the top the control-clock flops come first in each segment, and a latch sits wherever a chain changes from them to ``clk``. In test the control clock is ``clk`` through the bypass multiplexer, on a branch of its own.
 
 .. list-table:: Chains on the trial placements
    :header-rows: 1
