@@ -1150,6 +1150,28 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - 0 (665,398 um)
      - 0 router markers; DRC and LVS pass in sign-off
      - 11,880.4 (76,906 placed cells)
+   * - slice-r27
+     - ``npm_slice``
+     - the current slice RTL, flow of commit b1d090b (repair after global routing 30% under the slew limit), from the RTL, main work area
+     - clock tree, global route with repair (47 slew buffers, 653 hold buffers), detailed routing, ECO, GDS, views, full sign-off recorded (``SIGNOFF PASS``, 27 passed)
+     - 0.0 (sign-off, every mode and corner)
+     - 0
+     - 0.0
+     - +5.3 (sign-off)
+     - 0 (665,398 um)
+     - 0 router markers; DRC and LVS pass in sign-off
+     - 11,889.7 (76,946 placed cells)
+   * - top-r38
+     - ``npm``
+     - the current RTL, flow of commit 16b8c86 (arrays mapped to flops as written, slice scan inputs gated), on run slice-r27's placement views, scratch work area
+     - placement; sign-off's rtl, equiv, structure, crossings and gatesim checks on the placed database pass
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not measured
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
 Records
@@ -1176,3 +1198,4 @@ Records
 * Fifteenth pass, wire-bound nets, the top's clock routes, memory clock buffers, runs slice-r20, top-r29 and slice-r21
 * Sixteenth pass, run slice-r21's sign-off, the slice's static drop, the top's port clock balance, runs top-r30, top-r31 and slice-r22
 * Seventeenth pass, run slice-r22's sign-off, the top on M7 and below, the clock tree in the strips and channels, runs top-r32 to top-r37 and slice-r23 to slice-r26
+* Eighteenth pass, run slice-r27 and its sign-off, the top's logic checks (run top-r38), run top-r39

@@ -25,15 +25,15 @@ npm_slice,bench_payload_gbyte_s,34
 npm_slice,bench_unaligned_1_flit_rate,0.5
 npm_slice,bench_unaligned_2_flit_rate,0.666
 npm_slice,bench_unaligned_4_flit_rate,0.8
-npm_slice,cell_area_um2,11880.4
+npm_slice,cell_area_um2,11889.7
 npm_slice,core_area_um2,23743.2
 npm_slice,die_area_um2,24413.5
 npm_slice,excepted_endpoints,0
 npm_slice,exceptions,4
-npm_slice,hold_slack_ns,0.005366
+npm_slice,hold_slack_ns,0.005341
 npm_slice,period_ns,0.9411
-npm_slice,power_mw,78.0447
+npm_slice,power_mw,78.0445
 npm_slice,setup_slack_ns,0
 npm_slice,synth_cells,63458
 npm_slice,timed_endpoints,113357
-npm_slice,wire_length_um,526359
+npm_slice,wire_length_um,526483
