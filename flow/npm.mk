@@ -60,7 +60,7 @@ top_cts: top_place
 # global routing with its repair, then detailed routing with fill cells
 top_grt: top_cts
 	$(call hashed_stage,$(top_work)/grt.hash,$(top_work)/grt.odb,\
-	  $(top_work)/cts.hash $(flow_root)/flow/npm/slice_blockages.tcl <($(call top_section,routing,GDS)),\
+	  $(top_work)/cts.hash $(addprefix $(flow_root)/flow/npm/,pre_global_route.tcl slice_blockages.tcl port_hold_margin.tcl) <($(call top_section,routing,GDS)),\
 	  $(top_settings),\
 	  $(top_orfs) do-5_1_grt && \
 	  cp $(top_results)/5_1_grt.odb $(top_work)/grt.odb)

@@ -133,7 +133,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -critical_nets_percentage 30
-export PRE_GLOBAL_ROUTE_TCL  = $(NPM_FLOW)/slice_blockages.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(NPM_FLOW)/pre_global_route.tcl
+# the port paths' hold margin for the repair after global routing (port_hold_margin.tcl)
+export NPM_PORT_HOLD_MARGIN_PS = 20
 # the depth of the slices' edge band, as in the slice's configuration
 export NPM_EDGE_BAND_UM      = 0.4
 export PRE_FINAL_REPORT_TCL  = $(NPM_FLOW)/layer_rc.tcl
