@@ -11,16 +11,17 @@ proc scan_in_gates::run {} {
   if {$master eq "NULL"} {
     error "scan input gates: AND2x2_ASAP7_75t_R is not in the libraries"
   }
-  # the enable as the stitch takes it, behind the port buffer
-  set enable_port [$block findBTerm scan_en]
-  if {$enable_port eq "NULL"} {
-    error "scan input gates: no scan_en port"
-  }
-  set enable_net [$enable_port getNet]
-  foreach iterm [$enable_net getITerms] {
-    if {[$iterm isInputSignal] && [scan::is_buffer [[$iterm getInst] getMaster]]} {
-      set enable_net [[[$iterm getInst] findITerm Y] getNet]
+  # the enable net that the stitch put on the scan flops, from its chain description
+  set enable_net NULL
+  set stream [open $::env(SCAN_CHAIN_FILE) r]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^scan_enable (\S+)$} $line -> name]} {
+      set enable_net [$block findNet $name]
     }
+  }
+  close $stream
+  if {$enable_net eq "NULL"} {
+    error "scan input gates: no scan enable net in $::env(SCAN_CHAIN_FILE)"
   }
   set gates 0
   foreach inst [$block getInsts] {
