@@ -39,3 +39,42 @@ Every recorded top sign-off failed ``rtl`` on registers that the RTL and the net
 Commit 16b8c86 maps each of the top's arrays to flops word by word ahead of the flow's memory passes (``SYNTH_CANONICALIZE_TCL``, ``flow/npm/synth_memories.tcl``), and puts an AND2 with ``scan_en`` in front of each of the 128 slice scan inputs after the stitch (``flow/npm/scan_in_gates.tcl``, through the top's own stitch hook). The slice's flow is unchanged. Placed again, the scratch top passed all four checks: ``rtl`` 7 of 7 items, ``equiv`` 7 of 7, ``structure`` 8 of 8 and ``crossings`` 10 of 10, each failing only on its stale row in ``signoff/pending``. The stitch put 14,206 flops in 16 chains of 7,683 to 7,684 with one lockup latch, and gated 128 slice scan inputs.
 
 On the same scratch placement, ``signoff run signoff/npm.toml --only gatesim -D views=place`` built the bench on the synthesized and the placed netlist and passed all 24 of its runs (three random starts and all ones for each test, 75 minutes at 2 threads beside run slice-r27's detailed routing). Run top-r21's final netlist had not built, since its scan output buffers drove their own inputs; the flow has renamed those nets since run top-r22.
+
+Run top-r39
+-----------
+
+Run top-r39 is ``make top_grt`` from the current RTL on run slice-r27's routed views, main work area, flow of commit 16b8c86 (the array mapping and the scan input gates), beside run slice-r27's sign-off.
+
+* Synthesis 1 min 2 s, 43,156 cells of the top's own besides the eight slices (run top-r21: 42,809); floorplan 1 min 6 s; placement 8 min 38 s. The stitch put 14,206 flops in 16 chains of 7,683 to 7,684 with one lockup latch and gated the 128 slice scan inputs. The placement's setup repair ended at -21.0 ps at ``u_ingress/framing_event``.
+* Tree stage: 6 branch buffers moved and 7 repeaters. The gate balance over 430 gates (100 delay cells), the leaf balance of 273 leaf buffers to the latest (506.9 ps, cap 530.2 ps; 1,113 delay cells), the gates again (143 delay cells) and the tree balance (26.0 ps at the port). The port clock balance left the 2,291 port registers from 13.8 ps before to 29.5 ps after their mean of 498.2 ps. Setup repair began at -268.7 ps on 305 endpoints and ended at -87.6 ps on 3, at ``u_ingress/framing_event`` again: the register sits at (327, 357) um beside the framing error counter that it enables, while its input logic lies at the west edge beside ``net_pld_last``, 480 um of path. Hold repair: 9,767 buffers, -5.0 ps left at a scan input of the control registers. 8 min 9 s.
+* Global routing: 1,378,709 um with no overflow; usage 27.3% on M2, 15.3% on M3, 26.5% on M4, 6.3% on M5, 18.8% on M6 and 2.3% on M7. Its repair added 752 buffers on 414 nets for slew and load, took setup from 21 failing endpoints to +0.4 ps and added 1,105 hold buffers; hold ended at -17.1 ps at ``u_control/argument[3][7]/SI`` in the flow's two-corner session, where the fast corner alone gives the same path +108.4 ps. 50 min 20 s.
+
+On its global-routing database, in scratch sessions of their own with the constraints read again:
+
+* Both corners, SS: ``clk`` registers at 540.9 ps on average, 528.6 ps (10th percentile), 539.4 ps (median), 556.2 ps (90th percentile), latest 589.1 ps; the control clock's registers at 544.8 to 589.1 ps; the slices' clock pins at 277.7 to 280.0 ps, with the slices' own registers 263.4 ps further on at SS. The 2,291 port registers, measured as sign-off measures, lay from 18.3 ps before to 40.1 ps after their mean of 503.9 ps, none beyond 47.1 ps.
+* The slow corner alone: setup -5.4 ps on the global route's parasitics.
+* The fast corner alone, as sign-off reads it: hold -3.9 and -2.1 ps at ``u_ingress/u_flit_skid/skid_data[32]`` and ``[36]``, whose inputs come straight from ``net_pld_data[32]`` and ``[36]`` through one buffer; their registers are clocked 37 ps after the register that the budget counts from. The flow's repair had seen these paths over its 10 ps margin. A port budget counts from the register clocked nearest the mean (``at_mean_arrival``): with both corners loaded the flow picks one register for both, while sign-off, one corner at a time, picks one for each.
+
+Commit 208fac4 takes every minimum port delay of ``clk`` and the control clock 20 ps harder for the repair after global routing (``flow/npm/port_hold_margin.tcl``, through ``flow/npm/pre_global_route.tcl``); the constraints that sign-off reads are unchanged. On run top-r39's tree database the first of the two paths went from +12.7 ps to -7.3 ps in the flow's view.
+
+Run top-r40
+-----------
+
+Commit 5cd2703 makes the scan input gates take the scan enable net from the stitch's chain description: they had found it with the same lines as the stitch, which the duplicates check showed. The top's placement stage hashes that script, so run top-r40 is ``make top_grt`` again from the top's placement, main work area, flow of commit 5cd2703 (with commit 208fac4's port hold margin).
+
+* Placement and tree stage: the stitch gave the same chains, the gates took the same enable net, and the placed and tree databases are run top-r39's (the same checksums in the stage logs): port registers from -13.8 to +29.5 ps about the mean of 498.2 ps, 9,767 hold buffers.
+* Global routing: the same 1,378,709 um with no overflow, and the same slew and setup repair as run top-r39 (752 buffers on 414 nets, setup +0.4 ps). With the port hold margin the hold repair found 1,645 endpoints under its margin (run top-r39: 1,059) and placed 1,196 buffers; it ended at -37.1 ps at the control scan input that the two-corner session reads wrong (run top-r39: -17.1 ps; +108.4 ps with the fast corner alone). 59 min 19 s.
+
+On its global-routing database, in scratch sessions with one corner loaded and the constraints read again, as sign-off reads them: setup -5.1 ps at SS; hold -2.9 and -2.1 ps at FF at the same two flit skid registers, ``skid_data[32]`` and ``[36]`` (run top-r39: -3.9 and -2.1 ps). The margin did not mend them, and why the repair left them was not found before this pass ended. They are a known miss of the top's layout, to be mended before or after its detailed routing.
+
+CI
+--
+
+``make ci`` through ``.ci/run`` in a clean clone of commit 97e4714 with an empty HOME passed, exit 0, in 17 min 7 s, beside run top-r39's global routing. Both levels' bench, coverage and mutant checks passed (slice: 29 of 30 mutants and 17 of 20 in control logic), the unit bench passed, and the early checks of the placed slice and of the synthesized top (with the array mapping of commit 16b8c86) passed. The commits after it change the top's placement and global routing stages, which CI does not run, and the records.
+
+Next steps
+----------
+
+* The two hold misses at the flit skid buffer with the fast corner alone (-2.9 and -2.1 ps on run top-r40's global route): why the repair with the port margin left them, and their mend. Then the top's detailed routing on run top-r40's global route, alone on the machine (about 4 h 15 min at 13 threads, run top-r30), then its final stage, ``signoff run signoff/npm.toml``, the flat timing over both levels (``make flat_timing``), the scan chain check and the four-state simulation, and the mends that they call for in this layout. The README's target table and ``signoff/pending`` then take the top's measured figures in place of run top-r21's.
+* The placement's setup repair leaves ``u_ingress/framing_event`` between its input logic at the west edge and the counter it enables; global routing's repair met it in runs top-r39 and top-r40, with 0.4 ps to spare.
+* The top's port registers lay up to 40.1 ps after their mean on run top-r39's global route, against 47.1 ps; detailed routing may move them.

@@ -1172,6 +1172,28 @@ Each row is one flow run that reached the stage shown. Slack and hold are at the
      - not run
      - not run
      - not measured
+   * - top-r39
+     - ``npm``
+     - the current RTL, flow of commit 16b8c86, on run slice-r27's routed views, main work area
+     - clock tree (port registers -13.8 to +29.5 ps about the mean; 9,767 hold buffers), global route with repair (752 buffers, 1,105 hold buffers); stopped there
+     - +0.4 (flow, after global routing's repair); -5.4 with the slow corner alone
+     - 0
+     - not reported
+     - -17.1 (flow, two corners); -3.9 with the fast corner alone
+     - 0 (1,378,709 um)
+     - not run
+     - not measured
+   * - top-r40
+     - ``npm``
+     - the current RTL, flow of commit 5cd2703 (port hold margin for the repair after global routing; the scan input gates' enable from the chain description), on run slice-r27's routed views, main work area
+     - placement and tree stage (run top-r39's databases again), global route with repair (752 buffers, 1,196 hold buffers); stopped there
+     - +0.4 (flow, after global routing's repair); -5.1 with the slow corner alone
+     - 0
+     - not reported
+     - -37.1 (flow, two corners, with the port margin); -2.9 with the fast corner alone
+     - 0 (1,378,709 um)
+     - not run
+     - not measured
 The slices' hold figures are at ideal clocks and miss at the memory inputs, which the early clock tap of the SRAMs is planned to clear. The top's hold figures in runs top-p1 to top-p3 are against a trial abstract with a placeholder hold window and mean nothing. Run slice-g1 then routed the slice globally with no overflow (535 mm of wire, 64,334 nets) and ended its repair with +0.1 ps of setup slack and hold met with its 10 ps margin. Run slice-c1 built the slice's clock tree (402 ps of insertion at SS) and repaired hold with 4,212 buffers, most of them at the memory inputs, because the early memory clock tap is not built yet. Runs slice-r1 and top-r1 took both levels on from the RTL with scan stitched inside placement and the memory tap built; the slice reached GDS and a full sign-off run, the top stopped at global routing.
 
 Records
@@ -1198,4 +1220,4 @@ Records
 * Fifteenth pass, wire-bound nets, the top's clock routes, memory clock buffers, runs slice-r20, top-r29 and slice-r21
 * Sixteenth pass, run slice-r21's sign-off, the slice's static drop, the top's port clock balance, runs top-r30, top-r31 and slice-r22
 * Seventeenth pass, run slice-r22's sign-off, the top on M7 and below, the clock tree in the strips and channels, runs top-r32 to top-r37 and slice-r23 to slice-r26
-* Eighteenth pass, run slice-r27 and its sign-off, the top's logic checks (run top-r38), run top-r39
+* Eighteenth pass, run slice-r27 and its sign-off, the top's logic checks (run top-r38), runs top-r39 and top-r40
